@@ -65,8 +65,9 @@ The lane partition ``vigor_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``); ``u_lane``\ *k* receives lane *k*. Its ports are
 listed below. ``S`` is ``PHOTON_SLOTS``, the number of photons that a partition
 maps per cycle. Every north-edge output is driven by a flip-flop, and every
-north-edge input other than ``row_release`` and ``row_discard`` is captured by
-a flip-flop.
+north-edge input other than ``row_release``, ``row_discard`` and the constant
+``lane_index`` is captured by a flip-flop. The partition adds 64 times
+``lane_index`` to its own column numbers.
 
 ====================  =====  =======  ==========================================================
 Port                  Dir    Width    Function
@@ -93,6 +94,7 @@ status_open           out    1        the lane port is open (section 12)
 status_busy           out    1        a row or photon is in flight in the finder or mappers
 status_code_errors    out    8        wrapping count of symbol errors
 status_overflows      out    8        wrapping count of rows lost to a full buffer
+lane_index            in     2        lane number *k*, tied to a constant by the top
 ====================  =====  =======  ==========================================================
 
 The row signals obey two rules. ``row_avail``, ``row_first``, ``row_good`` and
