@@ -1,0 +1,617 @@
+..  ------------------------------------------------------------------
+..  specification.rst  Vigor-SAI plan, floorplan and clocking
+..  ------------------------------------------------------------------
+
+=======================
+Vigor-SAI specification
+=======================
+
+1. Overview and performance
+===========================
+
+Vigor-SAI is a shift-and-add photon integrator for a SPAD low-light camera. It
+receives binary frames of 256 x 128 pixels on four serial lanes, moves every
+set pixel through the frame's rotation and translation, which it derives from
+gyro rates, and adds it with bilinear weights into sixteen banks of 16-bit
+saturating sums. What is seen at the ports and registers is stated in the
+Vigor-SAI interface specification. This document gives the plan of the
+implementation in IHP SG13G2 at 128 MHz, with its floorplan, clocking and
+budgets.
+
+The block has two levels. The lane partition ``vigor_lane`` is hardened once
+and placed four times (``u_lane0`` to ``u_lane3``), and the top ``vigor``
+holds the partitions, the shared logic and the banks.
+
+1.1 Throughput
+--------------
+
+The banks set the rate of the block, and every unit upstream of them is sized
+to stay out of the way. The derivation is given in the following table.
+
+==================================================  ==============================
+Quantity                                            Value
+==================================================  ==============================
+Pixels in a frame                                   256 x 128 = 32,768
+Photons in a frame at 15% of pixels set             4,915
+Photons per second at 40 kfps                       196.6 million
+Photons per 128 MHz cycle                           1.54
+Taps per photon                                     4
+Bank capacity, 16 banks at one tap per 2 cycles     8 taps = 2 photons per cycle
+Bank load at 40 kfps                                1.54 / 2 = 77%
+Cycles per row at 40 kfps                           25
+Bank cycles needed per row (38.4 photons)           19.2
+==================================================  ==============================
+
+Every tap is a read and a write of a single-port bank, which is why a bank
+serves one tap every two cycles. At 15% of pixels set the banks would carry
+52 kfps and the lanes 43.3 kfps (section 1.2), so at that density the lane
+format limits the frame rate. Above 18% of pixels set the banks limit it.
+
+1.2 Lane capacity
+-----------------
+
+A frame occupies 1,153 symbols on each lane (one SOF and 128 row stripes of 9
+symbols, as the Vigor-SAI interface specification, section 3.2, defines them).
+Two symbols arrive per ``lane_clk`` cycle, which is 50 Msymbol/s at 25 MHz
+and 49.985 Msymbol/s at -300 ppm. A frame therefore takes 23.07 us at the slow
+limit, and a lane can carry 43.3 kfps, which is 8% above the required 40 kfps.
+A row stripe arrives every 4.5 lane cycles at that rate and can straddle a
+``lane_clk`` cycle.
+
+2. Levels and units
+===================
+
+The units are listed below in data-flow order. Each module is in its own file,
+and every SRAM, clock gate, clock mux (``vigor_clock_mux``), reset synchronizer
+(``vigor_reset_sync``) and data synchronizer is placed behind a wrapper.
+
+=====================  =========  ===========  ==================================================
+Unit                   Level      Clock        Function
+=====================  =========  ===========  ==================================================
+vigor_lane_decode      partition  lane         falling-edge capture, 8b/10b decode and disparity
+                                               check, SOF and row framing, CRC-8 check
+vigor_lane_buffer      partition  lane, core   elastic buffer around the two-port SRAM, Gray row
+                                               pointers, row flags
+vigor_lane_finder      partition  core         reads a released row stripe (4 words), finds up
+                                               to PHOTON_SLOTS set bits per cycle
+vigor_lane_mapper      partition  core         one per slot, rotation and translation, subpixel
+                                               split, four bilinear weights
+vigor_pose             top        core         gyro intake, integration, frame pose, CORDIC,
+                                               coefficients
+vigor_deskew           top        core         row tracking, common row release, frame
+                                               alignment and frame drops
+vigor_crossbar         top        core         skid buffers, tap expansion, sixteen bank
+                                               arbiters
+vigor_bank (x16)       top        core         tap queue, two-cycle read-modify-write,
+                                               same-word forwarding, read and clear
+vigor_readout          top        core         raster readout of the banks to the image port
+vigor_regs             top        core         register file
+vigor_reg_bridge       top        reg, core    request and acknowledge bridge from reg_clk
+=====================  =========  ===========  ==================================================
+
+The size of the block is set by ``PHOTON_SLOTS``, the number of photons that a
+partition maps per cycle. It is a ``localparam`` of the package
+``vigor_pkg``, which the partition reads, and the top instantiates
+``vigor_lane`` with no parameter override. The planned value is 2 and values
+from 1 to 3 are accepted. The final value will be set from the cell counts of
+the first synthesis. Each slot has its own mapper with four 16-bit coefficient
+multipliers and the weight products, and the crossbar width follows the slot
+count. One slot takes about a third off the partition and leaves the rate
+unchanged, because four lanes of one slot still offer 4 photons per cycle
+against the 2 that the banks take, and a lane then needs 9.6 cycles for an
+average row stripe against the 25 cycles of a row.
+
+3. Pipeline
+===========
+
+A row stripe is committed to the elastic buffer after its CRC byte, with two
+flags: first row of a frame, and good. The deskew releases row *n* when all
+four partitions present it and their finders can accept it, and the release
+reaches all four partitions in the same cycle. From there the photon path runs
+through the stages in the following table.
+
+=====================  =========  ==============================================================
+Stage                  Level      Action
+=====================  =========  ==============================================================
+Release                top        one flop at the deskew drives ``row_release`` or
+                                  ``row_discard`` into each partition's buffer read-port
+                                  controls within the cycle
+Buffer read            partition  4 words of the head row on port B, read data registered
+Finder                 partition  up to PHOTON_SLOTS set-bit columns per cycle
+Multiply               partition  coefficient products, one mapper per slot
+Sum and split          partition  position sums, integer and subpixel parts
+Weights                partition  four bilinear weights, photon record registered at the
+                                  partition's north edge
+Skid buffer            top        two entries per slot, so that ``photon_ready`` is a flop
+Tap expansion          top        bank, word and field of each of the four taps, weight-0 and
+                                  off-image taps dropped
+Arbitration            top        per bank, one grant per cycle, round-robin over the slots
+Channel                top        granted taps registered once more on the way to the bank
+Tap queue              top        four entries per bank
+Read-modify-write      top        read at edge t, data registered at t+1, write at t+2
+=====================  =========  ==============================================================
+
+A slot retires when all four of its taps have been granted. The arbiters see
+4 x PHOTON_SLOTS slots, 8 at the planned size, so up to 32 taps per cycle are
+offered to sixteen banks that drain 8. The photon record, the tap rules and the
+bank interleave are given in the Vigor-SAI interface specification, sections
+6.3, 7.1 and 7.2.
+
+Photons of one frame can still be in the finder and mappers when row 0 of the
+next frame is released. A first-row flag travels with each row through the
+finder and mappers, and each partition keeps two coefficient sets and switches
+when the new frame's row 0 enters the multiply stage (Vigor-SAI interface
+specification, section 6.4).
+
+The deskew aligns frames by the first-row flags. Rows of a lane that is not at
+a frame start while another lane is are discarded until all four present the
+first row of a frame. If the first rows do not all arrive within four row
+times of the first one, the frame is dropped in all four lanes. A lost or
+false SOF, or a silent lane, therefore never merges two frames or stalls the
+deskew, and a lane that overflowed or was reset costs the rest of that frame
+only. The exact rules are given in the Vigor-SAI interface specification,
+section 8.
+
+A readout reads and clears every word through the banks' own read-modify-write
+slots. The three bank columns each return their data on one 64-bit bus that is
+registered at every bank, and the readout unit sends the beats to the image
+port in raster order.
+
+4. Memories
+===========
+
+The twenty SRAMs are the kit's macros. Their BIST inputs are tied inactive and
+``A_DLY`` and ``B_DLY`` are tied to 1. The read clock-to-Q figures in the
+following table are the range of the kit's slow-corner Liberty.
+
+========================  ================================  =====  =================  ==============
+Use                       Macro                             Count  Size (um)          Read, slow
+========================  ================================  =====  =================  ==============
+Elastic buffer            RM_IHPSG13_2P_256x16_c2_bm_bist   4      419.95 x 136.97    5.0 to 5.2 ns
+Accumulator bank          RM_IHPSG13_1P_512x64_c2_bm_bist   16     784.48 x 191.34    6.3 to 6.6 ns
+========================  ================================  =====  =================  ==============
+
+4.1 Elastic buffer
+------------------
+
+The buffer holds 64 row stripes of 4 words. Port A writes in the lane domain
+and port B reads in the core domain. The two flags of each row are kept in a
+64-entry flop array beside the SRAM. The write pointer advances by committed
+rows only, and the writer never writes a row that the synchronized read
+pointer has not freed. The macro has no conflict handling, and this rule keeps
+a read and a write of one address apart. Sixty-four rows cover the two rows of
+lane skew that the hand-off run applies, with the rest left for bank
+backpressure.
+
+Port B read data has 7.8125 - 0.234375 - 1.05 x 5.2 = 2.12 ns left for wire
+and setup, so it is registered once before the finder.
+
+4.2 Accumulator banks
+---------------------
+
+Each bank holds 512 words of four 16-bit pixels. A bank's read-modify-write is
+fixed at two cycles. A tap whose read is issued at edge t has its read data
+registered at t+1, and pixel select, saturating add and same-word forwarding
+reach the write port for edge t+2. A read may be issued at t only if none was
+issued at t-2, so a bank serves one tap every two cycles. Only the tap read at
+t-1 can be in flight when a read is issued at t, so forwarding is one deep. If
+the two taps hit the same word, the later tap takes the earlier tap's write
+data in place of its read data. The write uses the bit mask so that only the
+16-bit field changes. Saturating addition of non-negative weights does not
+depend on order, so taps need not keep their arrival order.
+
+The interleave of pixels over the banks (Vigor-SAI interface specification,
+section 7.2) sends the four taps of a footprint to four different banks and
+lets one image beat read four banks at one word. It also spreads the taps of
+one sensor row over all sixteen banks when the camera is still, although that
+row then maps to only two image rows. The full rate is specified for rotations
+up to 45 degrees and any translation. Near 90 degrees a row reaches only eight
+banks.
+
+The bank's read data has little time left in the cycle. At the slow corner
+with 5% OCV it leaves
+
+    7.8125 - 0.234375 (setup uncertainty) - 1.05 x 6.5 (clock-to-Q) = 0.75 ns
+
+for wire, setup and clock skew. The setup of a scan flop (``sg13g2_sdfrbp_1``,
+0.32 ns at sharp slews in the kit's slow Liberty) leaves about 0.43 ns. The
+capture flops must therefore sit at the ``DOUT`` pins, and the macro's clock
+must arrive no later than the clock of its capture flops. The 0.43 ns holds
+only if the macro and its capture flops share their last clock branch.
+
+5. Clocks and modes
+===================
+
+The block has three kinds of clock, all mutually asynchronous in functional
+mode. They are listed in the following table, with their periods in both
+modes. Setup uncertainty is 3% of each period and hold uncertainty is 50 ps in
+every mode.
+
+=====================  ==========================  ===========  =============  ===========
+Clock                  Source                      Func period  Setup uncert.  Shift period
+=====================  ==========================  ===========  =============  ===========
+core_clk               pin, chip clock generator   7.8125 ns    0.234375 ns    40 ns
+lane_clk0 to 3         pin, PHY recovered clock    39.988 ns    1.19964 ns     40 ns
+reg_clk                pin, camera controller      62.5 ns      1.875 ns       40 ns
+=====================  ==========================  ===========  =============  ===========
+
+The lane period is 25 MHz at +300 ppm. Inside the partition the lane clock is
+called ``lane_clk``.
+
+5.1 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift`` both are 1, and clock muxes put ``core_clk``
+on the lane and register domains, so every domain shifts at 25 MHz from the
+core clock pin with a setup uncertainty of 1.2 ns. There is one clock mux per
+partition for its lane domain and one in the top for the register domain.
+
+5.2 Lane capture
+----------------
+
+Lane data is launched on the rising edge of the PHY's clock, valid 16 ns after
+it and held 2 ns after the next rising edge, all at the block's pins. The eye
+at the pin therefore spans 16 ns to 42 ns after the launching edge. The first
+lane register samples on the falling edge of ``lane_clk``, which reaches the
+register at 20 ns plus the insertion delay *L* of the lane clock tree. This
+gives the following margins.
+
+=============  ========================  ====================
+Margin         Formula                   Over L = 0 to 4.6 ns
+=============  ========================  ====================
+Setup          20 + L - 16 = 4 + L       4.0 to 8.6 ns
+Hold           42 - (20 + L) = 22 - L    22.0 to 17.4 ns
+=============  ========================  ====================
+
+The setup uncertainty of 1.2 ns and the register's setup time come off the
+setup margin, which stays positive for every insertion delay up to the
+specification's 4.6 ns. The derivation takes the 50% duty cycle that the
+constraints assume, and a falling edge that comes early uses up the setup
+margin one for one. A rising-edge capture would instead have 2 - L of hold
+margin and need about 2.6 ns of added delay on each of the 80 lane inputs at
+the largest insertion delay. The falling-edge registers head a scan chain of their partition.
+
+6. Resets
+=========
+
+Each domain has its own active-low asynchronous reset pin: ``core_rst_n``,
+``reg_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n3`` (``lane_rst_n`` in the
+partition). Each level synchronizes its own resets with ``vigor_reset_sync``,
+which asserts at once and releases on the domain's clock.
+
+A crossing cannot be reset from one side alone, because a Gray pointer would
+then jump by several bits and a toggle could look like a new request. Both
+halves of every crossing (the buffer's pointers and their synchronizers, and
+the register bridge's toggles and held data) are therefore reset by either of
+the two domains' resets, synchronized into each domain. A port stays closed
+until the other side's release has been seen, and no port accepts a transfer
+while the logic behind it is in reset. A lane reset alone empties that lane's
+buffer and ends the frame in progress at the deskew.
+
+The effect of each reset alone, the opening of the ports and the minimum
+length of each reset are given in the Vigor-SAI interface specification,
+section 12.
+
+7. Clock-domain crossings
+=========================
+
+The crossings are listed in the following table. Every crossing is bounded by
+a maximum delay of 5.0 ns that ignores clock latency, with a false path for
+hold, and the bits of each Gray pointer must reach their first synchronizer
+stage within 1.0 ns of each other.
+
+=====  =====  ===========================================  ======================================
+From   To     Signal                                       Scheme
+=====  =====  ===========================================  ======================================
+lane   core   committed write row pointer, 7-bit Gray      two-flop synchronizer
+core   lane   freed read row pointer, 7-bit Gray           two-flop synchronizer
+lane   core   buffer words and row flags                   qualified by the synchronized pointer
+lane   core   open state, error counts in Gray code        two-flop synchronizer
+reg    core   request toggle, held address and data        synchronizer, then qualified
+core   reg    acknowledge toggle, held read data           synchronizer, then qualified
+pin    each   reset release                                vigor_reset_sync
+=====  =====  ===========================================  ======================================
+
+The lane-to-core crossings are all inside the partition. The register bridge
+is in the top.
+
+8. Floorplan
+============
+
+8.1 Size
+--------
+
+The sizes in this section are the plan's first estimates. They will be
+replaced by figures from the first synthesis, with each level's area taken as
+its cell area plus macro area, divided by 0.63 for a partition and by 0.62 for
+the top. The estimates are given in the following table.
+
+===================  ============  ==============  ===========  ==========================
+Level                Cells         Macros          Utilization  Area
+===================  ============  ==============  ===========  ==========================
+vigor_lane           22,000        0.0575 mm2      63%          0.55 mm2, 0.63 x 0.87 mm
+vigor (own logic)    30,000        2.40 mm2        62%          4.5 mm2
+Die                  118,000       2.63 mm2                     6.7 mm2, 2.72 x 2.47 mm
+===================  ============  ==============  ===========  ==========================
+
+The partition's estimate corresponds to about 13 um2 per placed cell, since
+0.55 x 0.63 - 0.0575 = 0.289 mm2 holds 22,000 cells. At that figure the top's
+own logic takes 0.39 mm2, and with the banks' 2.40 mm2 the top needs
+2.80 / 0.62 = 4.5 mm2. With the four partitions the die comes to 6.7 mm2.
+
+The sign-off size check allows 1.5 times the cell setting of each level. The
+settings are 29,333 for the partition and 40,000 for the top, so the ceilings
+(44,000 and 60,000) are twice the planned sizes.
+
+8.2 Die and partition row
+-------------------------
+
+The die is a rectangle 1.1 times as wide as it is tall. Its width is set by
+the three bank columns and the two channels between them,
+3 x 784.48 + 2 x 170 = 2,693 um, which with the edge margins gives 2.72 mm.
+The height is then 2.72 / 1.1 = 2.47 mm.
+
+The partitions form a row along the south edge, each right behind its own
+lane pins. From west to east the row holds ``u_lane3``, ``u_lane2``, the bus
+corridor, ``u_lane1`` and ``u_lane0``. The corridor is 150 um wide and centred
+on the die, and the plain channels between ``u_lane3`` and ``u_lane2`` and
+between ``u_lane1`` and ``u_lane0`` are 20 um. Four partitions of 0.63 mm, the
+corridor and the two channels take 2.71 mm of the 2.72 mm width, and a
+partition of 0.55 mm2 is then 0.87 mm tall.
+
+The corridor carries the gyro, image, register, clock, reset and test pins and
+their pipeline registers north to the top's logic. Its vertical layers,
+Metal2 and Metal4 at a pitch of 0.48 um, offer 2 x 312 tracks against the 185
+pins that enter it.
+
+``u_lane1`` and ``u_lane0`` are mirrored (MY). In R0 a partition's north-edge
+interface pins sit at the east end of its north edge, so after the mirror
+every partition's interface faces the corridor.
+
+8.3 Partition
+-------------
+
+Inside a partition the buffer is mirrored (MX) and centred near the north
+edge, with its pins facing north, so that the read port is a short path from
+the ``row_*`` pins. The decoder sits in the south, next to the lane pins, and
+the finder and mappers sit between the buffer and the north edge. The south
+edge carries ``lane_clk``, ``lane_data``, ``lane_rst_n`` and the two scan
+chains. All other ports are on the north edge.
+
+8.4 Top
+-------
+
+The top's region above the partition row is about 1.58 mm tall once the edge
+margins are taken off. The banks stand in three columns. Within a column they
+form pairs face to face, the lower bank mirrored (MX) and the upper one in R0,
+so that both have their pins on a shared 100 um channel that holds their
+read-modify-write logic. Pairs stand back to back 15 um apart. The west and
+east columns hold three pairs each, which stack to
+
+    6 x 191.34 + 3 x 100 + 2 x 15 = 1,478 um.
+
+This leaves a band of about 100 um above the partition row for the photon,
+coefficient and release wiring of the outer partitions. The band is needed
+because the banks block Metal1 to Metal3 completely and carry their supply
+pins upright on Metal4, so no signal can cross them below Metal5. On Metal3 and
+Metal5 the band offers about 2 x 238 tracks. A partition's north edge has
+95 + 57 x PHOTON_SLOTS pins (209 at the planned size, 266 at three slots),
+and ``u_lane3`` and ``u_lane0`` must bring them to the column channels
+through the band.
+
+The centre column holds two pairs at its top, 980 um tall. Below them, in the
+remaining 0.6 mm directly above the corridor, sit the crossbar, deskew, pose,
+readout and register units. The 170 um channels between the columns carry the taps north
+and the readout buses south.
+
+8.5 Pins
+--------
+
+All 289 pins are on the south edge, in the neighbours' order. The groups run
+west to east as listed in the following table.
+
+=============================================  =====  =======================
+Group                                          Pins   Position
+=============================================  =====  =======================
+lane 3 with scan chains 6 and 7                26     in front of u_lane3
+lane 2 with scan chains 4 and 5                26     in front of u_lane2
+register port                                  43     corridor
+gyro_* in ascending bit order                  66     corridor
+clocks, resets, test_mode and scan_en          6      corridor
+image_* in ascending bit order                 66     corridor
+scan chains 8 and 9                            4      corridor
+lane 1 with scan chains 2 and 3                26     in front of u_lane1
+lane 0 with scan chains 0 and 1                26     in front of u_lane0
+=============================================  =====  =======================
+
+A lane group is ``lane_clk``\ *k*, ``lane_data``\ *k*, ``lane_rst_n``\ *k*
+and the ``scan_in`` and ``scan_out`` bits of its two chains. The clock, reset
+and test group holds ``core_clk``, ``core_rst_n``, ``reg_clk``,
+``reg_rst_n``, ``test_mode`` and ``scan_en``. Signals use Metal1 to Metal5 at
+both levels.
+
+9. Power grid
+=============
+
+Each level has its own grid, and the top joins the partitions from above. The
+layers are given in the following table.
+
+===========  =====================  ===============  ====================  ==============
+Level        Straps                 Supply pins      Over the SRAMs        IR drop share
+===========  =====================  ===============  ====================  ==============
+vigor_lane   Metal5, TopMetal1      TopMetal1        Metal5 straps         1.0%
+vigor        TopMetal1, TopMetal2   TopMetal2        Metal5 straps         2.0%
+===========  =====================  ===============  ====================  ==============
+
+The standard-cell rails are on Metal1 at both levels. The SRAMs have their
+supply pins upright on Metal4, and Metal5 straps across them form their macro
+grid. The top's TopMetal2 straps cross the partitions and drop onto their
+TopMetal1 supply pins.
+
+The drops of the two levels add, so the 3% allowed on each rail is shared as
+2.0% for the top, measured from the block's TopMetal2 pins to the partitions'
+pins and the top's own cells, and 1.0% for a partition, measured from its
+TopMetal1 pins.
+
+10. Timing budgets
+==================
+
+10.1 Clock trees
+----------------
+
+The clock trees have the budgets in the following table.
+
+==========  ========================  ===========================================
+Clock       Insertion delay           Skew
+==========  ========================  ===========================================
+core_clk    at most 5.1 ns            at most 0.8 ns across all levels
+lane_clkN   at most 4.6 ns from pin   at most 0.5 ns
+==========  ========================  ===========================================
+
+The partition's own core tree from its ``core_clk`` pin is held to about
+1.5 ns, so the top must reach each partition's ``core_clk`` pin within about
+3.6 ns. The top balances its other sinks to the latency that the partition's
+timing views give. A lane clock tree stays inside its partition, which sits
+right behind its pins, so its budget is easy to meet.
+
+10.2 Crossings
+--------------
+
+No crossing path may exceed 5.0 ns, and the bits of each Gray pointer must
+reach their first synchronizer stage within 1.0 ns of each other.
+
+10.3 Ports
+----------
+
+Port budgets count from the mean arrival of the clock at the port registers,
+except the lanes, which are timed against the pin. The budgets of the top are
+given in the following table.
+
+=========================  ===========  ======================  ======================
+Ports                      Clock        Input (min, max)        Output (min, max)
+=========================  ===========  ======================  ======================
+lane_data*                 lane_clkN    2.0, 16.0 ns at pin
+gyro_*                     core_clk     0.0, 3.9 ns             0.0, 3.9 ns
+image_*                    core_clk     0.0, 3.5 ns             0.0, 3.5 ns
+reg_* (register port)      reg_clk      0.0, 25.0 ns            0.0, 25.0 ns
+every port, shift mode     core_clk     0.0, 16.0 ns            0.0, 16.0 ns
+=========================  ===========  ======================  ======================
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. A gyro input
+has 7.8125 - 0.234375 - 3.9 = 3.68 ns inside the block and an image output
+4.08 ns, which is why both buses are carried through pipeline registers in the
+corridor.
+
+10.4 Between the levels
+-----------------------
+
+Every ``core_clk`` signal between the levels leaves a flop at one level and
+enters a flop at the other, with one exception. The deskew's release flop in
+the top drives ``row_release`` and ``row_discard`` into each partition's
+buffer read-port controls within the cycle. The path spans up to 1.4 mm, from
+the top's logic above the corridor to the buffer of ``u_lane3`` or
+``u_lane0``, and has the whole cycle less the setup uncertainty, 7.58 ns, for
+the flop, the buffered wire, the partition's path from its pin and the macro's
+setup. The share of each level is set in the partition's port budgets, and the
+whole path is checked by flat timing across both levels.
+
+11. Targets
+===========
+
+The targets of the design are listed in the following table. No run has been
+made yet, so no result is stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 18
+
+   * - Target
+     - Limit
+     - Result
+   * - Setup slack, func and shift, slow corner with OCV
+     - not negative
+     - not yet measured
+   * - Hold slack, slow and fast corners
+     - not negative
+     - not yet measured
+   * - Utilization
+     - 63% partition, 62% top
+     - not yet measured
+   * - Plain channels between partitions
+     - at most 25 um
+     - not yet measured
+   * - core_clk insertion delay and skew
+     - 5.1 ns, 0.8 ns across all levels
+     - not yet measured
+   * - lane_clk insertion delay and skew
+     - 4.6 ns from the pin, 0.5 ns
+     - not yet measured
+   * - Gray pointer bits
+     - within 1.0 ns of each other, no path over 5.0 ns
+     - not yet measured
+   * - Static IR drop per rail
+     - 3% (2.0% top, 1.0% partition)
+     - not yet measured
+   * - Frame rate with 15% of pixels set
+     - at least 40,000 fps
+     - not yet measured
+   * - Netlist run with lanes skewed by up to two rows and 300 ppm off
+     - matches the reference model frame for frame
+     - not yet measured
+   * - Synthesized cells
+     - 44,000 partition, 60,000 top
+     - not yet measured
+   * - DRC and LVS
+     - clean, with no waiver
+     - not yet measured
+
+The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
+sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
+rate printed by the sustained workload run. The project's own scripts measure
+utilization, channel widths, insertion delay and skew across the levels, and
+the skew of the Gray pointers.
+
+12. Hazards
+===========
+
+The main hazards and the answers of the plan are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 52 10
+
+   * - Hazard
+     - Answer
+     - Section
+   * - Bank read data at 6.5 ns of a 7.81 ns cycle
+     - capture flops at the DOUT pins, bank clocked no later than them
+     - 4.2
+   * - Same-word read-modify-write
+     - one-deep forwarding, tested by directed collisions
+     - 4.2
+   * - Bank conflicts between photons
+     - per-tap grants and per-bank queues, 8 slots offered against 2 photons drained
+     - 3
+   * - Release across the die in one cycle
+     - one release flop, read-port controls near the partition's north edge
+     - 10.4
+   * - 289 pins on one edge, buses through the middle
+     - 150 um corridor with pipeline registers
+     - 8.2
+   * - Lane skew up to two rows, 300 ppm
+     - 64-row buffers, deskew by committed rows and first-row flags
+     - 4.1
+   * - Lost SOF or silent lane
+     - frame alignment bounded to four row times, after which the frame is dropped in all lanes
+     - 3
+   * - Reset of one domain alone
+     - both halves of each crossing reset together
+     - 6
+   * - Still camera, a sensor row in two image rows
+     - interleave over x[2:0] and y[1:0], which spreads a row over all sixteen banks
+     - 4.2
+   * - Wiring of the outer partitions under the banks
+     - 100 um band above the partition row, interface pins facing the corridor
+     - 8.4
