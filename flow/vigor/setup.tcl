@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# setup.tcl  Settings of the top level vigor
+# ------------------------------------------------------------------
+
+# ================================================================
+# Design and views
+# ================================================================
+set design_name       vigor
+set lane_master       vigor_lane
+set bank_master       RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# The placed partition's abstract; a stub can stand in through LANE_VIEWS.
+if {[info exists ::env(LANE_VIEWS)]} {
+    set lane_views    $::env(LANE_VIEWS)
+} else {
+    set lane_views    build/vigor_lane
+}
+set macro_lefs        [list $sram_dir/lef/$bank_master.lef $lane_views/$lane_master.lef]
+set macro_libs_slow   [list $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib $lane_views/${lane_master}_slow.lib]
+set macro_libs_fast   [list $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib $lane_views/${lane_master}_fast.lib]
+
+# ================================================================
+# Floorplan
+# ================================================================
+set utilization       0.62
+set aspect_ratio      1.1
+set edge_margin_x     10.08
+set edge_margin_y     11.34
+set pin_clearance     18.90
+set corridor_width    150.0
+set lane_channel      20.0
+set lane_band         100.0
+set pair_channel      100.0
+set pair_gap          15.0
+set column_channel    170.0
+set macro_halo        5.0
+set row_min_width     25.0
+
+# Bank number as it appears in the instance name of each bank macro
+set bank_index_regexp {bank\D*(\d+)}
+
+# ================================================================
+# Routing
+# ================================================================
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal3-Metal5
+set pin_layers        {Metal2 Metal4}
+
+# ================================================================
+# Power grid
+# ================================================================
+set power_net         VDD
+set ground_net        VSS
+set grid_tm1_width    4.0
+set grid_tm1_pitch    60.0
+set grid_tm2_width    6.0
+set grid_tm2_pitch    60.0
+set bank_m5_width     2.0
+set bank_m5_pitch     24.0
+
+# ================================================================
+# Placement and timing
+# ================================================================
+set place_density     0.68
+set timing_derate     0.05
