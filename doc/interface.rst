@@ -150,7 +150,8 @@ ASCII string ``123456789`` is 0xF4. A frame is 1,153 symbols. Rows may straddle
 Each lane decoder tracks the running disparity of the code. After a lane
 reset it accepts either disparity for the first symbol. A symbol that is not in
 the code table, or is not valid for the current running disparity, is a
-symbol error. Every symbol error increments ``status_code_errors`` once.
+symbol error. Every symbol error increments ``status_code_errors`` once. After
+a symbol error the running disparity is left unchanged.
 
 The decoder is either hunting for an SOF or inside a frame. The following
 table gives its behaviour for each symbol.
@@ -306,7 +307,8 @@ i     T[i]     i     T[i]   i     T[i]   i     T[i]
 The start value 39,797 is the CORDIC gain correction for 16 iterations,
 0.6072529 x 65,536. ``x`` and ``y`` need 18 signed bits and ``z`` 20. The
 negation in the quadrant step comes before the shift. At theta = 0 the result
-is a = 16,384 and b = 0 exactly.
+is a = 16,384 and b = 0 exactly. At theta = 16,384 (90 degrees) it is
+a = -1 and b = 16,384, because the negation comes first.
 
 5.5 Coefficients
 ----------------
@@ -612,8 +614,9 @@ Reset           Effect
 ==============  ==========================================================================
 core_rst_n      Everything in the core domain returns to its reset state: registers,
                 counters, pose, deskew, crossbar, banks' queues and the readout. Every
-                lane buffer is emptied. The banks are cleared (section 9.3). An image
-                being sent is abandoned. The register port and the lanes close.
+                lane buffer is emptied and every lane decoder hunts. The banks are
+                cleared (section 9.3). An image being sent is abandoned. The register
+                port and the lanes close.
 lane_rst_nK     Lane *k*'s decoder hunts, its buffer is emptied and its error counts
                 are cleared. A frame being released ends early (section 8.2).
 reg_rst_n       The register port's state returns to idle, and the register file in the
