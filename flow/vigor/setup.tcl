@@ -8,17 +8,32 @@
 set design_name       vigor
 set lane_master       vigor_lane
 set bank_master       RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit_dir           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir          $kit_dir/sg13g2_stdcell
+set sram_dir          $kit_dir/sg13g2_sram
+set platform_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# The placed partition's abstract; a stub can stand in through LANE_VIEWS.
+# The placed partition's abstract and timing views
 if {[info exists ::env(LANE_VIEWS)]} {
     set lane_views    $::env(LANE_VIEWS)
 } else {
     set lane_views    build/vigor_lane
 }
+
+set tech_lef          $cell_dir/lef/sg13g2_tech.lef
+set cell_lef          $cell_dir/lef/sg13g2_stdcell.lef
 set macro_lefs        [list $sram_dir/lef/$bank_master.lef $lane_views/$lane_master.lef]
-set macro_libs_slow   [list $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib $lane_views/${lane_master}_slow.lib]
-set macro_libs_fast   [list $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib $lane_views/${lane_master}_fast.lib]
+
+set corner_names      {slow fast typ}
+set corner_lib(slow)  [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
+                           $lane_views/${lane_master}_slow.lib]
+set corner_lib(fast)  [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+                           $lane_views/${lane_master}_fast.lib]
+set corner_lib(typ)   [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+                           $lane_views/${lane_master}_typ.lib]
+
+set func_sdc          constraints/vigor.func.sdc
+set shift_sdc         constraints/vigor.shift.sdc
 
 # ================================================================
 # Floorplan
@@ -64,3 +79,9 @@ set bank_m5_pitch     24.0
 # ================================================================
 set place_density     0.68
 set timing_derate     0.05
+set dont_use          {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                       sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set setup_margin      0.05
+set hold_margin       0.10
+set threads           4
