@@ -319,10 +319,10 @@ module vigor_lane_decode (
       end else begin
         error = !(symbol[position].minus_ok || symbol[position].plus_ok);
       end
-      if (symbol[position].force_plus) begin
+      if (!error && symbol[position].force_plus) begin
         disparity_known_next = 1'b1;
         disparity_plus_next  = 1'b1;
-      end else if (symbol[position].force_minus) begin
+      end else if (!error && symbol[position].force_minus) begin
         disparity_known_next = 1'b1;
         disparity_plus_next  = 1'b0;
       end
