@@ -1,0 +1,209 @@
+// ------------------------------------------------------------------
+// vigor_deskew.sv  Frame alignment and common row release
+// ------------------------------------------------------------------
+
+module vigor_deskew (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic [3:0] row_avail,
+  input  logic [3:0] row_first,
+  input  logic [3:0] row_good,
+  input  logic [3:0] row_ready,
+  output logic [3:0] row_release,
+  output logic [3:0] row_discard,
+
+  output logic       pose_request,
+  input  logic       pose_done,
+  input  logic       pose_valid,
+
+  input  logic       ctrl_enable,
+  input  logic       frame_block,
+
+  output logic       frame_start,
+  output logic       frame_end,
+  output logic       count_done,
+  output logic       count_dropped,
+  output logic       count_truncated,
+  output logic [2:0] count_bad_rows,
+  output logic       running
+);
+
+  localparam logic [6:0] WINDOW_LAST = 7'd95;
+  localparam logic [6:0] ROW_LAST    = 7'd127;
+
+  // ----------------------------------------------------------------
+  // Row status from the partitions
+  // ----------------------------------------------------------------
+
+  logic [3:0] avail_q;
+  logic [3:0] first_q;
+  logic [3:0] good_q;
+  logic [3:0] ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      avail_q <= '0;
+      first_q <= '0;
+      good_q  <= '0;
+      ready_q <= '0;
+    end else begin
+      avail_q <= row_avail;
+      first_q <= row_first;
+      good_q  <= row_good;
+      ready_q <= row_ready;
+    end
+  end
+
+  // A partition's flags show a release or discard two cycles after it,
+  // and reach this logic one cycle later through the capture flops, so
+  // a lane is not looked at for three cycles after each issue.
+  logic [3:0] issued;
+  logic [3:0] quiet_1;
+  logic [3:0] quiet_2;
+  logic [3:0] presents;
+
+  assign issued   = row_release | row_discard;
+  assign presents = avail_q & ~(issued | quiet_1 | quiet_2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_1 <= '0;
+      quiet_2 <= '0;
+    end else begin
+      quiet_1 <= issued;
+      quiet_2 <= quiet_1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Alignment and running
+  // ----------------------------------------------------------------
+
+  logic       window_open;
+  logic [6:0] window_count;
+  logic       pose_ready;
+  logic       closing;
+  logic [6:0] row_count;
+  logic [6:0] silent_count;
+
+  logic [3:0] first_presents;
+  logic       frame_blocked;
+  logic       all_first;
+  logic       all_present;
+  logic       all_ready;
+  logic       early_first;
+  logic       partial;
+  logic       lanes_settled;
+
+  assign first_presents = presents & first_q;
+  assign frame_blocked  = !ctrl_enable || frame_block || !pose_valid;
+  assign all_first      = &first_presents;
+  assign all_present    = &presents;
+  assign all_ready      = &ready_q;
+  assign early_first    = |first_presents && row_count != 7'd0;
+  assign partial        = |presents && !all_present;
+  assign lanes_settled  = ~|(issued | quiet_1 | quiet_2);
+
+  logic [2:0] bad_count;
+
+  always_comb begin
+    bad_count = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      bad_count = bad_count + {2'b00, !good_q[lane]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running         <= 1'b0;
+      closing         <= 1'b0;
+      window_open     <= 1'b0;
+      window_count    <= '0;
+      pose_ready      <= 1'b0;
+      row_count       <= '0;
+      silent_count    <= '0;
+      row_release     <= '0;
+      row_discard     <= '0;
+      pose_request    <= 1'b0;
+      frame_start     <= 1'b0;
+      frame_end       <= 1'b0;
+      count_done      <= 1'b0;
+      count_dropped   <= 1'b0;
+      count_truncated <= 1'b0;
+      count_bad_rows  <= '0;
+    end else begin
+      row_release     <= '0;
+      row_discard     <= '0;
+      pose_request    <= 1'b0;
+      frame_start     <= 1'b0;
+      frame_end       <= 1'b0;
+      count_done      <= 1'b0;
+      count_dropped   <= 1'b0;
+      count_truncated <= 1'b0;
+      count_bad_rows  <= '0;
+
+      if (pose_done) begin
+        pose_ready <= 1'b1;
+      end
+
+      if (!running) begin
+        // Aligning: rows without the first flag are discarded
+        row_discard <= presents & ~first_q;
+
+        if (!window_open) begin
+          if (|first_presents) begin
+            window_open  <= 1'b1;
+            window_count <= WINDOW_LAST;
+            pose_ready   <= 1'b0;
+            pose_request <= 1'b1;
+          end
+        end else if (all_first && pose_ready) begin
+          window_open <= 1'b0;
+          if (frame_blocked) begin
+            row_discard   <= 4'b1111;
+            count_dropped <= 1'b1;
+          end else begin
+            running      <= 1'b1;
+            frame_start  <= 1'b1;
+            row_count    <= '0;
+            silent_count <= '0;
+          end
+        end else if (window_count == 7'd0) begin
+          window_open   <= 1'b0;
+          row_discard   <= presents;
+          count_dropped <= 1'b1;
+        end else begin
+          window_count <= window_count - 7'd1;
+        end
+      end else if (closing) begin
+        // Last row released: end once the partitions have taken it
+        if (lanes_settled) begin
+          closing    <= 1'b0;
+          running    <= 1'b0;
+          frame_end  <= 1'b1;
+          count_done <= 1'b1;
+        end
+      end else if (early_first || silent_count == WINDOW_LAST) begin
+        running         <= 1'b0;
+        frame_end       <= 1'b1;
+        count_done      <= 1'b1;
+        count_truncated <= 1'b1;
+      end else if (all_present && all_ready) begin
+        row_release    <= good_q;
+        row_discard    <= ~good_q;
+        count_bad_rows <= bad_count;
+        row_count      <= row_count + 7'd1;
+        silent_count   <= '0;
+        if (row_count == ROW_LAST) begin
+          closing <= 1'b1;
+        end
+      end else if (partial) begin
+        silent_count <= silent_count + 7'd1;
+      end else begin
+        silent_count <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// ------------------------------------------------------------------
+// vigor_regs.sv  Register file in the core domain
+// ------------------------------------------------------------------
+
+module vigor_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [7:0]  access_addr,
+  input  logic [15:0] access_wdata,
+  output logic        access_done,
+  output logic [15:0] access_rdata,
+
+  output logic        ctrl_enable,
+  output logic        gyro_enable,
+  output logic [2:0]  weight_shift,
+  output logic        readout_command,
+  output logic        restart,
+  output logic [15:0] frames,
+  output logic [15:0] gain_rot,
+  output logic [15:0] gain_tx,
+  output logic [15:0] gain_ty,
+  output logic [15:0] theta_offset,
+  output logic [15:0] tx_offset,
+  output logic [15:0] ty_offset,
+
+  input  logic [15:0] pose_angle,
+  input  logic [15:0] pose_tx_reg,
+  input  logic [15:0] pose_ty_reg,
+  input  logic [15:0] frame_count,
+
+  input  logic        status_clearing,
+  input  logic        pose_valid,
+  input  logic        readout_pending,
+  input  logic        readout_active,
+  input  logic        running,
+  input  logic [3:0]  lane_open,
+
+  input  logic        count_images,
+  input  logic        count_done,
+  input  logic        count_dropped,
+  input  logic        count_truncated,
+  input  logic [2:0]  count_bad_rows,
+  input  logic [5:0]  count_taps_off,
+
+  input  logic [7:0]  lane_code_errors0,
+  input  logic [7:0]  lane_code_errors1,
+  input  logic [7:0]  lane_code_errors2,
+  input  logic [7:0]  lane_code_errors3,
+  input  logic [7:0]  lane_overflows0,
+  input  logic [7:0]  lane_overflows1,
+  input  logic [7:0]  lane_overflows2,
+  input  logic [7:0]  lane_overflows3
+);
+
+  // ----------------------------------------------------------------
+  // Address map
+  // ----------------------------------------------------------------
+
+  localparam logic [7:0] ADDR_ID               = 8'h00;
+  localparam logic [7:0] ADDR_CTRL             = 8'h01;
+  localparam logic [7:0] ADDR_FRAMES           = 8'h02;
+  localparam logic [7:0] ADDR_STATUS           = 8'h03;
+  localparam logic [7:0] ADDR_GAIN_ROT         = 8'h04;
+  localparam logic [7:0] ADDR_GAIN_TX          = 8'h05;
+  localparam logic [7:0] ADDR_GAIN_TY          = 8'h06;
+  localparam logic [7:0] ADDR_THETA_OFFSET     = 8'h07;
+  localparam logic [7:0] ADDR_TX_OFFSET        = 8'h08;
+  localparam logic [7:0] ADDR_TY_OFFSET        = 8'h09;
+  localparam logic [7:0] ADDR_POSE_ANGLE       = 8'h0A;
+  localparam logic [7:0] ADDR_POSE_TX          = 8'h0B;
+  localparam logic [7:0] ADDR_POSE_TY          = 8'h0C;
+  localparam logic [7:0] ADDR_FRAME_COUNT      = 8'h0D;
+  localparam logic [7:0] ADDR_IMAGES           = 8'h10;
+  localparam logic [7:0] ADDR_FRAMES_DONE      = 8'h11;
+  localparam logic [7:0] ADDR_FRAMES_DROPPED   = 8'h12;
+  localparam logic [7:0] ADDR_FRAMES_TRUNCATED = 8'h13;
+  localparam logic [7:0] ADDR_ROWS_BAD         = 8'h14;
+  localparam logic [7:0] ADDR_TAPS_OFF         = 8'h15;
+  localparam logic [7:0] ADDR_LANE0_ERRORS     = 8'h18;
+  localparam logic [7:0] ADDR_LANE1_ERRORS     = 8'h19;
+  localparam logic [7:0] ADDR_LANE2_ERRORS     = 8'h1A;
+  localparam logic [7:0] ADDR_LANE3_ERRORS     = 8'h1B;
+
+  localparam logic [15:0] ID_VALUE = 16'h5A01;
+
+  logic write_strobe;
+
+  assign write_strobe = access_valid && access_write;
+
+  // ----------------------------------------------------------------
+  // Control and settings
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_enable     <= 1'b0;
+      gyro_enable     <= 1'b0;
+      weight_shift    <= '0;
+      readout_command <= 1'b0;
+      restart         <= 1'b0;
+      frames          <= '0;
+      gain_rot        <= '0;
+      gain_tx         <= '0;
+      gain_ty         <= '0;
+      theta_offset    <= '0;
+      tx_offset       <= '0;
+      ty_offset       <= '0;
+    end else begin
+      readout_command <= write_strobe && access_addr == ADDR_CTRL && access_wdata[8];
+      restart         <= write_strobe && access_addr == ADDR_CTRL && access_wdata[9];
+      if (write_strobe) begin
+        case (access_addr)
+          ADDR_CTRL: begin
+            ctrl_enable  <= access_wdata[0];
+            gyro_enable  <= access_wdata[1];
+            weight_shift <= access_wdata[6:4];
+          end
+          ADDR_FRAMES:       frames       <= access_wdata;
+          ADDR_GAIN_ROT:     gain_rot     <= access_wdata;
+          ADDR_GAIN_TX:      gain_tx      <= access_wdata;
+          ADDR_GAIN_TY:      gain_ty      <= access_wdata;
+          ADDR_THETA_OFFSET: theta_offset <= access_wdata;
+          ADDR_TX_OFFSET:    tx_offset    <= access_wdata;
+          ADDR_TY_OFFSET:    ty_offset    <= access_wdata;
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Pose of the last frame started
+  // ----------------------------------------------------------------
+
+  // The pose unit's outputs already hold the next frame's pose once it
+  // is computed, and a dropped frame computes one too, so the values
+  // are taken only when a frame starts to be released.
+  logic        running_q;
+  logic [15:0] started_angle;
+  logic [15:0] started_tx;
+  logic [15:0] started_ty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q     <= 1'b0;
+      started_angle <= '0;
+      started_tx    <= '0;
+      started_ty    <= '0;
+    end else begin
+      running_q <= running;
+      if (running && !running_q) begin
+        started_angle <= pose_angle;
+        started_tx    <= pose_tx_reg;
+        started_ty    <= pose_ty_reg;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Event counters
+  // ----------------------------------------------------------------
+
+  logic [15:0] images;
+  logic [15:0] frames_done;
+  logic [15:0] frames_dropped;
+  logic [15:0] frames_truncated;
+  logic [15:0] rows_bad;
+  logic [15:0] taps_off;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [5:0] increment);
+    logic [16:0] total;
+    total = {1'b0, count} + {11'b0, increment};
+    return total[16] ? 16'hFFFF : total[15:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      images           <= '0;
+      frames_done      <= '0;
+      frames_dropped   <= '0;
+      frames_truncated <= '0;
+      rows_bad         <= '0;
+      taps_off         <= '0;
+    end else begin
+      images           <= saturating_add(images, {5'b0, count_images});
+      frames_done      <= saturating_add(frames_done, {5'b0, count_done});
+      frames_dropped   <= saturating_add(frames_dropped, {5'b0, count_dropped});
+      frames_truncated <= saturating_add(frames_truncated, {5'b0, count_truncated});
+      rows_bad         <= saturating_add(rows_bad, {3'b0, count_bad_rows});
+      taps_off         <= saturating_add(taps_off, count_taps_off);
+      if (write_strobe) begin
+        case (access_addr)
+          ADDR_IMAGES:           images           <= '0;
+          ADDR_FRAMES_DONE:      frames_done      <= '0;
+          ADDR_FRAMES_DROPPED:   frames_dropped   <= '0;
+          ADDR_FRAMES_TRUNCATED: frames_truncated <= '0;
+          ADDR_ROWS_BAD:         rows_bad         <= '0;
+          ADDR_TAPS_OFF:         taps_off         <= '0;
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Read data
+  // ----------------------------------------------------------------
+
+  logic [15:0] read_value;
+
+  always_comb begin
+    case (access_addr)
+      ADDR_ID:               read_value = ID_VALUE;
+      ADDR_CTRL:             read_value = {9'b0, weight_shift, 2'b0, gyro_enable, ctrl_enable};
+      ADDR_FRAMES:           read_value = frames;
+      ADDR_STATUS:           read_value = {4'b0, lane_open, 3'b0, running, readout_active, readout_pending, pose_valid, status_clearing};
+      ADDR_GAIN_ROT:         read_value = gain_rot;
+      ADDR_GAIN_TX:          read_value = gain_tx;
+      ADDR_GAIN_TY:          read_value = gain_ty;
+      ADDR_THETA_OFFSET:     read_value = theta_offset;
+      ADDR_TX_OFFSET:        read_value = tx_offset;
+      ADDR_TY_OFFSET:        read_value = ty_offset;
+      ADDR_POSE_ANGLE:       read_value = started_angle;
+      ADDR_POSE_TX:          read_value = started_tx;
+      ADDR_POSE_TY:          read_value = started_ty;
+      ADDR_FRAME_COUNT:      read_value = frame_count;
+      ADDR_IMAGES:           read_value = images;
+      ADDR_FRAMES_DONE:      read_value = frames_done;
+      ADDR_FRAMES_DROPPED:   read_value = frames_dropped;
+      ADDR_FRAMES_TRUNCATED: read_value = frames_truncated;
+      ADDR_ROWS_BAD:         read_value = rows_bad;
+      ADDR_TAPS_OFF:         read_value = taps_off;
+      ADDR_LANE0_ERRORS:     read_value = {lane_overflows0, lane_code_errors0};
+      ADDR_LANE1_ERRORS:     read_value = {lane_overflows1, lane_code_errors1};
+      ADDR_LANE2_ERRORS:     read_value = {lane_overflows2, lane_code_errors2};
+      ADDR_LANE3_ERRORS:     read_value = {lane_overflows3, lane_code_errors3};
+      default:               read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done  <= 1'b0;
+      access_rdata <= '0;
+    end else begin
+      access_done <= access_valid;
+      if (access_valid) begin
+        access_rdata <= access_write ? 16'h0000 : read_value;
+      end
+    end
+  end
+
+endmodule
