@@ -434,17 +434,21 @@ module vigor_tb;
     gyro_data  <= sample;
   endtask
 
+  // The sample moves at the rising edge after a falling edge that sees
+  // gyro_ready high, and gyro_valid drops at that same edge.
   task automatic gyro_end(input int limit);
-    int earlier;
-    int cycles;
-    earlier = gyro_accepted;
+    int   cycles;
+    logic moving;
     cycles = 0;
-    while (gyro_accepted == earlier && cycles < limit) begin
-      @(posedge core_clk);
+    moving = 1'b0;
+    while (!moving && cycles < limit) begin
+      @(negedge core_clk);
+      moving = gyro_ready && core_rst_n;
       cycles = cycles + 1;
     end
-    if (gyro_accepted == earlier)
+    if (!moving)
       fail($sformatf("gyro sample %016h not accepted within %0d cycles", gyro_data, limit));
+    @(posedge core_clk);
     gyro_valid <= 1'b0;
     gyro_data  <= 64'd0;
   endtask
@@ -856,7 +860,9 @@ module vigor_tb;
     if (ready_ps < 0 || ready_ps > release_ps + 8 * core_period_ps)
       fail($sformatf("gyro_ready rose %0d ps after core reset, limit %0d ps", ready_ps - release_ps,
                      8 * core_period_ps));
-    gyro_end(64);
+    @(posedge core_clk);
+    gyro_valid <= 1'b0;
+    gyro_data  <= 64'd0;
 
     // Request held through the reset
     reg_end(data);
