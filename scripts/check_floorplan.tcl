@@ -279,27 +279,31 @@ if {$block_name eq "vigor"} {
         }
     }
 
-    foreach inst $macros {
-        if {![regexp $bank_index_regexp [$inst getName] -> bank]} {
-            fail "no bank number in [$inst getName]"
+    # Banks face each other in pairs: an MX bank below, an R0 bank above the channel.
+    set partners 0
+    foreach lower $macros {
+        if {[$lower getOrient] ni {MX R0}} {
+            fail "[$lower getName] is [$lower getOrient], not MX or R0"
+        }
+        if {[$lower getOrient] ne "MX"} {
             continue
         }
-        set bank_inst($bank) $inst
+        set partner {}
+        foreach upper $macros {
+            set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+            if {[$upper getOrient] eq "R0" && [[$upper getBBox] xMin] == [[$lower getBBox] xMin]
+                && $channel >= $pair_channel_min && $channel <= $pair_channel_max} {
+                set partner $upper
+            }
+        }
+        if {$partner eq {}} {
+            fail "[$lower getName] faces no R0 bank across a 100 um channel"
+        } else {
+            incr partners
+        }
     }
-    foreach bank [array names bank_inst] {
-        if {$bank % 2} {
-            continue
-        }
-        set lower $bank_inst($bank)
-        set upper $bank_inst([expr {$bank + 1}])
-        if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
-            fail "pair $bank/[expr {$bank + 1}] is [$lower getOrient]/[$upper getOrient], not MX/R0"
-        }
-        set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-        if {[[$upper getBBox] xMin] != [[$lower getBBox] xMin] || $channel < $pair_channel_min || $channel > $pair_channel_max} {
-            fail [format "pair %d/%d does not face a %.0f um channel (%.2f um)" $bank [expr {$bank + 1}] \
-                      [expr {($pair_channel_min + $pair_channel_max) / 2}] $channel]
-        }
+    if {2 * $partners != [llength $macros]} {
+        fail "[llength $macros] banks form only $partners face-to-face pairs"
     }
 
     set row [lsort -integer -index 1 [lmap inst $partitions {list $inst [[$inst getBBox] xMin]}]]

@@ -2,6 +2,9 @@
 # floorplan.tcl  Top-level die, partitions, banks and pins
 # ------------------------------------------------------------------
 
+set stage_input build/vigor/synth/synth.v
+source flow/vigor/open.tcl
+
 proc instances_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -125,20 +128,24 @@ set lane_top [expr {$pin_clearance + $lane_height}]
 # ================================================================
 # Bank columns
 # ================================================================
-# Pair p holds banks 2p (lower, MX) and 2p+1 (upper, R0), the neighbours in x[0].
-# A readout beat reads the four banks of one quad (bank[3:2]), pairs 2q and 2q+1,
-# so a quad stays in one column where it can. Quad 0 takes the centre column, right
-# above the crossbar and readout; quads 1 and 2 take the lower two pairs of the
-# west and east columns; quad 3 takes the top pair of each outer column.
+# Each readout bus serves one bank[1:0] and runs through banks c, c+8, c+4 and
+# c+12 to the readout unit, so a pair holds two neighbours on one bus and the
+# bus's second pair sits nearer the readout, which lies above the corridor.
+# Rows count from the bottom of the outer columns.
 #
-#   row       west    centre   east
-#   2 (top)   6       1        7
-#   1         3       0        5
-#   0         2       -        4
-set pair_slots {
-    0 {centre 1}    1 {centre 2}
-    2 {west 0}      3 {west 1}      6 {west 2}
-    4 {east 0}      5 {east 1}      7 {east 2}
+#   row       west       centre     east
+#   2 (top)   0 / 8      5 / 13     1 / 9
+#   1         2 / 10     4 / 12     3 / 11
+#   0         6 / 14     -          7 / 15
+set bank_pairs {
+    {0 8}   west   2
+    {4 12}  centre 1
+    {1 9}   east   2
+    {5 13}  centre 2
+    {2 10}  west   1
+    {6 14}  west   0
+    {3 11}  east   1
+    {7 15}  east   0
 }
 set column_x(centre) [snap_down [expr {$centre_x - $bank_width / 2}] $site_width]
 set column_x(west)   [snap_down [expr {$column_x(centre) - $column_channel - $bank_width}] $site_width]
@@ -151,16 +158,17 @@ foreach inst $banks {
     if {![regexp $bank_index_regexp [$inst getName] -> bank]} {
         error "no bank number in [$inst getName]"
     }
-    set pair [expr {$bank / 2}]
-    lassign [dict get $pair_slots $pair] column row
+    set bank_inst($bank) $inst
+}
+foreach {pair column row} $bank_pairs {
+    lassign $pair lower upper
     set pair_y [snap_down [expr {$stack_top - (3 - $row) * $pair_height - (2 - $row) * $pair_gap}] $row_height]
-    if {$bank % 2 == 0} {
-        place_macro -macro_name [$inst getName] -location [list $column_x($column) $pair_y] -orientation MX -exact
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $column_x($column) [expr {$pair_y + $bank_height + $pair_channel}]] \
-            -orientation R0 -exact
-    }
-    $inst setPlacementStatus FIRM
+    place_macro -macro_name [$bank_inst($lower) getName] -location [list $column_x($column) $pair_y] \
+        -orientation MX -exact
+    place_macro -macro_name [$bank_inst($upper) getName] -location [list $column_x($column) [expr {$pair_y + $bank_height + $pair_channel}]] \
+        -orientation R0 -exact
+    $bank_inst($lower) setPlacementStatus FIRM
+    $bank_inst($upper) setPlacementStatus FIRM
     set stack_bottom($column) [expr {min($stack_bottom($column), $pair_y)}]
 }
 puts [format "Lane band           %.1f um above the partition row" [expr {$stack_bottom(west) - $lane_top}]]
@@ -254,3 +262,11 @@ if {$placed_pins != [llength $port_names]} {
     error "placed $placed_pins of [llength $port_names] pins"
 }
 puts "Pins                $placed_pins on the south edge, [llength $corridor_ports] in the corridor"
+
+# ================================================================
+# Power grid
+# ================================================================
+source flow/vigor/power.tcl
+
+write_db build/vigor/1_floorplan.odb
+write_def build/vigor/1_floorplan.def

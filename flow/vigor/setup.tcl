@@ -78,10 +78,19 @@ set bank_m5_pitch     24.0
 # Placement and timing
 # ================================================================
 set place_density     0.68
-set timing_derate     0.05
 set dont_use          {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                        sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin      0.05
 set hold_margin       0.10
 set threads           4
+
+# ================================================================
+# Clock trees
+# ================================================================
+set clock_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer sg13g2_buf_16
+set bank_leaf_buffer  sg13g2_buf_16
+set cluster_size      16
+set cluster_diameter  80
+set buffer_distance   400

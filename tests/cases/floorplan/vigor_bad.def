@@ -14,7 +14,7 @@ COMPONENTS 21 ;
     - gen_bank\[13\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 20640 2283400 ) N ;
     - gen_bank\[14\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1930080 1992060 ) FS ;
     - gen_bank\[15\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1930080 2283400 ) N ;
-    - gen_bank\[1\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 975360 1784440 ) N ;
+    - gen_bank\[1\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 975360 1784440 ) FS ;
     - gen_bank\[2\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 975360 1992060 ) FS ;
     - gen_bank\[3\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 975360 2283400 ) N ;
     - gen_bank\[4\].u_bank.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 20640 994140 ) FS ;
