@@ -831,7 +831,6 @@ module vigor_tb;
   task automatic reset_min_together();
     logic [15:0] data;
     longint      release_ps;
-    longint      ready_ps;
 
     // Random start, then every reset at its minimum length
     core_cycles($urandom_range(40, 3));
@@ -850,19 +849,7 @@ module vigor_tb;
     join
     release_ps = now_ps();
 
-    // Gyro sample offered since the first cycle
-    ready_ps = -1;
-    while (ready_ps < 0 && now_ps() < release_ps + 64 * core_period_ps) begin
-      @(negedge core_clk);
-      if (gyro_ready)
-        ready_ps = now_ps();
-    end
-    if (ready_ps < 0 || ready_ps > release_ps + 8 * core_period_ps)
-      fail($sformatf("gyro_ready rose %0d ps after core reset, limit %0d ps", ready_ps - release_ps,
-                     8 * core_period_ps));
-    @(posedge core_clk);
-    gyro_valid <= 1'b0;
-    gyro_data  <= 64'd0;
+    gyro_after_reset(release_ps);
 
     // Request held through the reset
     reg_end(data);
@@ -874,6 +861,24 @@ module vigor_tb;
     reg_write_word(ADDR_CTRL, CTRL_GYRO_EN);
     reg_expect(ADDR_STATUS, STATUS_POSE, STATUS_POSE, "gyro sample of the first cycle");
     reg_write_word(ADDR_CTRL, 16'd0);
+  endtask
+
+  // A sample offered through a core reset moves once gyro_ready rises,
+  // which must be within 8 core_clk cycles of the release
+  task automatic gyro_after_reset(input longint release_ps);
+    longint ready_ps;
+    ready_ps = -1;
+    while (ready_ps < 0 && now_ps() < release_ps + 64 * core_period_ps) begin
+      @(negedge core_clk);
+      if (gyro_ready && core_rst_n)
+        ready_ps = now_ps();
+    end
+    if (ready_ps < 0 || ready_ps > release_ps + 8 * core_period_ps)
+      fail($sformatf("gyro_ready rose %0d ps after core reset, limit %0d ps", ready_ps - release_ps,
+                     8 * core_period_ps));
+    @(posedge core_clk);
+    gyro_valid <= 1'b0;
+    gyro_data  <= 64'd0;
   endtask
 
   task automatic check_reset_values(input string context_text);
@@ -929,8 +934,17 @@ module vigor_tb;
         #((offset * step_ps) / 1000.0);
         seen = reg_ack_seen && (reg_request_ps <= now_ps());
         assert_resets(mask);
-        #(CORE_RESET_PS / 1000.0);
-        release_resets(mask);
+        if (kind == 0) begin
+          fork
+            #(CORE_RESET_PS / 1000.0);
+            gyro_begin(64'(iteration));
+          join
+          release_resets(mask);
+          gyro_after_reset(now_ps());
+        end else begin
+          #(REG_RESET_PS / 1000.0);
+          release_resets(mask);
+        end
         reg_end(data);
 
         // A core reset clears FRAMES; a request still held is performed after it
