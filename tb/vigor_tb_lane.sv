@@ -146,9 +146,9 @@ module vigor_tb_lane #(
   // Row CRC
   // ==================================================================
 
-  function automatic logic [7:0] crc8(input logic [63:0] bytes, input int count);
+  function automatic logic [7:0] crc8(input logic [63:0] bytes, input int count, input logic [7:0] start);
     logic [7:0] crc;
-    crc = 8'h00;
+    crc = start;
     for (int j = 0; j < count; j++) begin
       crc = crc ^ bytes[8 * j +: 8];
       for (int b = 0; b < 8; b++)
@@ -163,26 +163,13 @@ module vigor_tb_lane #(
 
   initial begin
     encoder_fault = 1'b0;
-    if (crc8_string_check() != 8'hF4)
+    if (crc8(64'h39, 1, crc8(64'h3837363534333231, 8, 8'h00)) != 8'hF4)
       encoder_fault = 1'b1;
     if (encode(8'hBC, 1'b1, 1'b0) != {1'b1, 10'h17C} || encode(8'hBC, 1'b1, 1'b1) != {1'b0, 10'h283})
       encoder_fault = 1'b1;
     if (encode(8'hB5, 1'b0, 1'b0) != {1'b0, 10'h155} || encode(8'h1C, 1'b1, 1'b0) != {1'b0, 10'h0BC})
       encoder_fault = 1'b1;
   end
-
-  function automatic logic [7:0] crc8_string_check();
-    logic [7:0] crc;
-    byte        text [9];
-    text = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
-    crc = 8'h00;
-    foreach (text[j]) begin
-      crc = crc ^ text[j];
-      for (int b = 0; b < 8; b++)
-        crc = crc[7] ? ((crc << 1) ^ 8'h07) : (crc << 1);
-    end
-    return crc;
-  endfunction
 
   // ==================================================================
   // Frame state
@@ -261,7 +248,7 @@ module vigor_tb_lane #(
       else begin
         if (column == 0) begin
           row_stripe = fetch_stripe;
-          row_crc    = crc8(row_stripe, 8);
+          row_crc    = crc8(row_stripe, 8, 8'h00);
           next_row   = row + 1;
         end
         control = 1'b0;
