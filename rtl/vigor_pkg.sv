@@ -8,7 +8,7 @@ package vigor_pkg;
   // Sizing
   // ----------------------------------------------------------------
 
-  localparam int PHOTON_SLOTS   = 2;
+  localparam int PHOTON_SLOTS   = 3;
   localparam int LANES          = 4;
 
   // ----------------------------------------------------------------
