@@ -50,7 +50,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_def $def_file
+# The kit writes two via rules as "ViaRULE", which the LEF reader skips, so
+# vias that use them are dropped; no check here looks at vias.
+read_def -continue_on_errors $def_file
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

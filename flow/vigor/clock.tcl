@@ -73,6 +73,13 @@ set_dont_touch $leaves
 # ================================================================
 # The partitions' clock pins carry their own tree's latency in their timing
 # views, and the tree balances the other sinks against it.
+# A lane clock only crosses the pin clearance into its partition, where the
+# partition's own tree starts; a buffer for it would find rows only far away.
+set lane_clock_nets {}
+foreach port [get_ports lane_clk*] {
+    lappend lane_clock_nets [get_full_name [get_nets -of_objects $port]]
+}
+set_cts_config -skip_nets $lane_clock_nets
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance {*}$tool_cts_options

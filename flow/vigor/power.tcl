@@ -37,7 +37,7 @@ add_pdn_connect -grid lane_grid -layers {TopMetal1 TopMetal2}
 # ================================================================
 # Banks
 # ================================================================
-define_pdn_grid -macro -name bank_grid -cells $bank_master -grid_over_pg_pins -halo [list $macro_halo $macro_halo]
+define_pdn_grid -macro -name bank_grid -cells $bank_master -grid_over_pg_pins
 add_pdn_stripe -grid bank_grid -layer Metal5 -width $bank_m5_width -pitch $bank_m5_pitch \
     -offset [expr {$bank_m5_pitch / 4}]
 add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
