@@ -1,0 +1,234 @@
+// ------------------------------------------------------------------
+// vigor_crossbar.sv  Slot skid buffers, tap expansion, bank arbiters
+// ------------------------------------------------------------------
+
+module vigor_crossbar
+  import vigor_pkg::*;
+#(
+  localparam int SLOTS = LANES * PHOTON_SLOTS
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [2:0]                    weight_shift,
+
+  input  logic [SLOTS-1:0]              photon_valid,
+  output logic [SLOTS-1:0]              photon_ready,
+  input  logic [SLOTS*PHOTON_WIDTH-1:0] photon_data,
+
+  output logic [15:0]                   tap_valid,
+  output logic [15:0][8:0]              tap_word,
+  output logic [15:0][1:0]              tap_field,
+  output logic [15:0][15:0]             tap_value,
+  input  logic [15:0]                   tap_credit,
+
+  output logic [5:0]                    count_taps_off,
+  output logic                          empty
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // Taps are stored at position {y[0], x[0]} of their pixel, which is
+  // {bank[3], bank[0]}, so each bank reads one fixed position of a slot
+  typedef struct packed {
+    logic [8:0]  word;
+    logic [1:0]  field;
+    logic [15:0] value;
+  } tap_t;
+
+  typedef struct packed {
+    logic [15:0]     mask;
+    tap_t [3:0]      tap;
+  } entry_t;
+
+  entry_t [SLOTS-1:0]  incoming;
+  logic   [SLOTS-1:0]  [3:0] incoming_off;
+  logic   [SLOTS-1:0][15:0] head_mask;
+  tap_t   [SLOTS-1:0][3:0]  head_tap;
+  logic   [SLOTS-1:0][15:0] spare_mask;
+  tap_t   [SLOTS-1:0][3:0]  spare_tap;
+  logic   [15:0][SLOTS-1:0] grant;
+  logic   [SLOTS-1:0][15:0] grant_column;
+
+  // ----------------------------------------------------------------
+  // Tap expansion
+  // ----------------------------------------------------------------
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      photon_t     photon;
+      logic [10:0] column;
+      logic [9:0]  row;
+      logic [8:0]  weight;
+      logic        on_image;
+      logic [3:0]  bank;
+
+      photon          = photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
+      incoming[s]     = '0;
+      incoming_off[s] = '0;
+      for (int p = 0; p < 4; p++) begin
+        column = {photon.x[X_WIDTH-1], photon.x} + 11'(p[0] ^ photon.x[0]);
+        row    = {photon.y[Y_WIDTH-1], photon.y} + 10'(p[1] ^ photon.y[0]);
+        case ({p[1] ^ photon.y[0], p[0] ^ photon.x[0]})
+          2'b00:   weight = photon.w00;
+          2'b01:   weight = photon.w10;
+          2'b10:   weight = photon.w01;
+          default: weight = photon.w11;
+        endcase
+        on_image = (column[10:8] == 3'd0) & (row[9:7] == 3'd0);
+        bank   = {row[0], column[2] ^ row[1], column[1:0]};
+
+        incoming[s].mask[bank]    = (weight != 9'd0) & on_image;
+        incoming_off[s][p]        = (weight != 9'd0) & ~on_image;
+        incoming[s].tap[p].word   = {row[6:1], column[7:5]};
+        incoming[s].tap[p].field  = column[4:3];
+        incoming[s].tap[p].value  = 16'({7'd0, weight} << weight_shift);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Skid buffers
+  // ----------------------------------------------------------------
+
+  // The head feeds the arbiters and keeps one pending bit per bank; the
+  // spare takes the photon that arrives while the head waits for grants
+  logic [SLOTS-1:0] accept;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic head_busy;
+    logic spare_busy;
+    logic retire;
+    logic head_stays;
+    logic push;
+
+    assign accept[s]  = photon_valid[s] & photon_ready[s];
+    assign push       = accept[s] & (incoming[s].mask != 16'd0);
+    assign head_busy  = head_mask[s] != 16'd0;
+    assign spare_busy = spare_mask[s] != 16'd0;
+    assign retire     = head_busy & ((head_mask[s] & ~grant_column[s]) == 16'd0);
+    assign head_stays = head_busy & ~retire;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_mask[s]    <= '0;
+        spare_mask[s]   <= '0;
+        photon_ready[s] <= 1'b0;
+      end else begin
+        if (head_stays)
+          head_mask[s] <= head_mask[s] & ~grant_column[s];
+        else if (spare_busy)
+          head_mask[s] <= spare_mask[s];
+        else
+          head_mask[s] <= push ? incoming[s].mask : 16'd0;
+
+        if (head_stays ^ spare_busy)
+          spare_mask[s] <= push ? incoming[s].mask : 16'd0;
+
+        photon_ready[s] <= ~((head_stays & spare_busy) | ((head_stays ^ spare_busy) & push));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (~head_stays)
+        head_tap[s] <= spare_busy ? spare_tap[s] : incoming[s].tap;
+      if (~(head_stays & spare_busy))
+        spare_tap[s] <= incoming[s].tap;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Bank arbiters
+  // ----------------------------------------------------------------
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    localparam int POSITION = 2 * ((b >> 3) & 1) + (b & 1);
+
+    logic [SLOTS-1:0] request;
+    logic [SLOTS-1:0] preferred;
+    logic [SLOTS-1:0] pick;
+    logic [SLOTS-1:0] upper;
+    logic [SLOTS-1:0] priority_mask;
+    logic [2:0]       credit;
+    logic             credit_ok;
+    logic             granted;
+    tap_t             selected;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_request
+      assign request[s] = head_mask[s][b];
+    end
+
+    // Round robin: prefer slots above the last grant, else the lowest
+    assign upper     = request & priority_mask;
+    assign preferred = (upper != '0) ? upper : request;
+    assign pick      = preferred & (~preferred + 1'b1);
+    assign credit_ok = credit != 3'd0;
+    assign grant[b]  = credit_ok ? pick : '0;
+    assign granted   = credit_ok & (request != '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        priority_mask <= '0;
+        credit        <= 3'(QUEUE_DEPTH);
+        tap_valid[b]  <= 1'b0;
+      end else begin
+        if (granted)
+          priority_mask <= ~((grant[b] << 1) - 1'b1);
+        credit       <= credit - 3'(granted) + 3'(tap_credit[b]);
+        tap_valid[b] <= granted;
+      end
+    end
+
+    // ----------------------------------------------------------------
+    // Channel register
+    // ----------------------------------------------------------------
+
+    always_comb begin
+      selected = '0;
+      for (int s = 0; s < SLOTS; s++)
+        selected = selected | (head_tap[s][POSITION] & {$bits(tap_t){grant[b][s]}});
+    end
+
+    always_ff @(posedge clk) begin
+      tap_word[b]  <= selected.word;
+      tap_field[b] <= selected.field;
+      tap_value[b] <= selected.value;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      for (int b = 0; b < 16; b++)
+        grant_column[s][b] = grant[b][s];
+  end
+
+  // ----------------------------------------------------------------
+  // Off-image count and status
+  // ----------------------------------------------------------------
+
+  logic [SLOTS-1:0][2:0] slot_off;
+  logic [5:0]            off_total;
+
+  always_comb begin
+    off_total = '0;
+    for (int s = 0; s < SLOTS; s++)
+      off_total = off_total + 6'(slot_off[s]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_off       <= '0;
+      count_taps_off <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++)
+        slot_off[s] <= accept[s] ? 3'($countones(incoming_off[s])) : 3'd0;
+      count_taps_off <= off_total;
+    end
+  end
+
+  always_comb begin
+    empty = tap_valid == 16'd0;
+    for (int s = 0; s < SLOTS; s++)
+      empty = empty & (head_mask[s] == 16'd0) & (spare_mask[s] == 16'd0);
+  end
+
+endmodule
