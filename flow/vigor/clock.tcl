@@ -65,6 +65,7 @@ foreach bank [$block getInsts] {
     lappend leaves [$leaf getName]
     puts "bank $index  leaf drives the bank and [expr {[llength $sinks] - 1}] capture flops"
 }
+global_connect
 detailed_placement
 set_dont_touch $leaves
 
