@@ -66,11 +66,11 @@ foreach inst [$block getInsts] {
 set bank_area [expr {16 * $bank_width * $bank_height}]
 set lane_area [expr {4 * $lane_width * $lane_height}]
 
-# Area rule: the top's cells and banks fill the core outside the partitions to the target.
+# Height from the area rule, cells and banks over the core outside the partitions
 set core_needed    [expr {($cell_area + $bank_area) / $utilization + $lane_area}]
 set height_by_area [expr {sqrt($core_needed / $aspect_ratio) + 2 * $edge_margin_y}]
 
-# Arrangement rule: partition row and bank columns side by side, lane band and stack above
+# Height from the arrangement of the partition row, lane band and bank columns
 set row_width     [expr {4 * $lane_width + 2 * $lane_channel + $corridor_width}]
 set column_width  [expr {3 * $bank_width + 2 * $column_channel}]
 set pair_height   [expr {2 * $bank_height + $pair_channel}]
