@@ -428,19 +428,23 @@ module vigor_tb;
     if (gyro_take && core_rst_n)
       gyro_accepted = gyro_accepted + 1;
 
+  // The gyro port is driven on falling edges, half a cycle away from the
+  // edge that takes the sample, so the order of events at the rising edge
+  // cannot decide what the block sees.
   task automatic gyro_begin(input logic [63:0] sample);
-    @(posedge core_clk);
+    @(negedge core_clk);
     gyro_valid <= 1'b1;
     gyro_data  <= sample;
   endtask
 
   // The sample moves at the rising edge after a falling edge that sees
-  // gyro_ready high, and gyro_valid drops at that same edge.
+  // gyro_ready high, the falling edge that raised gyro_valid included, and
+  // gyro_valid drops at the next falling edge.
   task automatic gyro_end(input int limit);
     int   cycles;
     logic moving;
     cycles = 0;
-    moving = 1'b0;
+    moving = gyro_ready && core_rst_n;
     while (!moving && cycles < limit) begin
       @(negedge core_clk);
       moving = gyro_ready && core_rst_n;
@@ -449,6 +453,7 @@ module vigor_tb;
     if (!moving)
       fail($sformatf("gyro sample %016h not accepted within %0d cycles", gyro_data, limit));
     @(posedge core_clk);
+    @(negedge core_clk);
     gyro_valid <= 1'b0;
     gyro_data  <= 64'd0;
   endtask
@@ -877,6 +882,7 @@ module vigor_tb;
       fail($sformatf("gyro_ready rose %0d ps after core reset, limit %0d ps", ready_ps - release_ps,
                      8 * core_period_ps));
     @(posedge core_clk);
+    @(negedge core_clk);
     gyro_valid <= 1'b0;
     gyro_data  <= 64'd0;
   endtask
