@@ -9,7 +9,8 @@ module vigor_bank (
   input  logic        tap_valid,
   input  logic [8:0]  tap_word,
   input  logic [1:0]  tap_field,
-  input  logic [15:0] tap_value,
+  input  logic [8:0]  tap_weight,
+  input  logic [2:0]  tap_shift,
   output logic        tap_credit,
 
   input  logic        op_valid,
@@ -30,7 +31,8 @@ module vigor_bank (
 
   logic [8:0]  queue_word  [QUEUE_DEPTH];
   logic [1:0]  queue_field [QUEUE_DEPTH];
-  logic [15:0] queue_value [QUEUE_DEPTH];
+  logic [8:0]  queue_weight [QUEUE_DEPTH];
+  logic [2:0]  queue_shift [QUEUE_DEPTH];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -40,7 +42,8 @@ module vigor_bank (
     if (tap_valid) begin
       queue_word[queue_tail]  <= tap_word;
       queue_field[queue_tail] <= tap_field;
-      queue_value[queue_tail] <= tap_value;
+      queue_weight[queue_tail] <= tap_weight;
+      queue_shift[queue_tail]  <= tap_shift;
     end
   end
 
@@ -119,13 +122,13 @@ module vigor_bank (
   logic [15:0] sum;
   logic        add_write;
 
-  assign add_write = modify_valid & ~modify_clear;
+  // Clear writes and read-and-clear write zero to the whole word
+  assign add_write  = modify_valid & ~modify_clear;
+  assign write_data = {4{add_write ? sum : 16'd0}};
 
   always_comb begin
-    for (int f = 0; f < 4; f++) begin
-      write_data[16*f +: 16] = add_write ? sum : 16'd0;
+    for (int f = 0; f < 4; f++)
       write_mask[16*f +: 16] = {16{~add_write | (modify_field == 2'(f))}};
-    end
   end
 
   vigor_sram_1p u_sram (
@@ -153,7 +156,7 @@ module vigor_bank (
     read_clear <= issue_op;
     read_word  <= issue_word;
     read_field <= queue_field[queue_head];
-    read_value <= queue_value[queue_head];
+    read_value <= 16'({7'd0, queue_weight[queue_head]} << queue_shift[queue_head]);
   end
 
   // Read data is captured straight from the macro pins: clock-to-Q leaves

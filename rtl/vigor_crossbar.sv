@@ -18,7 +18,8 @@ module vigor_crossbar
   output logic [15:0]                   tap_valid,
   output logic [15:0][8:0]              tap_word,
   output logic [15:0][1:0]              tap_field,
-  output logic [15:0][15:0]             tap_value,
+  output logic [15:0][8:0]              tap_weight,
+  output logic [15:0][2:0]              tap_shift,
   input  logic [15:0]                   tap_credit,
 
   output logic [5:0]                    count_taps_off,
@@ -28,26 +29,31 @@ module vigor_crossbar
   localparam int QUEUE_DEPTH = 4;
 
   // Taps are stored at position {y[0], x[0]} of their pixel, which is
-  // {bank[3], bank[0]}, so each bank reads one fixed position of a slot
+  // {bank[3], bank[0]}, so each bank reads one fixed position of a slot.
+  // The weight shift is kept with the photon and applied at the bank.
   typedef struct packed {
-    logic [8:0]  word;
-    logic [1:0]  field;
-    logic [15:0] value;
+    logic [8:0] word;
+    logic [1:0] field;
+    logic [8:0] weight;
   } tap_t;
 
   typedef struct packed {
     logic [15:0]     mask;
+    logic [2:0]      shift;
     tap_t [3:0]      tap;
   } entry_t;
 
-  entry_t [SLOTS-1:0]  incoming;
-  logic   [SLOTS-1:0]  [3:0] incoming_off;
-  logic   [SLOTS-1:0][15:0] head_mask;
-  tap_t   [SLOTS-1:0][3:0]  head_tap;
-  logic   [SLOTS-1:0][15:0] spare_mask;
-  tap_t   [SLOTS-1:0][3:0]  spare_tap;
-  logic   [15:0][SLOTS-1:0] grant;
-  logic   [SLOTS-1:0][15:0] grant_column;
+  photon_t [SLOTS-1:0]       spare;
+  logic    [SLOTS-1:0][2:0]  spare_shift;
+  logic    [SLOTS-1:0]       spare_valid;
+  entry_t  [SLOTS-1:0]       expanded;
+  logic    [SLOTS-1:0][3:0]  expanded_off;
+  logic    [SLOTS-1:0][15:0] head_mask;
+  logic    [SLOTS-1:0][2:0]  head_shift;
+  tap_t    [SLOTS-1:0][3:0]  head_tap;
+  logic    [SLOTS-1:0]       move;
+  logic    [15:0][SLOTS-1:0] grant;
+  logic    [SLOTS-1:0][15:0] grant_column;
 
   // ----------------------------------------------------------------
   // Tap expansion
@@ -62,9 +68,10 @@ module vigor_crossbar
       logic        on_image;
       logic [3:0]  bank;
 
-      photon          = photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
-      incoming[s]     = '0;
-      incoming_off[s] = '0;
+      photon             = spare[s];
+      expanded[s]        = '0;
+      expanded[s].shift  = spare_shift[s];
+      expanded_off[s]    = '0;
       for (int p = 0; p < 4; p++) begin
         column = {photon.x[X_WIDTH-1], photon.x} + 11'(p[0] ^ photon.x[0]);
         row    = {photon.y[Y_WIDTH-1], photon.y} + 10'(p[1] ^ photon.y[0]);
@@ -75,13 +82,13 @@ module vigor_crossbar
           default: weight = photon.w11;
         endcase
         on_image = (column[10:8] == 3'd0) & (row[9:7] == 3'd0);
-        bank   = {row[0], column[2] ^ row[1], column[1:0]};
+        bank     = {row[0], column[2] ^ row[1], column[1:0]};
 
-        incoming[s].mask[bank]    = (weight != 9'd0) & on_image;
-        incoming_off[s][p]        = (weight != 9'd0) & ~on_image;
-        incoming[s].tap[p].word   = {row[6:1], column[7:5]};
-        incoming[s].tap[p].field  = column[4:3];
-        incoming[s].tap[p].value  = 16'({7'd0, weight} << weight_shift);
+        expanded[s].mask[bank]    = (weight != 9'd0) & on_image;
+        expanded_off[s][p]        = (weight != 9'd0) & ~on_image;
+        expanded[s].tap[p].word   = {row[6:1], column[7:5]};
+        expanded[s].tap[p].field  = column[4:3];
+        expanded[s].tap[p].weight = weight;
       end
     end
   end
@@ -90,49 +97,38 @@ module vigor_crossbar
   // Skid buffers
   // ----------------------------------------------------------------
 
-  // The head feeds the arbiters and keeps one pending bit per bank; the
-  // spare takes the photon that arrives while the head waits for grants
-  logic [SLOTS-1:0] accept;
-
+  // A photon is captured raw in the spare and expanded on its way to the
+  // head, which feeds the arbiters and keeps one pending bit per bank.
+  // Ready is registered as the spare's next empty flag.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic head_busy;
-    logic spare_busy;
-    logic retire;
-    logic head_stays;
-    logic push;
+    logic accept;
+    logic spare_next;
 
-    assign accept[s]  = photon_valid[s] & photon_ready[s];
-    assign push       = accept[s] & (incoming[s].mask != 16'd0);
-    assign head_busy  = head_mask[s] != 16'd0;
-    assign spare_busy = spare_mask[s] != 16'd0;
-    assign retire     = head_busy & ((head_mask[s] & ~grant_column[s]) == 16'd0);
-    assign head_stays = head_busy & ~retire;
+    assign accept     = photon_valid[s] & photon_ready[s];
+    assign move[s]    = spare_valid[s] & ((head_mask[s] & ~grant_column[s]) == 16'd0);
+    assign spare_next = accept | (spare_valid[s] & ~move[s]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_mask[s]    <= '0;
-        spare_mask[s]   <= '0;
+        spare_valid[s]  <= 1'b0;
         photon_ready[s] <= 1'b0;
       end else begin
-        if (head_stays)
-          head_mask[s] <= head_mask[s] & ~grant_column[s];
-        else if (spare_busy)
-          head_mask[s] <= spare_mask[s];
-        else
-          head_mask[s] <= push ? incoming[s].mask : 16'd0;
-
-        if (head_stays ^ spare_busy)
-          spare_mask[s] <= push ? incoming[s].mask : 16'd0;
-
-        photon_ready[s] <= ~((head_stays & spare_busy) | ((head_stays ^ spare_busy) & push));
+        head_mask[s]    <= move[s] ? expanded[s].mask : head_mask[s] & ~grant_column[s];
+        spare_valid[s]  <= spare_next;
+        photon_ready[s] <= ~spare_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (~head_stays)
-        head_tap[s] <= spare_busy ? spare_tap[s] : incoming[s].tap;
-      if (~(head_stays & spare_busy))
-        spare_tap[s] <= incoming[s].tap;
+      if (accept) begin
+        spare[s]       <= photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
+        spare_shift[s] <= weight_shift;
+      end
+      if (move[s]) begin
+        head_shift[s] <= expanded[s].shift;
+        head_tap[s]   <= expanded[s].tap;
+      end
     end
   end
 
@@ -152,6 +148,7 @@ module vigor_crossbar
     logic             credit_ok;
     logic             granted;
     tap_t             selected;
+    logic [2:0]       selected_shift;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_request
       assign request[s] = head_mask[s][b];
@@ -178,20 +175,21 @@ module vigor_crossbar
       end
     end
 
-    // ----------------------------------------------------------------
     // Channel register
-    // ----------------------------------------------------------------
-
     always_comb begin
-      selected = '0;
-      for (int s = 0; s < SLOTS; s++)
-        selected = selected | (head_tap[s][POSITION] & {$bits(tap_t){grant[b][s]}});
+      selected       = '0;
+      selected_shift = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        selected       = selected | (head_tap[s][POSITION] & {$bits(tap_t){grant[b][s]}});
+        selected_shift = selected_shift | (head_shift[s] & {3{grant[b][s]}});
+      end
     end
 
     always_ff @(posedge clk) begin
-      tap_word[b]  <= selected.word;
-      tap_field[b] <= selected.field;
-      tap_value[b] <= selected.value;
+      tap_word[b]   <= selected.word;
+      tap_field[b]  <= selected.field;
+      tap_weight[b] <= selected.weight;
+      tap_shift[b]  <= selected_shift;
     end
   end
 
@@ -220,7 +218,7 @@ module vigor_crossbar
       count_taps_off <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++)
-        slot_off[s] <= accept[s] ? 3'($countones(incoming_off[s])) : 3'd0;
+        slot_off[s] <= move[s] ? 3'($countones(expanded_off[s])) : 3'd0;
       count_taps_off <= off_total;
     end
   end
@@ -228,7 +226,7 @@ module vigor_crossbar
   always_comb begin
     empty = tap_valid == 16'd0;
     for (int s = 0; s < SLOTS; s++)
-      empty = empty & (head_mask[s] == 16'd0) & (spare_mask[s] == 16'd0);
+      empty = empty & (head_mask[s] == 16'd0) & ~spare_valid[s];
   end
 
 endmodule
