@@ -203,24 +203,31 @@ module vigor_crossbar
   // Off-image count and status
   // ----------------------------------------------------------------
 
+  // Counted from the spare in every cycle and added when the photon moves,
+  // which keeps the grants out of the count's path
   logic [SLOTS-1:0][2:0] slot_off;
+  logic [SLOTS-1:0]      moved;
   logic [5:0]            off_total;
 
   always_comb begin
     off_total = '0;
     for (int s = 0; s < SLOTS; s++)
-      off_total = off_total + 6'(slot_off[s]);
+      off_total = off_total + (moved[s] ? 6'(slot_off[s]) : 6'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_off       <= '0;
+      moved          <= '0;
       count_taps_off <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++)
-        slot_off[s] <= move[s] ? 3'($countones(expanded_off[s])) : 3'd0;
+      moved          <= move;
       count_taps_off <= off_total;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      slot_off[s] <= 3'($countones(expanded_off[s]));
   end
 
   always_comb begin

@@ -53,7 +53,8 @@ module vigor_readout (
         frame_count <= '0;
       else if (frame_end)
         frame_count <= frame_count + 16'd1;
-      frames_reached <= (frames != 16'd0) & (frame_count + 16'(frame_end) + 16'd1 == frames);
+      frames_reached <= (frames != 16'd0)
+                      & (frame_end ? (frame_count + 16'd2 == frames) : (frame_count + 16'd1 == frames));
     end
   end
 
