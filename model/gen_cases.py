@@ -474,6 +474,7 @@ def sof():
     for fault, lane, row in faults:
         case.frame(sparse(), fault, lane, row)
     case.drain()
+    case.check_lane_errors()
 
     # Disabled frame
     case.write(CTRL, 0)

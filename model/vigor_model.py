@@ -399,6 +399,7 @@ class Integrator:
         self.photons = 0
         self.taps_off = 0
         self.code_errors_known = [True] * LANES
+        self.code_errors = [0] * LANES
 
     def count(self, address, amount=1):
         self.counters[address] = min(COUNTER_MAX, self.counters[address] + amount)
@@ -438,7 +439,8 @@ class Integrator:
                 status |= STATUS_PENDING
             return status
 
-        # Lane error counts read 0 wherever a case checks them in full
+        if LANE0_ERRORS <= address < LANE0_ERRORS + LANES:
+            return self.code_errors[address - LANE0_ERRORS] & 0xFF
         return 0
 
     def weight_shift(self):
@@ -453,11 +455,15 @@ class Integrator:
 
     def lane_reset(self, lane):
         self.code_errors_known[lane] = True
+        self.code_errors[lane] = 0
 
     def lane_fault(self, fault, lane):
-        # The count after an invalid code depends on how the decoder recovers its
-        # running disparity, which the specification leaves open
-        if fault in (FAULT_CORRUPT_SOF, FAULT_SYMBOL):
+        # An invalid code in place of the emptied stripe's first byte (D.0.0, which
+        # leaves the running disparity as it was) is exactly one symbol error. In place
+        # of an SOF, which changes the disparity, the count depends on later symbols.
+        if fault == FAULT_SYMBOL:
+            self.code_errors[lane] += 1
+        elif fault == FAULT_CORRUPT_SOF:
             self.code_errors_known[lane] = False
         elif fault == FAULT_LANE_RESET:
             self.lane_reset(lane)

@@ -174,4 +174,15 @@ module vigor_tb_regs (
     sampled_ack = reg_ack;
   end
 
+  // Outputs launched by reg_clk
+  longint clock_rise_ps = 0;
+
+  always @(posedge reg_clk)
+    clock_rise_ps = now_ps();
+
+  always @(reg_ack or reg_rdata)
+    if (armed && !port_reset && now_ps() != clock_rise_ps && now_ps() > reset_fall_ps)
+      fail($sformatf("reg_ack or reg_rdata changed %0d ps after a rising edge of reg_clk",
+                     now_ps() - clock_rise_ps));
+
 endmodule
