@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# checks.mk  Lane partition targets that sign-off does not measure
+# ------------------------------------------------------------------
+
+LANE_DIR  ?= build/vigor_lane
+OPENROAD  ?= openroad -no_init -exit
+
+# Floorplan, clock trees and Gray pointers of the routed partition
+lane-check: $(LANE_DIR)/vigor_lane.def $(LANE_DIR)/vigor_lane.spef
+	BLOCK=vigor_lane DEF=$(LANE_DIR)/vigor_lane.def $(OPENROAD) scripts/check_floorplan.tcl
+	for corner in slow fast; do \
+	    DEF=$(LANE_DIR)/vigor_lane.def SPEF=$(LANE_DIR)/vigor_lane.spef CORNER=$$corner \
+	        $(OPENROAD) scripts/check_lane_timing.tcl || exit 1; \
+	done
+
+# The timing check must reject a layout whose Gray bit arrives late.
+lane-check-faults: $(LANE_DIR)/vigor_lane.def
+	DEF=$(LANE_DIR)/vigor_lane.def BAD_DEF=$(LANE_DIR)/far_sync.def $(OPENROAD) tests/cases/lane_timing/far_sync.tcl
+	if DEF=$(LANE_DIR)/far_sync.def SPEF= CORNER=slow $(OPENROAD) scripts/check_lane_timing.tcl \
+	        > $(LANE_DIR)/far_sync.log 2>&1; then \
+	    echo "check_lane_timing.tcl passed a layout with a late Gray bit"; exit 1; \
+	fi
+	grep "write_gray bits reach their synchronizers" $(LANE_DIR)/far_sync.log
+
+.PHONY: lane-check lane-check-faults
