@@ -22,19 +22,19 @@ LANE_FLOW    := $(wildcard flow/vigor_lane/*.tcl) tools/pnr_options.tcl constrai
 # ================================================================
 # Synthesis
 # ================================================================
-$(LANE_DIR)/synth/sources.f: $(LANE_DESIGN)
+$(LANE_DIR)/synth/sources.f: $(call content,lane-design,$(LANE_DESIGN))
 	mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(LANE_DESIGN)"))["files"]))' > $@
 
-$(LANE_DIR)/synth/synth.v: $(LANE_DIR)/synth/sources.f $(LANE_RTL) constraints/vigor_lane.func.sdc tools/synth.tcl
-	$(SYNTH) tools/synth.tcl vigor_lane $< constraints/vigor_lane.func.sdc $(LANE_DIR)/synth $(THREADS) $(LANE_MACRO) \
+$(LANE_DIR)/synth/synth.v: $(call content,lane-synth,$(LANE_DESIGN) $(LANE_RTL) constraints/vigor_lane.func.sdc tools/synth.tcl) $(LANE_DIR)/synth/sources.f
+	$(SYNTH) tools/synth.tcl vigor_lane $(LANE_DIR)/synth/sources.f constraints/vigor_lane.func.sdc $(LANE_DIR)/synth $(THREADS) $(LANE_MACRO) \
 	    > $(LANE_DIR)/synth/synth.log 2>&1 || { tail -20 $(LANE_DIR)/synth/synth.log; exit 1; }
 	grep FLOW-040 $(LANE_DIR)/synth/synth.log
 
 # ================================================================
 # Layout
 # ================================================================
-$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/synth/synth.v $(LANE_FLOW)
+$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/synth/synth.v $(call content,lane-flow,$(LANE_FLOW))
 	$(call LANE_STAGE,floorplan)
 
 $(LANE_DIR)/2_place.odb: $(LANE_DIR)/1_floorplan.odb
