@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# Makefile  Vigor-SAI build, checks and sign-off
+# ------------------------------------------------------------------
+
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+all: lane top
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+
+# A stage depends on a stamp that changes only when the content of its
+# inputs changes, so a new checkout or a touched file redoes nothing.
+STAMPS  := build/stamps
+content = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).sum
+
+define stamp_rule
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D); cat $(2) | md5sum > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ==================================================================
+# Levels
+# ==================================================================
+
+include tools/vigor_lane.mk
+include flow/vigor_lane/checks.mk
+-include tools/vigor.mk
+include tools/scan_sim.mk
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+OUT := build/signoff-runs
+TOP_PLACED_DEF ?= build/vigor/2_place.def
+
+$(LANE_DIR)/2_place.def: $(LANE_DIR)/2_place.odb
+
+# Sources alone: the locked limits, the design files and every bench run
+bench:
+	$(SIGNOFF) run signoff/vigor.toml --only lock,design,bench --out $(OUT)/vigor-bench
+	$(SIGNOFF) run signoff/vigor_lane.toml --only lock,design,bench --out $(OUT)/vigor_lane-bench
+
+mutants:
+	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage --out $(OUT)/vigor-mutants
+	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage --out $(OUT)/vigor_lane-mutants
+
+# Constraints and taps of each placed level
+early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
+	$(SIGNOFF) run signoff/vigor_lane.toml --early $(LANE_DIR)/2_place.def --out $(OUT)/vigor_lane-early
+	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
+
+# Floorplan targets of both placed levels, and the check seen to fail
+floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
+	mkdir -p $(OUT)
+	BLOCK=vigor_lane DEF=$(LANE_DIR)/2_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	BLOCK=vigor DEF=$(TOP_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	if BLOCK=vigor DEF=tests/cases/floorplan/vigor_bad.def LANE_VIEWS=tests/cases/floorplan \
+	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_bad.log 2>&1; then \
+	    echo "floorplan check passed a bad top floorplan"; exit 1; fi
+	if BLOCK=vigor_lane DEF=tests/cases/floorplan/vigor_lane_bad.def \
+	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_lane_bad.log 2>&1; then \
+	    echo "floorplan check passed a bad partition floorplan"; exit 1; fi
+
+# Every check of both levels, partition first
+signoff: lane top lane-check
+	$(SIGNOFF) run signoff/vigor_lane.toml --out $(OUT)/vigor_lane
+	$(SIGNOFF) run signoff/vigor.toml --out $(OUT)/vigor
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+
+tools-check:
+	@for program in $(SIGNOFF) $(SYNTH) $(PNR) openroad klayout yosys verilator md5sum; do \
+	    command -v $$program >/dev/null || { echo "missing: $$program"; exit 1; }; \
+	done
+
+ci: bench mutants lane top early floorplan-check lane-check lane-check-faults
+
+.PHONY: all bench mutants early floorplan-check signoff tools-check ci FORCE
