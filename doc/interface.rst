@@ -64,9 +64,12 @@ scan_out               out    10     core_clk     scan chain outputs (shift mode
 The lane partition ``vigor_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``); ``u_lane``\ *k* receives lane *k*. Its ports are
 listed below. ``S`` is ``PHOTON_SLOTS``, the number of photons that a partition
-maps per cycle. Every north-edge output is driven by a flip-flop, and every
-north-edge input other than ``row_release``, ``row_discard`` and the constant
-``lane_index`` is captured by a flip-flop. The partition adds 64 times
+maps per cycle. Every north-edge output is driven by a flip-flop, except the
+top bit of ``w10``, ``w01`` and ``w11`` in each photon record, which is
+always 0. Every north-edge input is captured by a flip-flop, except
+``row_release`` and ``row_discard``, which drive the buffer's read port within
+the cycle, ``photon_ready``, which drives only the enables of the slots'
+output queues, and the constant ``lane_index``. The partition adds 64 times
 ``lane_index`` to its own column numbers.
 
 ====================  =====  =======  ==========================================================
@@ -509,7 +512,11 @@ set and frames are dropped.
 --------
 
 The register file lives in the core domain. Addresses not listed read 0 and
-ignore writes. All registers reset to 0 except ``ID``.
+ignore writes. Every RW register is 16 bits wide except ``CTRL``, whose
+fields are given in section 10.2. All registers reset to 0 except ``ID`` and
+``STATUS``, whose fields follow the state they report: after core reset with
+every lane open, ``STATUS`` reads 0x0F03 while the banks are cleared and 0x0F02
+after that, since ``POSE_VALID`` is set while ``GYRO_EN`` is clear.
 
 =======  =================  ======  ==================================================
 Address  Name               Access  Content
