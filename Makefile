@@ -73,6 +73,21 @@ signoff: lane top lane-check
 	$(SIGNOFF) run signoff/vigor.toml --out $(OUT)/vigor
 
 # ==================================================================
+# Pictures
+# ==================================================================
+
+# Committed under doc/images, made from each level's final DEF
+define picture_rule
+doc/images/$(1).png: build/$(1)/$(1).def flow/lib/picture.tcl
+	BLOCK=$(1) DEF=$$< PNG=build/$(1)/$(1).png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/lib/picture.tcl > build/$(1)/picture.log 2>&1
+	convert build/$(1)/$(1).png -resize 480x -colors 64 $$@
+endef
+$(foreach level,vigor_lane vigor,$(eval $(call picture_rule,$(level))))
+
+pictures: doc/images/vigor_lane.png doc/images/vigor.png
+
+# ==================================================================
 # Continuous integration
 # ==================================================================
 
@@ -83,4 +98,4 @@ tools-check:
 
 ci: bench mutants lane top early floorplan-check lane-check lane-check-faults
 
-.PHONY: all bench mutants early floorplan-check signoff tools-check ci FORCE
+.PHONY: pictures all bench mutants early floorplan-check signoff tools-check ci FORCE
