@@ -1,0 +1,22 @@
+..  ------------------------------------------------------------------
+..  README.rst  Table of runs
+..  ------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a short record in this folder. The table
+below gives the stage each reached and its main figures. Slack is at the slow
+corner for setup and at the fast corner for hold, in the functional mode
+unless noted. ``signoff.csv`` holds the figures that the last recorded
+sign-off run gave, for sign-off's own record check.
+
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
+Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
+01    vigor        testbench on RTL            --         --      --       --         --     --           01_first_bench
+02    both         synthesis                   --         --      --       --         --     3.22 (top)   02_first_synthesis
+03    vigor        mutants and coverage        --         --      --       --         --     --           03_mutants
+04    vigor_lane   routed, GDS, full sign-off  +0.967     0       +0.060   0          0      0.425 (die)  04_partition_signoff
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
