@@ -4,6 +4,7 @@
 
 set stage_input build/vigor/synth/synth.v
 source flow/vigor/open.tcl
+source flow/vigor_lane/scan.tcl
 
 proc instances_of {master_name} {
     set found {}
@@ -25,6 +26,12 @@ proc snap_up {value step} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ================================================================
+# Scan flops
+# ================================================================
+# Swapped before the die is sized, so the area counts them.
+scan_swap
 
 # ================================================================
 # Sizes from the abstracts
@@ -91,7 +98,13 @@ puts [format "Die                 %.2f x %.2f um, aspect %.3f" $die_width $die_h
 initialize_floorplan -site [$site getName] \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $edge_margin_x $edge_margin_y [expr {$die_width - $edge_margin_x}] [expr {$die_height - $edge_margin_y}]]
-make_tracks
+# Tracks start at the origin, as in the partition, so that its pins stay
+# on the top's tracks in either orientation.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
 
 set core_area [expr {($die_width - 2 * $edge_margin_x) * ($die_height - 2 * $edge_margin_y)}]
 puts [format "Utilization         %.1f %% of the core outside the partitions (target %.0f %%)" \

@@ -42,6 +42,10 @@ if {[file extension $stage_input] eq ".odb"} {
 # Constraints and wires
 # ================================================================
 read_sdc $func_sdc
+
+# Repair also sees the shift paths while scan_en is free.
+unset_case_analysis [get_ports scan_en]
+
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

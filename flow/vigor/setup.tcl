@@ -8,28 +8,28 @@
 set design_name       vigor
 set lane_master       vigor_lane
 set bank_master       RM_IHPSG13_1P_512x64_c2_bm_bist
-set kit_dir           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_dir          $kit_dir/sg13g2_stdcell
-set sram_dir          $kit_dir/sg13g2_sram
+# Standard cells come from the flow's platform, whose views the
+# sign-off reads; the banks come from the kit.
 set platform_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set rcx_rules         $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# The placed partition's abstract and timing views
+# The routed partition's abstract and timing views
 if {[info exists ::env(LANE_VIEWS)]} {
     set lane_views    $::env(LANE_VIEWS)
 } else {
     set lane_views    build/vigor_lane
 }
 
-set tech_lef          $cell_dir/lef/sg13g2_tech.lef
-set cell_lef          $cell_dir/lef/sg13g2_stdcell.lef
+set tech_lef          $platform_dir/lef/sg13g2_tech.lef
+set cell_lef          $platform_dir/lef/sg13g2_stdcell.lef
 set macro_lefs        [list $sram_dir/lef/$bank_master.lef $lane_views/$lane_master.lef]
 
-set corner_names      {slow fast typ}
-set corner_lib(slow)  [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
+set corner_lib(slow)  [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
                            $lane_views/${lane_master}_slow.lib]
-set corner_lib(fast)  [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
+set corner_lib(fast)  [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
                            $lane_views/${lane_master}_fast.lib]
-set corner_lib(typ)   [list $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+set corner_lib(typ)   [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
                            $lane_views/${lane_master}_typ.lib]
 
 set func_sdc          constraints/vigor.func.sdc
@@ -42,7 +42,7 @@ set utilization       0.62
 set aspect_ratio      1.1
 set edge_margin_x     10.08
 set edge_margin_y     11.34
-set pin_clearance     18.90
+set pin_clearance     26.46
 set corridor_width    150.0
 set lane_channel      20.0
 set lane_band         100.0
@@ -80,10 +80,26 @@ set bank_m5_pitch     24.0
 set place_density     0.68
 set dont_use          {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                        sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+set port_buffer       sg13g2_buf_4
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin      0.05
 set hold_margin       0.10
-set threads           4
+set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# ================================================================
+# Scan
+# ================================================================
+set scan_pairs        {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+                       sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                       sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+                       sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+# Reset synchronizers stay out of the chains, since their outputs
+# clear the whole domain.
+set scan_exclude      {(^|\.)u_\w*reset_sync\.}
+set scan_chains       2
+set scan_in_ports     {scan_in[8] scan_in[9]}
+set scan_out_ports    {scan_out[8] scan_out[9]}
+set scan_report       build/vigor/scan_chains.rpt
 
 # ================================================================
 # Clock trees

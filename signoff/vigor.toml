@@ -1,0 +1,68 @@
+# Vigor-SAI top level: sign-off configuration of the implementation
+include = "signoff/vigor.limits.toml"
+design  = "designs/vigor.json"
+patience = 3
+
+[files]
+synth = "build/vigor/synth/synth.v"
+def   = "build/vigor/vigor.def"
+gds   = "build/vigor/vigor.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vigor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vigor.shift.sdc"]
+
+# ==================================================================
+# Macros
+# ==================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The partition's elastic buffer, for the bench that runs its RTL
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "vigor_lane"
+lef  = "build/vigor_lane/vigor_lane.lef"
+gds  = "build/vigor_lane/vigor_lane.gds"
+lib  = { slow = "build/vigor_lane/vigor_lane_slow.lib", typical = "build/vigor_lane/vigor_lane_typ.lib", fast = "build/vigor_lane/vigor_lane_fast.lib" }
+
+# ==================================================================
+# Scan
+# ==================================================================
+# Scan flops replace plain ones after the floorplan and are stitched
+# after placement; the RTL ties the top's scan outputs low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+# ==================================================================
+# Crossings
+# ==================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through vigor_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle", "u_reg_bridge.core_open"]
+reason = "request and acknowledge toggles and the core's open flag, through vigor_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_rdata"]
+reason = "held request and read data, stable from their toggle until the synchronized toggle has been seen"
