@@ -52,6 +52,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 
 write_db build/vigor/2_place.odb
 write_def build/vigor/2_place.def
+write_verilog build/vigor/2_place.v
 
 # ================================================================
 # Congestion

@@ -61,6 +61,7 @@ set bank_index_regexp {bank\D*(\d+)}
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal3-Metal5
 set pin_layers        {Metal2 Metal4}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # ================================================================
 # Power grid
@@ -106,7 +107,9 @@ set scan_report       build/vigor/scan_chains.rpt
 # ================================================================
 set clock_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_root_buffer sg13g2_buf_16
-set bank_leaf_buffer  sg13g2_buf_16
-set cluster_size      16
+set bank_leaf_buffer  sg13g2_buf_8
+set bank_group_buffer sg13g2_buf_4
+set group_size        8
+set cluster_size      8
 set cluster_diameter  80
-set buffer_distance   400
+set buffer_distance   200

@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------
+# finish.tcl  Extraction, final reports and the top's files
+# ------------------------------------------------------------------
+
+set stage_input      build/vigor/4_route.odb
+set ::clock_tree_built 1
+source flow/vigor/open.tcl
+
+set out build/vigor
+
+# ================================================================
+# Files
+# ================================================================
+# Written ahead of extraction, which drops the router's patches.
+write_def $out/$design_name.def
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $out/$design_name.v
+write_db $out/5_final.odb
+
+# ================================================================
+# Parasitics
+# ================================================================
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$design_name.spef
+foreach corner $stage_corners {
+    read_spef -corner $corner $out/$design_name.spef
+}
+
+# ================================================================
+# Reports
+# ================================================================
+report_checks -path_delay max -group_path_count 5 -digits 3 > $out/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
+report_clock_skew > $out/final_clock.rpt
+report_clock_latency >> $out/final_clock.rpt
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
