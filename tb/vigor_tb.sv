@@ -19,6 +19,7 @@ module vigor_tb;
   localparam int          PLAN_ENTRIES     = 4096;
   localparam int          FRAME_SYMBOLS    = 1153;
   localparam int          REG_PERIOD_PS    = 62500;
+  localparam int          CORE_START_PS    = 1700;
   localparam int          LANE_PERIOD_PS   = 40000;
   localparam int          CLEAR_CYCLES     = 512;
   localparam int          REPORTED_ERRORS  = 30;
@@ -99,7 +100,7 @@ module vigor_tb;
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns))
       core_period_ps = int'(core_period_ns * 1000.0);
-    #1.7;
+    #(CORE_START_PS / 1000.0);
     forever begin
       #(core_period_ns / 2.0);
       core_clk = !core_clk;
@@ -837,9 +838,10 @@ module vigor_tb;
     logic [15:0] data;
     longint      release_ps;
 
-    // Random start, then every reset at its minimum length
-    core_cycles($urandom_range(40, 3));
-    #($urandom_range(core_period_ps - 1, 0) / 1000.0);
+    // Every reset at its minimum length from the start state. The resets fall
+    // before the first rising edge of core_clk, because the core's assertions
+    // would otherwise judge a state that no reset has set.
+    #($urandom_range(CORE_START_PS + core_period_ps / 2 - 100, 0) / 1000.0);
     assert_resets(RESET_CORE | RESET_REG | RESET_LANES);
     armed = 1'b1;
     reg_begin(1'b0, ADDR_ID, 16'd0);

@@ -151,10 +151,17 @@ module vigor_tb_regs (
   // Port monitor
   // ==================================================================
 
-  logic sampled_ack = 1'b0;
+  logic sampled_ack   = 1'b0;
+  logic clock_started = 1'b0;
+
+  // A flop that starts from a random state with its reset already low
+  // keeps that state until its clock's first rising edge in a two-state
+  // simulator, so the levels are judged only after that edge.
+  always @(posedge reg_clk)
+    clock_started <= 1'b1;
 
   task automatic check_levels();
-    if (!armed)
+    if (!armed || !clock_started)
       return;
     if (reg_ack && port_reset && now_ps() > reset_fall_ps + 1000)
       fail("reg_ack high during reset");
