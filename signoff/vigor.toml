@@ -66,3 +66,11 @@ reason = "request and acknowledge toggles and the core's open flag, through vigo
 scheme = "qualified"
 from   = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_rdata"]
 reason = "held request and read data, stable from their toggle until the synchronized toggle has been seen"
+
+# ==================================================================
+# Decks
+# ==================================================================
+# The kit's extra rules run on one core and take over an hour on this
+# die; they are left out as at a release.
+[decks]
+extra_rules = false

@@ -5,9 +5,12 @@
 source flow/vigor/setup.tcl
 
 # A stage sets stage_input (netlist or database) and may set
-# stage_corners and clock_tree_built before sourcing this file.
+# stage_corners, stage_sdc and clock_tree_built before sourcing this file.
 if {![info exists stage_corners]} {
     set stage_corners {slow fast}
+}
+if {![info exists stage_sdc]} {
+    set stage_sdc $func_sdc
 }
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -41,10 +44,12 @@ if {[file extension $stage_input] eq ".odb"} {
 # ================================================================
 # Constraints and wires
 # ================================================================
-read_sdc $func_sdc
+read_sdc $stage_sdc
 
-# Repair also sees the shift paths while scan_en is free.
-unset_case_analysis [get_ports scan_en]
+# Functional repair also sees the shift paths while scan_en is free.
+if {$stage_sdc eq $func_sdc} {
+    unset_case_analysis [get_ports scan_en]
+}
 
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 # route.tcl  Top-level routing, antennas and fill
 # ------------------------------------------------------------------
 
-set stage_input      build/vigor/3_clock.odb
+set stage_input      build/vigor/3_shift.odb
 set ::clock_tree_built 1
 source flow/vigor/open.tcl
 
@@ -15,7 +15,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file build/vigor/4_congestion.rpt
 
+# Routed wires come out a little heavier than the global routes, so
+# slew and load keep a tenth in hand.
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
