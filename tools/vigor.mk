@@ -52,7 +52,10 @@ $(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb
 $(TOP_DIR)/3_clock.odb: $(TOP_DIR)/2_place.odb
 	$(call TOP_STAGE,clock)
 
-$(TOP_DIR)/4_route.odb: $(TOP_DIR)/3_clock.odb
+$(TOP_DIR)/3_shift.odb: $(TOP_DIR)/3_clock.odb
+	$(call TOP_STAGE,shift)
+
+$(TOP_DIR)/4_route.odb: $(TOP_DIR)/3_shift.odb
 	$(call TOP_STAGE,route)
 
 $(TOP_DIR)/5_final.odb $(TOP_DIR)/vigor.def $(TOP_DIR)/vigor.v $(TOP_DIR)/vigor.spef &: $(TOP_DIR)/4_route.odb
@@ -73,6 +76,16 @@ $(TOP_DIR)/vigor_placed.png: $(TOP_DIR)/2_place.odb flow/vigor/picture.tcl
 top-check-floorplan: $(TOP_DIR)/2_place.odb
 	BLOCK=vigor DEF=$(TOP_DIR)/2_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
+top-scan: $(TOP_DIR)/vigor.v
+	BLOCK=vigor NETLIST="$(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(TOP_DIR)/scan_chains.rpt \
+	    SCAN_DIR=$(TOP_DIR)/scan tclsh scripts/scan_check.tcl
+
+top-flat: $(TOP_DIR)/vigor.spef build/vigor_lane/vigor_lane.spef
+	for corner in slow fast; do \
+	    CORNER=$$corner $(TOP_PIN) sta -no_init -exit scripts/check_flat_timing.tcl > $(TOP_DIR)/flat_$$corner.log 2>&1; \
+	    grep "flops\|slack \|FLAT" $(TOP_DIR)/flat_$$corner.log; \
+	done; ! grep -q "FLAT TIMING FAIL" $(TOP_DIR)/flat_*.log
+
 top-early: $(TOP_DIR)/2_place.odb
 	signoff run signoff/vigor.toml --early $(TOP_DIR)/2_place.def --out $(TOP_DIR)/early
 
@@ -85,6 +98,6 @@ top-place:     $(TOP_DIR)/2_place.odb $(TOP_DIR)/vigor_placed.png
 top-clock:     $(TOP_DIR)/3_clock.odb
 top-route:     $(TOP_DIR)/4_route.odb
 top:           $(TOP_DIR)/vigor.gds
-top-check:     top-check-floorplan top-early
+top-check:     top-check-floorplan top-early top-scan top-flat
 
-.PHONY: top top-synth top-floorplan top-place top-clock top-route top-check top-check-floorplan top-early top-signoff
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-check top-check-floorplan top-early top-scan top-flat top-signoff
