@@ -322,43 +322,50 @@ is in the top.
 8.1 Size
 --------
 
-The sizes in this section are the plan's first estimates. They will be
-replaced by figures from the first synthesis, with each level's area taken as
-its cell area plus macro area, divided by 0.63 for a partition and by 0.62 for
-the top. The estimates are given in the following table.
+Each level's outline follows from its first synthesis at ``PHOTON_SLOTS`` = 3
+(run 02 of the run records and the flows' own synthesis). The partition's core
+holds its standard cells, grown by 10% for scan flops, clock trees and repair,
+plus the buffer at 63%. The top's core holds its standard cells and the
+sixteen banks at 62% outside the partitions. The plan's first estimates and
+the outlines that the rule gives are compared in the following table.
 
-===================  ============  ==============  ===========  ==========================
-Level                Cells         Macros          Utilization  Area
-===================  ============  ==============  ===========  ==========================
-vigor_lane           22,000        0.0575 mm2      63%          0.55 mm2, 0.63 x 0.87 mm
-vigor (own logic)    30,000        2.40 mm2        62%          4.5 mm2
-Die                  118,000       2.63 mm2                     6.7 mm2, 2.72 x 2.47 mm
-===================  ============  ==============  ===========  ==========================
+===================  ============  ==============  ===========  ==============================
+Level                Cells         Macros          Utilization  Outline
+===================  ============  ==============  ===========  ==============================
+vigor_lane, plan     22,000        0.0575 mm2      63%          0.55 mm2, 0.63 x 0.87 mm
+vigor_lane           11,076        0.0575 mm2      62.6%        0.425 mm2, 624 x 680.4 um
+vigor, plan          30,000        2.40 mm2        62%          die 6.7 mm2, 2.72 x 2.47 mm
+vigor                45,375        2.40 mm2        61.6%        die 7.27 mm2, 2,828 x 2,570 um
+===================  ============  ==============  ===========  ==============================
 
-The partition's estimate corresponds to about 13 um2 per placed cell, since
-0.55 x 0.63 - 0.0575 = 0.289 mm2 holds 22,000 cells. At that figure the top's
-own logic takes 0.39 mm2, and with the banks' 2.40 mm2 the top needs
-2.80 / 0.62 = 4.5 mm2. With the four partitions the die comes to 6.7 mm2.
+The partition's width of 624 um keeps four partitions, the corridor and the
+two channels within the bank columns' width, and its height follows from its
+area. The top's die height is set by its area, (0.961 + 2.402) / 0.62 mm2 of
+core plus the four partitions, which gives 2,567 um against 2,468 um for the
+arrangement of partitions, band and bank columns, and its width is 1.1 times
+its height. The utilization figures are those measured on the placed designs
+(run 04 for the partition, run 05 for the top).
 
 The sign-off size check allows 1.5 times the cell setting of each level. The
 settings are 29,333 for the partition and 40,000 for the top, so the ceilings
-(44,000 and 60,000) are twice the planned sizes.
+(44,000 and 60,000) hold both levels.
 
 8.2 Die and partition row
 -------------------------
 
-The die is a rectangle 1.1 times as wide as it is tall. Its width is set by
+The die is a rectangle 1.1 times as wide as it is tall. Its width must hold
 the three bank columns and the two channels between them,
-3 x 784.48 + 2 x 170 = 2,693 um, which with the edge margins gives 2.72 mm.
-The height is then 2.72 / 1.1 = 2.47 mm.
+3 x 784.48 + 2 x 170 = 2,693 um, and its height the partition row, the band
+and the bank stack. In the plan these set the die at 2.72 by 2.47 mm. At the
+first synthesis the top's area rule gives the larger die, 2,828.16 by
+2,570.40 um (section 8.1).
 
 The partitions form a row along the south edge, each right behind its own
 lane pins. From west to east the row holds ``u_lane3``, ``u_lane2``, the bus
 corridor, ``u_lane1`` and ``u_lane0``. The corridor is 150 um wide and centred
 on the die, and the plain channels between ``u_lane3`` and ``u_lane2`` and
-between ``u_lane1`` and ``u_lane0`` are 20 um. Four partitions of 0.63 mm, the
-corridor and the two channels take 2.71 mm of the 2.72 mm width, and a
-partition of 0.55 mm2 is then 0.87 mm tall.
+between ``u_lane1`` and ``u_lane0`` are 20 um. Four partitions of 624 um,
+the corridor and the two channels take 2,686 um of the die's width.
 
 The corridor carries the gyro, image, register, clock, reset and test pins and
 their pipeline registers north to the top's logic. Its vertical layers,
@@ -372,10 +379,11 @@ every partition's interface faces the corridor.
 8.3 Partition
 -------------
 
-Inside a partition the buffer is mirrored (MX) and centred near the north
-edge, with its pins facing north, so that the read port is a short path from
-the ``row_*`` pins. The decoder sits in the south, next to the lane pins, and
-the finder and mappers sit between the buffer and the north edge. The south
+Inside a partition the buffer is mirrored (MX) with its pins facing north,
+so that the read port is a short path from the ``row_*`` pins. It is centred
+at about 40% of the partition's height, so that the finder and the three
+mappers, which hold most of the partition's cells, fit between the buffer and
+the north edge. The decoder sits in the south, next to the lane pins. The south
 edge carries ``lane_clk``, ``lane_data``, ``lane_rst_n`` and the two scan
 chains. All other ports are on the north edge.
 
@@ -391,14 +399,15 @@ east columns hold three pairs each, which stack to
 
     6 x 191.34 + 3 x 100 + 2 x 15 = 1,478 um.
 
-This leaves a band of about 100 um above the partition row for the photon,
+The plan leaves a band of about 100 um above the partition row for the photon,
 coefficient and release wiring of the outer partitions. The band is needed
 because the banks block Metal1 to Metal3 completely and carry their supply
 pins upright on Metal4, so no signal can cross them below Metal5. On Metal3 and
 Metal5 the band offers about 2 x 238 tracks. A partition's north edge has
 95 + 57 x PHOTON_SLOTS pins (209 at the planned size, 266 at three slots),
 and ``u_lane3`` and ``u_lane0`` must bring them to the column channels
-through the band.
+through the band. The columns hang from the die's north edge, so the larger
+die and the shorter partitions widen the band to 370 um.
 
 The centre column holds two pairs at its top, 980 um tall. Below them, in the
 remaining 0.6 mm directly above the corridor, sit the crossbar, deskew, pose,
