@@ -67,10 +67,11 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_lane_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad partition floorplan"; exit 1; fi
 
-# Every check of both levels, partition first
+# Every check of both levels, partition first. Whole runs keep sign-off's
+# own folders, where the top's level check finds the partition's verdict.
 signoff: lane top lane-check
-	$(SIGNOFF) run signoff/vigor_lane.toml --out $(OUT)/vigor_lane
-	$(SIGNOFF) run signoff/vigor.toml --out $(OUT)/vigor
+	$(SIGNOFF) run signoff/vigor_lane.toml
+	$(SIGNOFF) run signoff/vigor.toml
 
 # ==================================================================
 # Pictures
