@@ -17,7 +17,8 @@ from vigor_model import (CTRL, FRAMES, STATUS, GAIN_ROT, GAIN_TX, GAIN_TY, THETA
                          CTRL_READOUT, CTRL_RESTART, STATUS_CLEARING, STATUS_POSE_VALID,
                          STATUS_PENDING, STATUS_LANE_OPEN, WIDTH, HEIGHT, LANES,
                          FAULT_CORRUPT_SOF, FAULT_FALSE_SOF, FAULT_BAD_CRC, FAULT_SILENT,
-                         FAULT_LANE_RESET, FAULT_EARLY_END, FAULT_SYMBOL, Outcome)
+                         FAULT_LANE_RESET, FAULT_EARLY_END, FAULT_SYMBOL, FAULT_BURST,
+                         PIXEL_MAX, Outcome)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -135,7 +136,7 @@ class Case:
         rows = list(rows)
         for blank_lane, blank_row in outcome.uncertain:
             rows[blank_row] &= ~model.stripe_mask(blank_lane)
-        self.model.lane_fault(fault, lane)
+        self.model.lane_fault(fault, lane, row)
 
         index = self.add_frame(rows)
         self.stim.append(word(OP_FRAME, (row << 48) | (lane << 40) | (fault << 32) | index))
@@ -147,6 +148,21 @@ class Case:
         result = self.model.frame(rows, outcome)
         self.outcomes[result] += 1
         self.outcomes["dropped"] += outcome.extra_drops
+
+    def overflow_frame(self, rows, certain_rows, saturated_from):
+        # Every lane overflows near the same row, which is not known exactly, so the
+        # frame's taps beyond its certain rows must land on pixels already saturated
+        sums = self.model.image.sums
+        for y in range(saturated_from, HEIGHT):
+            assert all(value == PIXEL_MAX for value in sums[y]), "row %d is not saturated" % y
+        for lane in range(LANES):
+            self.model.lane_overflow(lane)
+
+        index = self.add_frame(rows)
+        self.stim.append(word(OP_FRAME, index))
+        self.queued += 1
+        result = self.model.frame(rows, Outcome("truncated", range(certain_rows)))
+        self.outcomes[result] += 1
 
     def gyro(self, timestamp, rate_z, rate_y, rate_x):
         sample = ((timestamp & 0xFFFF) << 48) | ((rate_z & 0xFFFF) << 32) \
@@ -618,7 +634,67 @@ def resets():
     return case
 
 
-CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets)
+def lanes():
+    case = Case("lanes", 1010)
+    case.setup([(0, 0), (3, -300), (1, 300), (6, 100)], tx=8, ty=-8)
+
+    # Error bursts to the end of the frame run both Gray counts of a lane through
+    # several wraps; each count is checked after every burst
+    for lane, row in ((0, 1), (0, 64), (1, 115), (2, 30), (3, 97)):
+        case.frame(random_frame(case.rng, 0.03), FAULT_BURST, lane, row)
+        case.drain()
+        case.check(LANE0_ERRORS + lane)
+
+    # A frame that ends early in lane 0 leaves that lane's row count mid-frame;
+    # the next frame's row 0, full in every lane, must still map as row 0
+    case.frame(random_frame(case.rng, 0.03), FAULT_EARLY_END, 0, 100)
+    case.drain()
+    following = random_frame(case.rng, 0.03)
+    following[0] = (1 << WIDTH) - 1
+    case.frame(following)
+    case.drain()
+    case.check_counters()
+    case.clear_counters()
+    case.readout_command()
+    case.image()
+
+    # Whole-pixel photons at WEIGHT_SHIFT = 7 fill rows 48 to 127, one lane's
+    # stripe per frame. A full stripe takes about 48 cycles per row, so each frame
+    # leaves some 40 rows waiting, which drain before the next.
+    case.write(CTRL, CTRL_ENABLE | (7 << 4))
+    case.offsets(0, 0, 0)
+    for lane in list(range(LANES)) * 2:
+        stripe = model.stripe_mask(lane)
+        case.frame([stripe if row >= 48 else 0 for row in range(HEIGHT)])
+        case.drain()
+        case.wait(2500)
+
+    # Every pixel set at a half-pixel offset asks for 128 cycles per row against 23,
+    # so every lane's buffer overflows near row 78 and the frame ends early. Its rows
+    # 0 to 47 reach image rows 0 to 48, the rest only saturated rows.
+    case.offsets(0, 8, 8)
+    case.wait(3000)
+    case.overflow_frame([(1 << WIDTH) - 1] * HEIGHT, 48, 48)
+    case.drain()
+    case.wait(12000)
+
+    # The next frame ends the one that overflowed, if every lane stopped at the
+    # same row, and integrates normally
+    case.write(CTRL, CTRL_ENABLE)
+    case.offsets(0, 8, -8)
+    case.frame(random_frame(case.rng, 0.05))
+    case.drain()
+    for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD):
+        case.check(address)
+    case.check_lane_errors()
+    case.readout_command()
+    case.image()
+    case.check(IMAGES)
+    case.end()
+    return case
+
+
+CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes)
 
 
 def main():

@@ -83,6 +83,7 @@ FAULT_SILENT       = 4
 FAULT_LANE_RESET   = 5
 FAULT_EARLY_END    = 6
 FAULT_SYMBOL       = 7
+FAULT_BURST        = 8
 
 # ------------------------------------------------------------------
 # Arithmetic helpers
@@ -354,6 +355,11 @@ def frame_outcome(fault=FAULT_NONE, lane=0, row=0):
         uncertain = [(lane, row), (lane, row + 1)] if row + 1 < HEIGHT else [(lane, row)]
         return Outcome("complete", range(HEIGHT), uncertain=uncertain, bad=[(lane, row)])
 
+    if fault == FAULT_BURST:
+        if not 1 <= row < HEIGHT:
+            raise ValueError("error burst row must lie in 1 to 127")
+        return Outcome("complete", range(HEIGHT), bad=[(lane, r) for r in range(row, HEIGHT)])
+
     if fault == FAULT_FALSE_SOF:
         # The false frame's first row opens a window that no other lane answers, so it is
         # dropped too, provided the next frame's first rows are more than four row times away
@@ -400,6 +406,7 @@ class Integrator:
         self.taps_off = 0
         self.code_errors_known = [True] * LANES
         self.code_errors = [0] * LANES
+        self.overflows = [0] * LANES
 
     def count(self, address, amount=1):
         self.counters[address] = min(COUNTER_MAX, self.counters[address] + amount)
@@ -440,7 +447,8 @@ class Integrator:
             return status
 
         if LANE0_ERRORS <= address < LANE0_ERRORS + LANES:
-            return self.code_errors[address - LANE0_ERRORS] & 0xFF
+            lane = address - LANE0_ERRORS
+            return ((self.overflows[lane] & 0xFF) << 8) | (self.code_errors[lane] & 0xFF)
         return 0
 
     def weight_shift(self):
@@ -456,13 +464,20 @@ class Integrator:
     def lane_reset(self, lane):
         self.code_errors_known[lane] = True
         self.code_errors[lane] = 0
+        self.overflows[lane] = 0
 
-    def lane_fault(self, fault, lane):
+    def lane_overflow(self, lane):
+        self.overflows[lane] += 1
+
+    def lane_fault(self, fault, lane, row=0):
         # An invalid code in place of the emptied stripe's first byte (D.0.0, which
         # leaves the running disparity as it was) is exactly one symbol error. In place
-        # of an SOF, which changes the disparity, the count depends on later symbols.
+        # of an SOF, which changes the disparity, the count depends on later symbols. A
+        # burst replaces each of the frame's symbols from the row's first byte on.
         if fault == FAULT_SYMBOL:
             self.code_errors[lane] += 1
+        elif fault == FAULT_BURST:
+            self.code_errors[lane] += 9 * (HEIGHT - row)
         elif fault == FAULT_CORRUPT_SOF:
             self.code_errors_known[lane] = False
         elif fault == FAULT_LANE_RESET:

@@ -43,6 +43,7 @@ module vigor_tb_lane #(
   localparam logic [7:0]  FAULT_RESET     = 8'd5;
   localparam logic [7:0]  FAULT_EARLY_END = 8'd6;
   localparam logic [7:0]  FAULT_SYMBOL    = 8'd7;
+  localparam logic [7:0]  FAULT_BURST     = 8'd8;
 
   // ==================================================================
   // 8b/10b encoder
@@ -268,7 +269,8 @@ module vigor_tb_lane #(
       end
 
       if ((fault_code == FAULT_SOF && symbol == 0)
-       || (fault_code == FAULT_SYMBOL && symbol > 0 && row == int'(fault_row) && column == 0)) begin
+       || (fault_code == FAULT_SYMBOL && symbol > 0 && row == int'(fault_row) && column == 0)
+       || (fault_code == FAULT_BURST && symbol > 0 && row >= int'(fault_row))) begin
         invalid          = 1'b1;
         code_errors_sent = code_errors_sent + 1;
       end
