@@ -72,7 +72,8 @@
       "+test=banks",
       "+test=resets",
       "+test=reset_min",
-      "+test=registers"
+      "+test=registers",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",
