@@ -31,6 +31,7 @@ include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
 include tools/scan_sim.mk
+include tools/reset_xcheck.mk
 
 # ==================================================================
 # Sign-off
@@ -69,7 +70,7 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
 
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
-signoff: lane top lane-check
+signoff: lane top lane-check reset-xcheck
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -97,6 +98,6 @@ tools-check:
 	    command -v $$program >/dev/null || { echo "missing: $$program"; exit 1; }; \
 	done
 
-ci: bench mutants lane top early floorplan-check lane-check lane-check-faults
+ci: bench mutants lane top early floorplan-check lane-check lane-check-faults reset-xcheck
 
 .PHONY: pictures all bench mutants early floorplan-check signoff tools-check ci FORCE

@@ -109,7 +109,8 @@ in the two cycles that follow one, and issues a release only while
 
 A photon record moves on a slot when ``photon_valid`` and ``photon_ready`` are
 both high at a rising edge of ``core_clk``. A record is held unchanged while
-its valid is high and its ready is low.
+its valid is high and its ready is low. ``photon_data`` is undefined while
+``photon_valid`` is low.
 
 3. Lanes
 ========
@@ -462,7 +463,9 @@ a row with the first flag before row 127, or when some partition presents a row
 and another presents none for 96 cycles. Such a frame is counted in
 ``FRAMES_TRUNCATED`` and in ``FRAMES_DONE``, its released rows stay in the
 image, and the deskew aligns again. This covers a false SOF, a frame that ends
-early in one lane, an overflow, a silent lane and a lane reset.
+early in one lane, an overflow, a silent lane and a lane reset. While no
+partition presents a row at all, the 96-cycle count does not run: the frame
+waits until a row arrives, and a readout command waits with it.
 
 9. Readout
 ==========
@@ -548,8 +551,11 @@ Address  Name               Access  Content
 =======  =================  ======  ==================================================
 
 RC counters are 16 bits, saturate at 65,535 and are cleared by a write of any
-value. The lane error counts wrap at 256 and are cleared by that lane's reset
-or by core reset.
+value. ``FRAME_COUNT`` also saturates at 65,535. ``LANEk_ERRORS`` holds the
+overflow count in bits 15:8 and the symbol error count in bits 7:0. The lane
+error counts wrap at 256 and are cleared by that lane's reset or by core
+reset. Outputs are defined only once every reset has been applied after
+power-up.
 
 10.2 CTRL
 ---------
