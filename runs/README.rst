@@ -19,4 +19,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 02    both         synthesis                   --         --      --       --         --     3.22 (top)   02_first_synthesis
 03    vigor        mutants and coverage        --         --      --       --         --     --           03_mutants
 04    vigor_lane   routed, GDS, full sign-off  +0.967     0       +0.060   0          0      0.425 (die)  04_partition_signoff
+06    vigor_lane   signed off (PASS)           +0.967     0       +0.060   0          0      0.425 (die)  06_partition_pass
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
