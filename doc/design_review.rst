@@ -20,7 +20,7 @@ window, the bank read budget, the pin count and the corridor's vertical
 capacity, the clock periods, the IR drop split and the macro areas.
 
 Every finding is listed in the following table with the test or run that
-covers it. A testbench test is named by its run (``+test=NAME``).
+covers it. R12 was found after the review, during verification. A testbench test is named by its run (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        A footprint still hits four banks and a beat still reads four banks
        at one word. The full rate is specified up to 45 degrees of rotation.
      - ``workload``, ``rotated``
-     - to be run
+     - passes, 42,742 fps (run 01)
    * - R2
      - A photon on a whole pixel needs a weight of 256, which an 8-bit weight
        truncates to 0. The photon is lost, and a still camera integrates a
@@ -52,7 +52,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
      - Four 9-bit weights that sum to 256. Taps of weight 0 are dropped at
        tap expansion.
      - ``weights``
-     - to be run
+     - passes (run 06)
    * - R3
      - With a translation of +0.5 pixel, the right-hand tap of column 255
        wraps to column 0, row 127 with a positive y translation wraps to row
@@ -62,7 +62,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        image are dropped and counted at tap expansion, and in the reference
        model too.
      - ``weights``
-     - to be run
+     - passes (run 06)
    * - R4
      - Row 0 of frame f is released while photons of row 127 of frame f-1
        are still in the finder or mappers. They are mapped with the
@@ -73,7 +73,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        partition keeps two coefficient sets and switches when the new
        frame's row 0 enters the multiply stage.
      - ``pose_step``
-     - to be run
+     - passes (run 06)
    * - R5
      - Gyro timestamps count in the sensor hub's clock, and no pin carries
        the block's time to the hub. With the hub 20,000 us ahead, the
@@ -84,7 +84,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        counter. Hub timestamps are used only for integration intervals, and
        the extrapolation runs over block time.
      - ``gyro``
-     - to be run
+     - passes after a bench fix (run 01)
    * - R6
      - The SOF of frame k+1 is corrupted on lane 1. The other lanes fill
        their buffers in 64 rows, lose the rest of k+1 and miss the SOF of
@@ -96,7 +96,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        first row. Otherwise the frame is dropped in all lanes and its rows
        are discarded as they arrive.
      - ``sof``
-     - to be run
+     - passes (run 06)
    * - R7
      - A lane reset alone drops the write pointer from 45 to 0 while the
        core's read pointer stays at 43. Five Gray bits change at once, so
@@ -110,7 +110,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        side's release is seen, and the minimum reset lengths are derived
        from that.
      - ``resets``, ``reset_min``
-     - to be run
+     - passes, also on both partition netlists (run 06)
    * - R8
      - A readout commanded at row 60 leaves a partial frame in the image.
        Commanded at row 2, taps still queued race the first read-and-clear
@@ -120,7 +120,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        readout starts only once the skid buffers, channels and tap queues
        are empty.
      - ``readout``
-     - to be run
+     - passes (run 06)
    * - R9
      - Three bank pairs with 130 um channels stack 1,568 um of the 1,580 um
        region above the partitions. That leaves 12 um, about 56 tracks on
@@ -132,7 +132,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
        every partition's interface pins face the corridor.
      - placement and global-route congestion map of the top, with its
        picture, in the run records
-     - to be run
+     - top placed and routed, band 370 um (run 05)
    * - R10
      - Cell limits of 44,000 for the partition and 60,000 for the top let
        synthesis reach 66,000 and 90,000 cells (1.5 times the limit), three
@@ -141,7 +141,7 @@ covers it. A testbench test is named by its run (``+test=NAME``).
      - Cell limits of 29,333 and 40,000, so that the ceiling is twice the
        planned size.
      - sign-off size check at the first synthesis
-     - to be run
+     - passes, 11,076 and 45,375 cells (runs 05, 06)
    * - R11
      - Setup uncertainties of 0.2344 and 1.2 ns in the limits lie above 3%
        of 7.8125 and 39.988 ns (0.234375 and 1.19964 ns). Constraints that
@@ -149,4 +149,16 @@ covers it. A testbench test is named by its run (``+test=NAME``).
      - medium
      - The limits state exactly 3%: 0.234375, 1.19964, 1.875 and 1.2 ns.
      - sdc check of the early sign-off run in CI
-     - to be run
+     - passes (early sign-off of both levels, run 05)
+   * - R12
+     - Found later, by the analysis of a surviving mutant. A frame truncated
+       right after its row 0, while the banks hold the partition back, lets
+       the next frame's ``pose_load`` arrive before that row 0 has entered
+       the multiply stage. The waiting coefficient set is then overwritten,
+       and the truncated frame's photons are mapped with the next frame's
+       pose.
+     - low
+     - None yet. The deskew could hold the next frame's pose request until
+       every partition reports its pipeline empty of the previous frame.
+     - no test reaches the case
+     - open

@@ -19,5 +19,6 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 02    both         synthesis                   --         --      --       --         --     3.22 (top)   02_first_synthesis
 03    vigor        mutants and coverage        --         --      --       --         --     --           03_mutants
 04    vigor_lane   routed, GDS, full sign-off  +0.967     0       +0.060   0          0      0.425 (die)  04_partition_signoff
+05    vigor        routed, GDS, full sign-off  +0.297     0       +0.085   0          0      7.27 (die)   05_top_first_signoff
 06    vigor_lane   signed off (PASS)           +0.967     0       +0.060   0          0      0.425 (die)  06_partition_pass
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
