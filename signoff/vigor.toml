@@ -51,9 +51,18 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ot
 # ==================================================================
 # Crossings
 # ==================================================================
+# The partitions release their reset pins through vigor_reset_sync in
+# each of their domains, which their own sign-off judges.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes  = ["func"]
+reason = "reset pins of the partitions, synchronized inside each partition"
+
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "reg_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through vigor_reset_sync in each domain"
 
@@ -66,6 +75,25 @@ reason = "request and acknowledge toggles and the core's open flag, through vigo
 scheme = "qualified"
 from   = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_rdata"]
 reason = "held request and read data, stable from their toggle until the synchronized toggle has been seen"
+
+# The partitions' chains start in their lane domain. In functional mode
+# scan_en holds every scan mux on its functional input.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan data is taken only while scan_en is 1, in shift mode"
+
+# Only w00 reaches 256, for a photon on a whole pixel; the partition
+# drives bit 8 of the other weights as a constant, which its view
+# leaves without a clock.
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.photon_data[36]", "u_lane*.photon_data[45]", "u_lane*.photon_data[54]",
+          "u_lane*.photon_data[91]", "u_lane*.photon_data[100]", "u_lane*.photon_data[109]",
+          "u_lane*.photon_data[146]", "u_lane*.photon_data[155]", "u_lane*.photon_data[164]"]
+reason = "w10, w01 and w11 stay below 256, so their bit 8 is constant 0"
 
 # ==================================================================
 # Decks

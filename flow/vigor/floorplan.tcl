@@ -197,6 +197,27 @@ foreach inst [concat $lanes $banks] {
 # plain channels and the slivers beside the outer bank columns of cells.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# cut_rows also drops the rows between the partitions' south edge and
+# the core edge, where the lane ports' buffers and the partitions'
+# antenna diodes belong, so those rows are laid again.
+set clearance_top [expr {round(($pin_clearance - $macro_halo) * $dbu)}]
+set site_step     [$site getWidth]
+foreach y [lsort -unique [lmap row [$block getRows] {[$row getBBox] yMin}]] {
+    if {$y + [$site getHeight] > $clearance_top} {
+        continue
+    }
+    set pieces [lsort -integer -index 0 [lmap row [$block getRows] {
+        if {[[$row getBBox] yMin] != $y} continue
+        list [[$row getBBox] xMin] [[$row getBBox] xMax] [$row getOrient]
+    }]]
+    for {set i 1} {$i < [llength $pieces]} {incr i} {
+        lassign [lindex $pieces [expr {$i - 1}]] - west_end orient
+        lassign [lindex $pieces $i] east_start
+        odb::dbRow_create $block ROW_clearance_${y}_$i $site $west_end $y $orient HORIZONTAL \
+            [expr {($east_start - $west_end) / $site_step}] $site_step
+    }
+}
+
 # ================================================================
 # Pins
 # ================================================================

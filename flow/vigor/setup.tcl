@@ -82,6 +82,7 @@ set place_density     0.68
 set dont_use          {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                        sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set port_buffer       sg13g2_buf_4
+set antenna_diode     sg13g2_antennanp
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin      0.05
 set hold_margin       0.10
