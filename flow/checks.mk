@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# checks.mk  Flat timing and clock targets across both levels
+# ------------------------------------------------------------------
+
+FLAT_DIR     := build/x/flat
+FLAT_CPUS    ?= 4-6
+FLAT_SECONDS ?= 900
+TIMER        ?= sta -no_init -exit
+FLAT_PIN      = taskset -c $(FLAT_CPUS)
+FLAT_TIMER    = timeout $(FLAT_SECONDS) $(FLAT_PIN) $(TIMER)
+
+FLAT_LEVELS  := build/vigor/vigor.v build/vigor/vigor.spef \
+                build/vigor_lane/vigor_lane.v build/vigor_lane/vigor_lane.spef
+FLAT_INPUTS  := $(addprefix $(FLAT_DIR)/levels/,$(notdir $(FLAT_LEVELS)))
+FLAT_FILES    = TOP_NETLIST=$(FLAT_DIR)/levels/vigor.v TOP_SPEF=$(FLAT_DIR)/levels/vigor.spef \
+                LANE_NETLIST=$(FLAT_DIR)/levels/vigor_lane.v LANE_SPEF=$(FLAT_DIR)/levels/vigor_lane.spef
+FLAT_SOURCES := scripts/flat_design.tcl flow/vigor/setup.tcl flow/vigor_lane/setup.tcl \
+                constraints/vigor.func.sdc constraints/vigor.shift.sdc
+FLAT_RUNS    := func_slow func_fast shift_slow shift_fast
+
+# A log is kept only once its check passes, so a failed run is redone.
+FLAT_RUN      = $(FLAT_TIMER) $(1) > $@.run 2>&1 || { grep -h "FAIL" $@.run; echo "see $@.run"; exit 1; }; mv $@.run $@
+
+# ================================================================
+# Inputs
+# ================================================================
+# Every session reads one copy of the levels' files, taken together,
+# so that a level rebuilt meanwhile cannot mix into the figures.
+$(FLAT_INPUTS) &: $(FLAT_LEVELS)
+	mkdir -p $(FLAT_DIR)/levels
+	cp $^ $(FLAT_DIR)/levels/
+
+# ================================================================
+# Flat timing
+# ================================================================
+# One corner and one mode a session
+$(FLAT_DIR)/timing_%.log: $(FLAT_INPUTS) $(FLAT_SOURCES) scripts/flat_timing.tcl
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) REPORT=$(FLAT_DIR)/timing_$*.rpt $(FLAT_FILES) \
+	    $(call FLAT_RUN,scripts/flat_timing.tcl)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/timing_$(run).log)
+	grep -h "WNS" $^
+	grep -h -A25 "^partition" $(FLAT_DIR)/timing_func_slow.log
+
+# ================================================================
+# Clock insertion and skew
+# ================================================================
+$(FLAT_DIR)/clocks_slow.log: $(FLAT_INPUTS) $(FLAT_SOURCES) scripts/check_clocks.tcl
+	mkdir -p $(@D)
+	CORNER=slow $(FLAT_FILES) $(call FLAT_RUN,scripts/check_clocks.tcl)
+
+clock-check: $(FLAT_DIR)/clocks_slow.log
+	sed -n "/^Clock latency/,\$$p" $<
+
+# ================================================================
+# Bad cases
+# ================================================================
+# Each check must reject the top's parasitics with one net made heavy:
+# the clock into u_lane2, and the release into u_lane3.
+$(FLAT_DIR)/late_lane_clock.spef: $(FLAT_INPUTS) tests/cases/flat_timing/heavy_net.tcl
+	NETLIST=$(FLAT_DIR)/levels/vigor.v INSTANCE=u_lane2 PIN=core_clk FACTOR=200 \
+	    SPEF=$(FLAT_DIR)/levels/vigor.spef BAD_SPEF=$@ $(FLAT_PIN) tclsh tests/cases/flat_timing/heavy_net.tcl
+
+$(FLAT_DIR)/slow_release.spef: $(FLAT_INPUTS) tests/cases/flat_timing/heavy_net.tcl
+	NETLIST=$(FLAT_DIR)/levels/vigor.v INSTANCE=u_lane3 PIN=row_release FACTOR=100 \
+	    SPEF=$(FLAT_DIR)/levels/vigor.spef BAD_SPEF=$@ $(FLAT_PIN) tclsh tests/cases/flat_timing/heavy_net.tcl
+
+clock-check-faults: $(FLAT_DIR)/late_lane_clock.spef
+	if CORNER=slow $(FLAT_FILES) TOP_SPEF=$< $(FLAT_TIMER) scripts/check_clocks.tcl > $(FLAT_DIR)/late_lane_clock.log 2>&1; then \
+	    echo "check_clocks.tcl passed a late clock into u_lane2"; exit 1; \
+	fi
+	grep "^FAIL" $(FLAT_DIR)/late_lane_clock.log
+
+flat-timing-faults: $(FLAT_DIR)/slow_release.spef
+	if MODE=func CORNER=slow REPORT=$(FLAT_DIR)/slow_release.rpt $(FLAT_FILES) TOP_SPEF=$< \
+	        $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/slow_release.log 2>&1; then \
+	    echo "flat_timing.tcl passed a slow release into u_lane3"; exit 1; \
+	fi
+	grep "^FAIL\|release" $(FLAT_DIR)/slow_release.log
+
+.PHONY: flat-timing clock-check clock-check-faults flat-timing-faults
