@@ -32,6 +32,8 @@ include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
+include tools/eqcheck.mk
+include flow/checks.mk
 
 # ==================================================================
 # Sign-off
@@ -70,7 +72,7 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
 
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
-signoff: lane top lane-check reset-xcheck
+signoff: lane top lane-check reset-xcheck flat-timing clock-check equiv
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -98,6 +100,7 @@ tools-check:
 	    command -v $$program >/dev/null || { echo "missing: $$program"; exit 1; }; \
 	done
 
-ci: bench mutants lane top early floorplan-check lane-check lane-check-faults reset-xcheck
+ci: bench mutants lane top early floorplan-check lane-check lane-check-faults reset-xcheck \
+    flat-timing flat-timing-faults clock-check clock-check-faults equiv equiv-faults
 
 .PHONY: pictures all bench mutants early floorplan-check signoff tools-check ci FORCE
