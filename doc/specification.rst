@@ -624,3 +624,14 @@ table.
    * - Wiring of the outer partitions under the banks
      - 100 um band above the partition row, interface pins facing the corridor
      - 8.4
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 9013bea. At that point every testbench run passes
+at both levels, line and branch coverage are 99.4% and 99.3% at the top and
+100% in the partition, and both levels are routed. The outlines that the
+utilization rule gives for this RTL are those of section 8.1: a partition of
+624 x 680.4 um and a die of 2,828.16 x 2,570.40 um. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+is recorded in the run records with that reason.
