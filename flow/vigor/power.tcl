@@ -21,8 +21,10 @@ define_pdn_grid -name core_grid -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $grid_tm1_width -pitch $grid_tm1_pitch \
     -offset [expr {$grid_tm1_pitch / 4}]
+# Half a pitch keeps the lowest strap 5 um clear of the short TopMetal2
+# lines that the grid lays along the partitions' south edge.
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $grid_tm2_width -pitch $grid_tm2_pitch \
-    -offset [expr {$grid_tm2_pitch / 4}] -extend_to_boundary
+    -offset [expr {$grid_tm2_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -108,8 +108,8 @@ set scan_report       build/vigor/scan_chains.rpt
 # ================================================================
 set clock_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_root_buffer sg13g2_buf_16
-set bank_leaf_buffer  sg13g2_buf_8
-set bank_group_buffer sg13g2_buf_4
+set bank_leaf_buffer  sg13g2_buf_16
+set bank_group_buffer sg13g2_buf_8
 set group_size        8
 set cluster_size      8
 set cluster_diameter  80
