@@ -4,7 +4,7 @@
 
 SYNTH        ?= gatesyn
 EQUIV        ?= eqcheck
-EQUIV_DIR    := build/x/equiv
+EQUIV_DIR    := build/equiv
 EQUIV_CPUS   ?= 4-6
 EQUIV_PIN     = taskset -c $(EQUIV_CPUS)
 EQUIV_CELLS  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
