@@ -2,7 +2,7 @@
 # checks.mk  Flat timing and clock targets across both levels
 # ------------------------------------------------------------------
 
-FLAT_DIR     := build/x/flat
+FLAT_DIR     := build/flat
 FLAT_CPUS    ?= 4-6
 FLAT_SECONDS ?= 900
 TIMER        ?= sta -no_init -exit
