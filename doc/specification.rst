@@ -528,8 +528,8 @@ whole path is checked by flat timing across both levels.
 11. Targets
 ===========
 
-The targets of the design are listed in the following table. No run has been
-made yet, so no result is stated.
+The targets of the design are listed in the following table with the
+measured results and the run records that give them.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +540,40 @@ made yet, so no result is stated.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - not yet measured
+     - +0.967 ns partition, +0.411 ns top (runs 06, 07)
    * - Hold slack, slow and fast corners
      - not negative
-     - not yet measured
+     - +0.060 ns partition, +0.028 ns top (runs 06, 07)
    * - Utilization
      - 63% partition, 62% top
-     - not yet measured
+     - 62.6% partition, 63.9% top (runs 06, 07)
    * - Plain channels between partitions
      - at most 25 um
-     - not yet measured
+     - 20.16 um (run 05)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - not yet measured
+     - 4.39 ns, 0.38 ns, flat (run 07)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - not yet measured
+     - 2.81 ns, 0.22 ns, flat (run 07)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - not yet measured
+     - 0.43 ns, longest 1.17 ns (run 07)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
-     - not yet measured
+     - 0.073% partition, 0.060% top, estimate (runs 06, 07)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - not yet measured
+     - 42,742 fps (run 01)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
-     - not yet measured
+     - matches on both netlists of each level (runs 06, 07)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - not yet measured
+     - 11,076 partition, 45,355 top (runs 06, 07)
    * - DRC and LVS
      - clean, with no waiver
-     - not yet measured
+     - clean at both levels, extra rules not run at the top (runs 06, 07)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame

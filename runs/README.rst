@@ -21,4 +21,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 04    vigor_lane   routed, GDS, full sign-off  +0.967     0       +0.060   0          0      0.425 (die)  04_partition_signoff
 05    vigor        routed, GDS, full sign-off  +0.297     0       +0.085   0          0      7.27 (die)   05_top_first_signoff
 06    vigor_lane   signed off (PASS)           +0.967     0       +0.060   0          0      0.425 (die)  06_partition_pass
+07    vigor        signed off (PASS)           +0.411     0       +0.028   0          0      7.27 (die)   07_top_pass
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================

@@ -1,4 +1,18 @@
 name,figure,value
+vigor,bench_frame_rate_fps,42742
+vigor,cell_area_um2,1.08688e+06
+vigor,core_area_um2,7.154e+06
+vigor,die_area_um2,7.2695e+06
+vigor,excepted_endpoints,234
+vigor,exceptions,16
+vigor,hold_slack_ns,0.028338
+vigor,max_delays_ns,5
+vigor,period_ns,7.8125
+vigor,power_mw,199.423
+vigor,setup_slack_ns,0.410791
+vigor,synth_cells,45355
+vigor,timed_endpoints,48960
+vigor,wire_length_um,4.98428e+06
 vigor_lane,bench_frame_rate_fps,42742
 vigor_lane,cell_area_um2,201378
 vigor_lane,core_area_um2,413393
