@@ -11,8 +11,8 @@ Vigor-SAI integration notes
 
 Vigor-SAI is delivered as one hard block, ``vigor``, with all 289 pins on its
 south edge. The block contains four lane partitions and a top level, but the
-chip sees a single outline. The plan's first estimate of the outline is
-2.72 mm by 2.47 mm, and the LEF abstract gives the final one.
+chip sees a single outline, 2,828.16 um by 2,570.40 um at RTL freeze
+(Vigor-SAI specification, section 8.1).
 
 The pin order along the south edge is fixed by the neighbours. The PHY abuts
 the block, with lanes 3 to 0 running west to east, each in front of its own
