@@ -32,7 +32,7 @@ include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include flow/checks.mk
 
 # ==================================================================
