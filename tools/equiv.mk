@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eqcheck.mk  Final netlist of each level against its RTL
+# equiv.mk  Final netlist of each level against its RTL
 # ------------------------------------------------------------------
 
 SYNTH        ?= gatesyn
