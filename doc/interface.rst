@@ -224,13 +224,15 @@ The pose unit keeps three accumulators and the last sample.
 State         Width   Unit                                          Range
 ============  ======  ============================================  ===========================
 angle         32      1/2^32 of a turn                              wraps
-shift_x       32      1/65,536 pixel, signed                        -8,388,608 to 8,388,607
-shift_y       32      1/65,536 pixel, signed                        -3,145,728 to 3,145,727
+shift_x       32      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
+shift_y       32      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
 ============  ======  ============================================  ===========================
 
-The translation limits are 128 pixels horizontally and 48 pixels vertically.
-They keep every mapped position inside the photon record's signed 10-bit x and
-9-bit y for any rotation. Every sum written to ``shift_x`` or ``shift_y`` is
+The translation limits are 384 pixels in each direction. A rotated sensor
+pixel lies at most 143.2 pixels from the image centre, so a frame translated by
+more than 272 pixels horizontally or 208 pixels vertically misses the image
+whatever its rotation. Saturation at the limits therefore never changes an
+image, and no translation can wrap. Every sum written to ``shift_x`` or ``shift_y`` is
 saturated to its range. The accumulators are cleared by core reset, at the end
 of every readout and by a write of 1 to ``CTRL.RESTART``.
 
@@ -324,8 +326,8 @@ Port       Value                        Format
 =========  ===========================  ====================================
 pose_a     a                            signed, 14 fractional bits
 pose_b     b                            signed, 14 fractional bits
-pose_tx    shift_x_f >>> 9              signed, 7 fractional bits (pixels)
-pose_ty    shift_y_f >>> 9              signed, 7 fractional bits (pixels)
+pose_tx    shift_x_f >>> 10             signed, 6 fractional bits (pixels)
+pose_ty    shift_y_f >>> 10             signed, 6 fractional bits (pixels)
 =========  ===========================  ====================================
 
 The same values are readable in ``POSE_ANGLE`` (theta), ``POSE_TX`` and
@@ -342,14 +344,21 @@ follows, with ``dx = c - 128`` and ``dy = r - 64``:
 
 ::
 
-    X  = a * dx - b * dy + pose_tx * 128 + 128 * 16,384
-    Y  = b * dx + a * dy + pose_ty * 128 +  64 * 16,384
+    X  = a * dx - b * dy + pose_tx * 256 + 128 * 16,384
+    Y  = b * dx + a * dy + pose_ty * 256 +  64 * 16,384
     Xq = X >>> 10        Yq = Y >>> 10
     x  = Xq >>> 4        fx = Xq[3:0]
     y  = Yq >>> 4        fy = Yq[3:0]
+    x  = min(max(x, -2), 256)
+    y  = min(max(y, -2), 128)
 
-``X`` and ``Y`` have 14 fractional bits. ``x`` is signed 10-bit and ``y``
-signed 9-bit. At identity pose a photon lands exactly on its own pixel.
+``X`` and ``Y`` have 14 fractional bits and are formed in full width (25
+signed bits). At identity pose a photon lands exactly on its own pixel. A
+photon whose footprint misses the image by more than one pixel is clamped to a
+footprint that lies wholly outside it, with its fractions kept, so that its
+taps are dropped and counted exactly as those of the unclamped position would
+be (section 7.1). The clamped ``x`` fits the record's signed 10 bits and ``y``
+its signed 9 bits.
 
 6.2 Weights
 -----------
@@ -618,9 +627,31 @@ lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
 ------------
 
 Each domain has its own asynchronous, active-low reset pin, which the block
-synchronizes to the domain's clock. Both halves of every crossing are reset by
-either of the two domains' resets. The effect of each reset alone is the
-following.
+synchronizes to the domain's clock. A domain's flip-flops are reset only by
+that domain's own pin. Another domain's reset reaches a crossing only as data,
+through a synchronizer, so that nothing in a running domain changes between its
+clock edges.
+
+Each half of a crossing (the lane half and the core half of a lane buffer, the
+register half and the core half of the register bridge) keeps two flags, ready
+and open, which are cleared by its own reset and passed to the other half
+through synchronizers. A half behaves as follows.
+
+- A half in reset is closed: its open and ready flags are clear. An open half
+  also closes, and clears both flags, when it sees the other half's ready flag
+  low. A closed half ignores the other half and keeps its own pointers,
+  toggles and held data unchanged.
+- A closed half that is out of reset waits until the other half's open flag is
+  seen low. It then clears its own pointers, toggles, held data and receive
+  state in its own clock, and sets ready.
+- A ready half opens one cycle after it sees the other half's ready flag high.
+
+The values that one half reads from the other therefore never change while the
+reading half is open. A port opens when the halves of its crossings are open.
+A register access that has reached the core half when
+``reg_rst_n`` falls is performed whole, and one that has not is lost, and
+which of the two happens to an access in flight is free. The effect of each
+reset alone is the following.
 
 ==============  ==========================================================================
 Reset           Effect
@@ -641,8 +672,8 @@ reg_rst_n       The register port's state returns to idle, and the register file
 
 While the logic behind a port is in reset, the port accepts no transfer:
 ``gyro_ready``, ``image_valid`` and ``reg_ack`` are low, and lane symbols are
-ignored. A port opens only once both halves of each of its crossings have left
-reset. The ports open no later than the following times after the last of the
+ignored. A port opens only once both halves of each of its crossings are open
+(section 12.1). The ports open no later than the following times after the last of the
 named resets rises.
 
 ==============  ======================  =====================================
@@ -656,16 +687,18 @@ gyro port       core_rst_n              8 core_clk cycles
 An SOF that arrives before its lane opens is not seen, so that frame is lost in
 that lane. A register request that is high when the port opens is performed.
 A transfer that a reset interrupts is lost: a gyro sample that has not moved,
-a pending image beat and the rest of its image, a frame in a lane, and a
-register access whose ``reg_ack`` has not risen.
+a pending image beat and the rest of its image, and a frame in a lane. A
+register access whose ``reg_ack`` has not risen is not acknowledged, and is
+performed only as section 12.1 states.
 
 12.3 Minimum length
 -------------------
 
 Each reset must be held low for at least two cycles of the slowest clock that
-it reaches. Resets are asserted asynchronously and released by two-stage
-synchronizers in each domain, so this length lets every synchronizer on both
-sides of each crossing see the reset.
+it reaches. A reset is asserted asynchronously in its own domain and released
+by a two-stage synchronizer, and this length lets that synchronizer and every
+pipeline of the domain see it. The other half of each crossing needs no
+minimum, because the ready flag stays low until that half has closed.
 
 ==============  ======================  ===========
 Reset           Clocks reached          Minimum

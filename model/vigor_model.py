@@ -19,10 +19,10 @@ BEATS          = WIDTH * HEIGHT // 4
 PIXEL_MAX      = 65535
 COUNTER_MAX    = 65535
 
-SHIFT_X_MIN    = -8388608
-SHIFT_X_MAX    = 8388607
-SHIFT_Y_MIN    = -3145728
-SHIFT_Y_MAX    = 3145727
+SHIFT_X_MIN    = -25165824
+SHIFT_X_MAX    = 25165823
+SHIFT_Y_MIN    = -25165824
+SHIFT_Y_MAX    = 25165823
 
 # ------------------------------------------------------------------
 # Register map
@@ -240,7 +240,7 @@ class Pose:
 
         theta = angle >> 16
         a, b = cordic(theta)
-        return FramePose(theta, a, b, shift_x >> 9, shift_y >> 9)
+        return FramePose(theta, a, b, shift_x >> 10, shift_y >> 10)
 
 # ------------------------------------------------------------------
 # Mapping and weights
@@ -250,15 +250,15 @@ class Pose:
 def map_photon(column, row, pose):
     dx = column - 128
     dy = row - 64
-    big_x = pose.a * dx - pose.b * dy + pose.tx * 128 + 128 * 16384
-    big_y = pose.b * dx + pose.a * dy + pose.ty * 128 + 64 * 16384
+    big_x = pose.a * dx - pose.b * dy + pose.tx * 256 + 128 * 16384
+    big_y = pose.b * dx + pose.a * dy + pose.ty * 256 + 64 * 16384
+    assert fits(big_x, 25) and fits(big_y, 25), (column, row, pose)
     quarter_x = big_x >> 10
     quarter_y = big_y >> 10
-    x = quarter_x >> 4
-    y = quarter_y >> 4
 
-    # The translation limits keep these inside the record, so a wrap is a model error
-    assert fits(x, 10) and fits(y, 9), (column, row, pose)
+    # Footprints that miss the image are clamped to one wholly outside it
+    x = min(max(quarter_x >> 4, -2), WIDTH)
+    y = min(max(quarter_y >> 4, -2), HEIGHT)
     return x, y, quarter_x & 15, quarter_y & 15
 
 
