@@ -224,13 +224,13 @@ The pose unit keeps three accumulators and the last sample.
 State         Width   Unit                                          Range
 ============  ======  ============================================  ===========================
 angle         32      1/2^32 of a turn                              wraps
-shift_x       32      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
-shift_y       32      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
+shift_x       26      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
+shift_y       26      1/65,536 pixel, signed                        -25,165,824 to 25,165,823
 ============  ======  ============================================  ===========================
 
 The translation limits are 384 pixels in each direction. A rotated sensor
 pixel lies at most 143.2 pixels from the image centre, so a frame translated by
-more than 272 pixels horizontally or 208 pixels vertically misses the image
+more than 273 pixels horizontally or 209 pixels vertically misses the image
 whatever its rotation. Saturation at the limits therefore never changes an
 image, and no translation can wrap. Every sum written to ``shift_x`` or ``shift_y`` is
 saturated to its range. The accumulators are cleared by core reset, at the end

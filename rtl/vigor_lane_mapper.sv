@@ -59,36 +59,38 @@ module vigor_lane_mapper
 
   // Base terms fold the lane's column offset, the image centre and the
   // translation into one constant per frame, kept in units of 64:
-  //   X = a * column - b * row + 64 * (a(k - 2) + b + 2 tx + 2^15)
-  //   Y = b * column + a * row + 64 * (b(k - 2) - a + 2 ty + 2^14)
-  logic signed [17:0] lane_a;
-  logic signed [17:0] lane_b;
-  logic signed [17:0] base_x;
-  logic signed [16:0] base_y;
+  //   X = a * column - b * row + 64 * (a(k - 2) + b + 4 tx + 2^15)
+  //   Y = b * column + a * row + 64 * (b(k - 2) - a + 4 ty + 2^14)
+  // With a and b within 16,384 and tx and ty within 24,576 both lie in
+  // -131,072 to 180,224, so 19 bits hold them.
+  logic signed [18:0] lane_a;
+  logic signed [18:0] lane_b;
+  logic signed [18:0] base_x;
+  logic signed [18:0] base_y;
 
   always_comb begin
-    logic signed [17:0] a_wide;
-    logic signed [17:0] b_wide;
-    a_wide = 18'(signed'(load_a));
-    b_wide = 18'(signed'(load_b));
+    logic signed [18:0] a_wide;
+    logic signed [18:0] b_wide;
+    a_wide = 19'(signed'(load_a));
+    b_wide = 19'(signed'(load_b));
     case (lane_index)
       2'd0:    begin lane_a = -(a_wide <<< 1); lane_b = -(b_wide <<< 1); end
       2'd1:    begin lane_a = -a_wide;         lane_b = -b_wide;         end
-      2'd2:    begin lane_a = 18'sd0;          lane_b = 18'sd0;          end
+      2'd2:    begin lane_a = 19'sd0;          lane_b = 19'sd0;          end
       default: begin lane_a = a_wide;          lane_b = b_wide;          end
     endcase
-    base_x = lane_a + b_wide + (18'(signed'(load_tx)) <<< 1) + 18'sd32768;
-    base_y = 17'(lane_b - a_wide + (18'(signed'(load_ty)) <<< 1) + 18'sd16384);
+    base_x = lane_a + b_wide + (19'(signed'(load_tx)) <<< 2) + 19'sd32768;
+    base_y = lane_b - a_wide + (19'(signed'(load_ty)) <<< 2) + 19'sd16384;
   end
 
   logic signed [15:0] waiting_a;
   logic signed [15:0] waiting_b;
-  logic signed [17:0] waiting_x;
-  logic signed [16:0] waiting_y;
+  logic signed [18:0] waiting_x;
+  logic signed [18:0] waiting_y;
   logic signed [15:0] current_a;
   logic signed [15:0] current_b;
-  logic signed [17:0] current_x;
-  logic signed [16:0] current_y;
+  logic signed [18:0] current_x;
+  logic signed [18:0] current_y;
 
   // The current set always belongs to the beat in the column register, so it
   // switches as row 0 of a frame enters the multiply stage
@@ -116,8 +118,8 @@ module vigor_lane_mapper
   logic signed [21:0] column_b [S];
   logic signed [22:0] row_a;
   logic signed [22:0] row_b;
-  logic signed [17:0] product_x;
-  logic signed [16:0] product_y;
+  logic signed [18:0] product_x;
+  logic signed [18:0] product_y;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -136,23 +138,47 @@ module vigor_lane_mapper
   // Stage 2: sum and split
   // ----------------------------------------------------------------
 
+  localparam logic signed [10:0] X_LOW  = -11'sd2;
+  localparam logic signed [10:0] X_HIGH = 11'sd256;
+  localparam logic signed [10:0] Y_LOW  = -11'sd2;
+  localparam logic signed [10:0] Y_HIGH = 11'sd128;
+
   logic [S-1:0]       position_valid;
   logic signed [9:0]  position_x [S];
   logic signed [8:0]  position_y [S];
   logic [3:0]         fraction_x [S];
   logic [3:0]         fraction_y [S];
 
+  // A position that misses the image is clamped to a footprint wholly
+  // outside it. The compares see only the integer bits of the sum and
+  // the fractions pass unchanged.
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int slot = 0; slot < S; slot++) begin
-        logic signed [23:0] sum_x;
-        logic signed [22:0] sum_y;
-        sum_x              = {product_x, 6'd0} + 24'(column_a[slot]) - 24'(row_b);
-        sum_y              = {product_y, 6'd0} + 23'(column_b[slot]) + row_a;
-        position_x[slot]  <= sum_x[23:14];
-        fraction_x[slot]  <= sum_x[13:10];
-        position_y[slot]  <= sum_y[22:14];
-        fraction_y[slot]  <= sum_y[13:10];
+        logic signed [24:0] sum_x;
+        logic signed [24:0] sum_y;
+        logic signed [10:0] whole_x;
+        logic signed [10:0] whole_y;
+        sum_x   = {product_x, 6'd0} + 25'(column_a[slot]) - 25'(row_b);
+        sum_y   = {product_y, 6'd0} + 25'(column_b[slot]) + 25'(row_a);
+        whole_x = sum_x[24:14];
+        whole_y = sum_y[24:14];
+        if (whole_x < X_LOW) begin
+          position_x[slot] <= X_LOW[9:0];
+        end else if (whole_x > X_HIGH) begin
+          position_x[slot] <= X_HIGH[9:0];
+        end else begin
+          position_x[slot] <= whole_x[9:0];
+        end
+        if (whole_y < Y_LOW) begin
+          position_y[slot] <= Y_LOW[8:0];
+        end else if (whole_y > Y_HIGH) begin
+          position_y[slot] <= Y_HIGH[8:0];
+        end else begin
+          position_y[slot] <= whole_y[8:0];
+        end
+        fraction_x[slot] <= sum_x[13:10];
+        fraction_y[slot] <= sum_y[13:10];
       end
     end
   end

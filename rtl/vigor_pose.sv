@@ -34,10 +34,10 @@ module vigor_pose (
   input  logic        clear_accumulators
 );
 
-  localparam logic signed [33:0] SHIFT_X_MAX = 34'sd8388607;
-  localparam logic signed [33:0] SHIFT_X_MIN = -34'sd8388608;
-  localparam logic signed [33:0] SHIFT_Y_MAX = 34'sd3145727;
-  localparam logic signed [33:0] SHIFT_Y_MIN = -34'sd3145728;
+  localparam logic signed [33:0] SHIFT_X_MAX = 34'sd25165823;
+  localparam logic signed [33:0] SHIFT_X_MIN = -34'sd25165824;
+  localparam logic signed [33:0] SHIFT_Y_MAX = 34'sd25165823;
+  localparam logic signed [33:0] SHIFT_Y_MIN = -34'sd25165824;
 
   localparam logic [3:0]         STEP_LAST   = 4'd12;
   localparam logic [3:0]         STEP_WAIT   = 4'd13;
@@ -387,8 +387,8 @@ module vigor_pose (
   // ----------------------------------------------------------------
 
   logic [31:0]        angle;
-  logic signed [23:0] shift_x;
-  logic signed [22:0] shift_y;
+  logic signed [25:0] shift_x;
+  logic signed [25:0] shift_y;
 
   // ----------------------------------------------------------------
   // Sum with base and offset
@@ -436,29 +436,29 @@ module vigor_pose (
   // Saturation and write-back
   // ----------------------------------------------------------------
 
-  logic signed [23:0] sum_x_saturated;
-  logic signed [22:0] sum_y_saturated;
+  logic signed [25:0] sum_x_saturated;
+  logic signed [25:0] sum_y_saturated;
   logic               write_angle;
   logic               write_x;
   logic               write_y;
 
   always_comb begin
     if (sum > SHIFT_X_MAX) begin
-      sum_x_saturated = SHIFT_X_MAX[23:0];
+      sum_x_saturated = SHIFT_X_MAX[25:0];
     end else if (sum < SHIFT_X_MIN) begin
-      sum_x_saturated = SHIFT_X_MIN[23:0];
+      sum_x_saturated = SHIFT_X_MIN[25:0];
     end else begin
-      sum_x_saturated = sum[23:0];
+      sum_x_saturated = sum[25:0];
     end
   end
 
   always_comb begin
     if (sum > SHIFT_Y_MAX) begin
-      sum_y_saturated = SHIFT_Y_MAX[22:0];
+      sum_y_saturated = SHIFT_Y_MAX[25:0];
     end else if (sum < SHIFT_Y_MIN) begin
-      sum_y_saturated = SHIFT_Y_MIN[22:0];
+      sum_y_saturated = SHIFT_Y_MIN[25:0];
     end else begin
-      sum_y_saturated = sum[22:0];
+      sum_y_saturated = sum[25:0];
     end
   end
 
@@ -519,10 +519,10 @@ module vigor_pose (
         pose_angle <= sum[31:16];
       end
       if (job_pose && write_x) begin
-        pose_tx <= 16'(sum_x_saturated >>> 9);
+        pose_tx <= 16'(sum_x_saturated >>> 10);
       end
       if (job_pose && write_y) begin
-        pose_ty <= 16'(sum_y_saturated >>> 9);
+        pose_ty <= 16'(sum_y_saturated >>> 10);
       end
       if (pose_end) begin
         pose_a <= cosine;
