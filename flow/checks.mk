@@ -54,6 +54,20 @@ clock-check: $(FLAT_DIR)/clocks_slow.log
 	sed -n "/^Clock latency/,\$$p" $<
 
 # ================================================================
+# Reset domains
+# ================================================================
+# A failed run keeps its log as reset_domains.log.run, which lists
+# every flip-flop on a foreign reset.
+$(FLAT_DIR)/reset_domains.log: $(FLAT_INPUTS) flow/vigor/setup.tcl flow/vigor_lane/setup.tcl \
+                              constraints/vigor.func.sdc scripts/check_reset_domains.tcl
+	mkdir -p $(@D)
+	$(FLAT_FILES) $(FLAT_TIMER) scripts/check_reset_domains.tcl > $@.run 2>&1 || { tail -12 $@.run; echo "see $@.run"; exit 1; }
+	mv $@.run $@
+
+reset-domains: $(FLAT_DIR)/reset_domains.log
+	sed -n "/^Flip-flops/,\$$p" $<
+
+# ================================================================
 # Bad cases
 # ================================================================
 # Each check must reject the top's parasitics with one net made heavy:
@@ -79,4 +93,22 @@ flat-timing-faults: $(FLAT_DIR)/slow_release.spef
 	fi
 	grep "^FAIL\|release" $(FLAT_DIR)/slow_release.log
 
+# The reset case is a gate netlist with a lane flip-flop cleared by
+# core_rst_n and a core reset released on the lane clock. It must give
+# these four faults and no others.
+RESET_CASE := tests/cases/reset_domains
+
+reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_reset_domains.tcl
+	mkdir -p $(FLAT_DIR)
+	if TOP_NETLIST=$(RESET_CASE)/top.v LANE_NETLIST=$(RESET_CASE)/lane.v \
+	        $(FLAT_TIMER) scripts/check_reset_domains.tcl > $(FLAT_DIR)/reset_domains_case.log 2>&1; then \
+	    echo "check_reset_domains.tcl passed a lane flip-flop on core_rst_n"; exit 1; \
+	fi
+	grep "^FAIL  u_lane0/lane_open_reg  *lane_clk0  *core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^FAIL  u_lane0/link_reset_stage  *lane_clk0  *core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^FAIL  u_lane0/link_reset_sync  *lane_clk0  *core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^FAIL  u_lane0/core_open_reg  *core_clk  *through u_lane0/link_reset_sync (lane_clk0)$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^RESET DOMAINS FAIL  4 faults$$" $(FLAT_DIR)/reset_domains_case.log
+
 .PHONY: flat-timing clock-check clock-check-faults flat-timing-faults
+.PHONY: reset-domains reset-domains-faults
