@@ -98,8 +98,10 @@ set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}
 set lane_clock_mux    u_lane_clock_mux.u_mux
 set crossing_delay    sg13g2_dlygate4sd3_1
 set crossing_stages   {\.u_\w*sync\.stage}
-set clock_buffers     {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set clock_root_buffer sg13g2_buf_8
+# Strong trunk buffers 200 um apart keep the core tree near 1.1 ns from
+# its pin. With buf_8 every 100 um it took 1.59 ns, over its share.
+set clock_buffers     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set clock_root_buffer sg13g2_buf_16
 set cluster_size      8
 set cluster_diameter  60
-set buffer_distance   100
+set buffer_distance   200
