@@ -21,7 +21,8 @@
     "rtl/vigor_reset_sync.sv",
     "rtl/vigor_sram_1p.sv",
     "rtl/vigor_sram_2p.sv",
-    "rtl/vigor_sync.sv"
+    "rtl/vigor_sync.sv",
+    "rtl/vigor_sync_no_reset.sv"
   ],
   "inc": [],
   "clocks": [

@@ -3,6 +3,7 @@
   "files": [
     "rtl/vigor_pkg.sv",
     "rtl/vigor_sync.sv",
+    "rtl/vigor_sync_no_reset.sv",
     "rtl/vigor_reset_sync.sv",
     "rtl/vigor_clock_mux.sv",
     "rtl/vigor_clock_gate.sv",

@@ -646,10 +646,10 @@ through synchronizers. A half behaves as follows.
   state in its own clock, and sets ready.
 - A ready half opens one cycle after it sees the other half's ready flag high.
 
-The values that one half reads from the other therefore never change while the
-reading half is open. A port opens when the halves of its crossings are open.
-A register access that has reached the core half when
-``reg_rst_n`` falls is performed whole, and one that has not is lost, and
+The pointers, toggles and held data that one half reads from the other are
+therefore never cleared while the reading half is open. A port opens when the
+halves of its crossings are open. A register access that has reached the core
+half when ``reg_rst_n`` falls is performed whole, and one that has not is lost, and
 which of the two happens to an access in flight is free. The effect of each
 reset alone is the following.
 
@@ -671,25 +671,37 @@ reg_rst_n       The register port's state returns to idle, and the register file
 -----------------
 
 While the logic behind a port is in reset, the port accepts no transfer:
-``gyro_ready``, ``image_valid`` and ``reg_ack`` are low, and lane symbols are
-ignored. A port opens only once both halves of each of its crossings are open
-(section 12.1). The ports open no later than the following times after the last of the
-named resets rises.
+``gyro_ready`` and ``image_valid`` are low during core reset, ``reg_ack`` is low
+during register port reset, and a lane in reset ignores its symbols. The core
+reset reaches the register port and the lanes only through the handshake of
+section 12.1, so after ``core_rst_n`` falls ``reg_ack`` is low within 3
+``reg_clk`` cycles and a lane ignores its symbols within 4 ``lane_clk`` cycles.
+A ``reg_ack`` that rises in those cycles acknowledges an access that the core
+performed before its reset, and rows that a lane writes in them are discarded
+when its buffer is emptied.
+
+A port opens only once both halves of each of its crossings are open (section
+12.1). The ports open no later than the following times after the last of the
+named resets rises. The figures count three cycles for every two-stage
+synchronizer on the way, the reset synchronizers included, which covers a first
+stage that settles to the old value.
 
 ==============  ======================  =====================================
 Port            Resets                  Opens within
 ==============  ======================  =====================================
-lane k          lane_rst_nK, core_rst_n 8 lane_clk cycles and 8 core_clk cycles
-register port   reg_rst_n, core_rst_n   8 reg_clk cycles and 8 core_clk cycles
+lane k          lane_rst_nK, core_rst_n 7 lane_clk cycles and 4 core_clk cycles
+register port   reg_rst_n, core_rst_n   7 reg_clk cycles and 4 core_clk cycles
 gyro port       core_rst_n              8 core_clk cycles
 ==============  ======================  =====================================
 
-An SOF that arrives before its lane opens is not seen, so that frame is lost in
-that lane. A register request that is high when the port opens is performed.
-A transfer that a reset interrupts is lost: a gyro sample that has not moved,
-a pending image beat and the rest of its image, and a frame in a lane. A
-register access whose ``reg_ack`` has not risen is not acknowledged, and is
-performed only as section 12.1 states.
+``STATUS.LANE_OPEN`` shows a lane open at most 4 ``core_clk`` cycles after the
+lane opens. An SOF that arrives before its lane opens is not seen, so that
+frame is lost in that lane. A register request that is high when the port
+opens is performed. A transfer that a reset interrupts is lost: a gyro sample
+that has not moved, a pending image beat and the rest of its image, and a
+frame in a lane. Apart from the acknowledges described above, a register
+access whose ``reg_ack`` has not risen is not acknowledged, and is performed
+only as section 12.1 states.
 
 12.3 Minimum length
 -------------------

@@ -274,7 +274,7 @@ module vigor
     .reg_rdata    (reg_rdata),
     .reg_ack      (reg_ack),
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_reset_n),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_addr  (access_addr),

@@ -49,9 +49,7 @@ module vigor_lane
 
   logic lane_clock;
   logic lane_reset_n;
-  logic link_reset_n;
   logic core_reset_n;
-  logic either_reset_n;
 
   vigor_clock_mux u_lane_clock_mux (
     .clk0    (lane_clk),
@@ -60,19 +58,12 @@ module vigor_lane
     .clk_out (lane_clock)
   );
 
-  // Both halves of the lane crossing leave reset only when both pins are high
-  assign either_reset_n = lane_rst_n && core_rst_n;
-
+  // Each domain takes only its own pin, and the buffer's handshake
+  // carries the other domain's reset across
   vigor_reset_sync u_lane_reset_sync (
     .clk       (lane_clock),
-    .rst_n_in  (either_reset_n),
+    .rst_n_in  (lane_rst_n),
     .rst_n_out (lane_reset_n)
-  );
-
-  vigor_reset_sync u_link_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (either_reset_n),
-    .rst_n_out (link_reset_n)
   );
 
   vigor_reset_sync u_core_reset_sync (
@@ -86,6 +77,7 @@ module vigor_lane
   // ----------------------------------------------------------------
 
   logic        lane_open;
+  logic        lane_clear;
   logic [6:0]  write_row;
   logic [6:0]  freed_row;
   logic        write_valid;
@@ -103,6 +95,7 @@ module vigor_lane
     .rst_n           (lane_reset_n),
     .lane_data       (lane_data),
     .open            (lane_open),
+    .clear           (lane_clear),
     .write_row       (write_row),
     .freed_row       (freed_row),
     .write_valid     (write_valid),
@@ -120,6 +113,8 @@ module vigor_lane
   // Buffer
   // ----------------------------------------------------------------
 
+  logic        core_open;
+  logic        core_clear;
   logic        fetch_start;
   logic [15:0] read_data;
   logic        read_valid;
@@ -139,8 +134,8 @@ module vigor_lane
     .write_row     (write_row),
     .freed_row     (freed_row),
     .lane_open     (lane_open),
+    .lane_clear    (lane_clear),
     .core_clk      (core_clk),
-    .link_rst_n    (link_reset_n),
     .core_rst_n    (core_reset_n),
     .row_release   (row_release),
     .row_discard   (row_discard),
@@ -148,6 +143,8 @@ module vigor_lane
     .row_first     (row_first),
     .row_good      (row_good),
     .status_open   (status_open),
+    .core_open     (core_open),
+    .core_clear    (core_clear),
     .fetch_start   (fetch_start),
     .read_data     (read_data),
     .read_valid    (read_valid),
@@ -225,18 +222,21 @@ module vigor_lane
 
   vigor_sync #(.WIDTH(24)) u_status_sync (
     .clk   (core_clk),
-    .rst_n (link_reset_n),
+    .rst_n (core_reset_n),
     .d     ({error_gray_even, error_gray_odd, overflow_gray}),
     .q     ({error_gray_even_core, error_gray_odd_core, overflow_gray_core})
   );
 
   // Symbol errors are counted in two counters, one per symbol position, so
   // that each Gray count steps at most once per lane cycle
-  always_ff @(posedge core_clk or negedge link_reset_n) begin
-    if (!link_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       status_code_errors <= 8'd0;
       status_overflows   <= 8'd0;
-    end else begin
+    end else if (core_clear) begin
+      status_code_errors <= 8'd0;
+      status_overflows   <= 8'd0;
+    end else if (core_open) begin
       status_code_errors <= to_binary(error_gray_even_core) + to_binary(error_gray_odd_core);
       status_overflows   <= to_binary(overflow_gray_core);
     end

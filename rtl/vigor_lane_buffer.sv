@@ -15,10 +15,10 @@ module vigor_lane_buffer (
   output logic [6:0]  write_row,
   output logic [6:0]  freed_row,
   output logic        lane_open,
+  output logic        lane_clear,
 
   // Core side
   input  logic        core_clk,
-  input  logic        link_rst_n,
   input  logic        core_rst_n,
   input  logic        row_release,
   input  logic        row_discard,
@@ -26,6 +26,8 @@ module vigor_lane_buffer (
   output logic        row_first,
   output logic        row_good,
   output logic        status_open,
+  output logic        core_open,
+  output logic        core_clear,
   output logic        fetch_start,
   output logic [15:0] read_data,
   output logic        read_valid,
@@ -48,6 +50,58 @@ module vigor_lane_buffer (
   endfunction
 
   // ----------------------------------------------------------------
+  // Lane side: open handshake
+  // ----------------------------------------------------------------
+
+  logic lane_ready;
+  logic core_ready;
+  logic core_ready_lane;
+  logic core_ready_late;
+  logic core_open_lane;
+
+  vigor_sync u_core_ready_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (core_ready),
+    .q     (core_ready_lane)
+  );
+
+  // The core's open flag must stay visible through a lane reset, so that
+  // the lane never clears its pointers while the core still reads them
+  vigor_sync_no_reset u_core_open_sync (
+    .clk (lane_clk),
+    .d   (core_open),
+    .q   (core_open_lane)
+  );
+
+  assign lane_clear = !lane_open && !core_open_lane;
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      lane_ready      <= 1'b0;
+      lane_open       <= 1'b0;
+      core_ready_late <= 1'b0;
+    end else begin
+      core_ready_late <= core_ready_lane;
+      if (!core_ready_lane) begin
+        lane_open <= 1'b0;
+        if (lane_open) begin
+          lane_ready <= 1'b0;
+        end else if (lane_clear) begin
+          lane_ready <= 1'b1;
+        end
+      end else if (!lane_open) begin
+        if (lane_clear) begin
+          lane_ready <= 1'b1;
+        end
+        if (lane_ready && core_ready_late) begin
+          lane_open <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Lane side: committed rows and flags
   // ----------------------------------------------------------------
 
@@ -56,12 +110,13 @@ module vigor_lane_buffer (
   logic       flag_first [64];
   logic       flag_good  [64];
 
-  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  // Read by the core, so cleared only by the handshake and never by reset
+  always_ff @(posedge lane_clk) begin
+    if (lane_clear) begin
       write_row  <= 7'd0;
       write_gray <= 7'd0;
       freed_row  <= 7'd0;
-    end else begin
+    end else if (lane_open) begin
       freed_row <= to_binary(freed_gray_lane);
       if (commit_valid) begin
         write_row  <= write_row + 7'd1;
@@ -72,23 +127,22 @@ module vigor_lane_buffer (
 
   // Flags need no reset: the core reads a slot only behind the write pointer
   always_ff @(posedge lane_clk) begin
-    if (commit_valid) begin
+    if (lane_open && commit_valid) begin
       flag_first[write_row[5:0]] <= commit_first;
       flag_good[write_row[5:0]]  <= commit_good;
     end
   end
 
   // ----------------------------------------------------------------
-  // Pointer and open crossings
+  // Pointer crossings
   // ----------------------------------------------------------------
 
   logic [6:0] freed_gray;
   logic [6:0] write_gray_core;
-  logic       core_up;
 
   vigor_sync #(.WIDTH(7)) u_write_sync (
     .clk   (core_clk),
-    .rst_n (link_rst_n),
+    .rst_n (core_rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
@@ -100,21 +154,58 @@ module vigor_lane_buffer (
     .q     (freed_gray_lane)
   );
 
-  vigor_sync u_core_up_sync (
-    .clk   (lane_clk),
-    .rst_n (lane_rst_n),
-    .d     (core_up),
-    .q     (lane_open)
+  // ----------------------------------------------------------------
+  // Core side: open handshake
+  // ----------------------------------------------------------------
+
+  logic lane_ready_core;
+  logic lane_ready_late;
+  logic lane_open_core;
+  logic reading;
+
+  vigor_sync u_lane_ready_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_ready),
+    .q     (lane_ready_core)
   );
 
-  // The core reports the port open once the lane side has seen the core
-  // leave reset, so both halves are running
-  vigor_sync u_lane_open_sync (
-    .clk   (core_clk),
-    .rst_n (link_rst_n),
-    .d     (lane_open),
-    .q     (status_open)
+  vigor_sync_no_reset u_lane_open_sync (
+    .clk (core_clk),
+    .d   (lane_open),
+    .q   (lane_open_core)
   );
+
+  // A row still being read holds the clear, so that the lane cannot
+  // reopen and write that slot under the read
+  assign core_clear = !core_open && !lane_open_core && !reading;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready      <= 1'b0;
+      core_open       <= 1'b0;
+      lane_ready_late <= 1'b0;
+      status_open     <= 1'b0;
+    end else begin
+      status_open     <= core_open && lane_ready_core && lane_open_core;
+      lane_ready_late <= lane_ready_core;
+      if (!lane_ready_core) begin
+        core_open <= 1'b0;
+        if (core_open) begin
+          core_ready <= 1'b0;
+        end else if (core_clear) begin
+          core_ready <= 1'b1;
+        end
+      end else if (!core_open) begin
+        if (core_clear) begin
+          core_ready <= 1'b1;
+        end
+        if (core_ready && lane_ready_late) begin
+          core_open <= 1'b1;
+        end
+      end
+    end
+  end
 
   // ----------------------------------------------------------------
   // Core side: head row, freed row, row index
@@ -125,7 +216,7 @@ module vigor_lane_buffer (
   logic [6:0] freed_core;
   logic [6:0] next_index;
   logic       take;
-  logic       reading;
+  logic       present;
   logic [1:0] read_word;
   logic [6:0] read_row;
 
@@ -134,19 +225,15 @@ module vigor_lane_buffer (
   assign take        = (row_release || row_discard) && row_avail;
   assign fetch_start = row_release && row_avail;
 
-  always_ff @(posedge core_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      core_up       <= 1'b0;
+  // Freed pointer is read by the lane, so it follows the handshake alone
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
       committed_row <= 7'd0;
       head_row      <= 7'd0;
       freed_core    <= 7'd0;
       freed_gray    <= 7'd0;
       next_index    <= 7'd0;
-      row_avail     <= 1'b0;
-      row_first     <= 1'b0;
-      row_good      <= 1'b0;
-    end else begin
-      core_up       <= 1'b1;
+    end else if (core_open) begin
       committed_row <= to_binary(write_gray_core);
 
       // Head row
@@ -160,10 +247,20 @@ module vigor_lane_buffer (
         freed_core <= freed_core + 7'd1;
         freed_gray <= to_gray(freed_core + 7'd1);
       end
+    end
+  end
 
-      // Head row status
-      row_avail <= (committed_row != head_row);
-      if (committed_row != head_row) begin
+  // Rows are shown only while the core side stays open
+  assign present = core_open && lane_ready_core && (committed_row != head_row);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      row_avail <= 1'b0;
+      row_first <= 1'b0;
+      row_good  <= 1'b0;
+    end else begin
+      row_avail <= present;
+      if (present) begin
         row_first <= flag_first[head_row[5:0]];
         row_good  <= flag_good[head_row[5:0]];
       end else begin

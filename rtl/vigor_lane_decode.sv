@@ -7,6 +7,7 @@ module vigor_lane_decode (
   input  logic        rst_n,
   input  logic [19:0] lane_data,
   input  logic        open,
+  input  logic        clear,
   input  logic [6:0]  write_row,
   input  logic [6:0]  freed_row,
   output logic        write_valid,
@@ -397,9 +398,6 @@ module vigor_lane_decode (
       row_bad         <= 1'b0;
       write_valid     <= 1'b0;
       commit_valid    <= 1'b0;
-      error_gray_even <= 8'd0;
-      error_gray_odd  <= 8'd0;
-      overflow_gray   <= 8'd0;
     end else begin
       disparity_known <= disparity_known_next;
       disparity_plus  <= disparity_plus_next;
@@ -409,6 +407,17 @@ module vigor_lane_decode (
       row_bad         <= row_bad_next;
       write_valid     <= write_valid_next;
       commit_valid    <= commit_valid_next;
+    end
+  end
+
+  // Error counts are read by the core, so they are cleared by the buffer's
+  // handshake and not by reset
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      error_gray_even <= 8'd0;
+      error_gray_odd  <= 8'd0;
+      overflow_gray   <= 8'd0;
+    end else begin
       if (symbol_error[0]) begin
         error_gray_even <= gray_increment(error_gray_even);
       end
