@@ -72,7 +72,7 @@
       "+test=readout",
       "+test=banks",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=registers",
       "+test=lanes"
     ]

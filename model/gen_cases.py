@@ -40,7 +40,12 @@ OP_DRAIN       = 0x09
 OP_MEASURE     = 0x0A
 OP_WAIT        = 0x0B
 OP_RESET       = 0x0C
+OP_PARTIAL     = 0x0D
 OP_END         = 0x0F
+
+# Lane faults that only the bench knows; the model sees their outcome
+FAULT_IDLE_FROM  = 9
+FAULT_CLOCK_STOP = 10
 
 RESET_CORE     = 0x01
 RESET_REG      = 0x02
@@ -51,8 +56,9 @@ LANE_RESET_NS  = 80
 FRAME_PERIOD   = 1160
 ROW_CYCLES     = 23
 CLEAR_WAIT     = 700
+RATE_MIN       = 40000
 BENCH_FRAMES   = 64
-BENCH_IMAGES   = 4
+BENCH_IMAGES   = 8
 BENCH_COMMANDS = 4096
 
 
@@ -174,8 +180,8 @@ class Case:
     def drain(self):
         self.stim.append(word(OP_DRAIN))
 
-    def measure(self, start):
-        self.stim.append(word(OP_MEASURE, 1 if start else 0))
+    def measure(self, start, minimum=0):
+        self.stim.append(word(OP_MEASURE, (minimum << 8) | (1 if start else 0)))
 
     def wait(self, cycles):
         self.stim.append(word(OP_WAIT, cycles))
@@ -192,6 +198,19 @@ class Case:
     def image(self):
         self.stim.append(word(OP_IMAGE, len(self.images)))
         self.images.append(self.model.readout())
+
+    def partial(self, count):
+        # The first beats are checked, and a core reset must cut the rest short
+        self.stim.append(word(OP_PARTIAL, (count << 32) | len(self.images)))
+        self.images.append(self.model.readout())
+
+    def frame_taps(self, rows, **options):
+        # Taps that land and taps dropped off the image by one frame
+        before = self.model.taps_off
+        sums = sum(map(sum, self.model.image.sums))
+        self.frame(rows, **options)
+        landed = sum(map(sum, self.model.image.sums)) - sums
+        return landed, self.model.taps_off - before
 
     def end(self):
         self.harvest()
@@ -352,6 +371,11 @@ def workload():
     return case
 
 
+# Angles in 1/65,536 of a turn: 0, atan(1/4), atan(1/2), -atan(1/2), atan(3/4) and -45
+# degrees, slopes at which the taps of a sensor row could keep returning to a few banks
+ANGLES = (0, 2556, 4836, 65536 - 4836, 6712, 65536 - 8192)
+
+
 def rotated():
     case = Case("rotated", 202)
     case.setup([(10, 150), (5, -100), (18, 300), (0, -300)], frames=16,
@@ -360,12 +384,27 @@ def rotated():
     case.measure(True)
     for _ in range(16):
         case.frame(random_frame(case.rng, 0.15))
-    case.measure(False)
+    case.measure(False, RATE_MIN)
     case.image()
 
     case.check_counters()
     case.check(IMAGES)
     case.check_pose()
+    case.check_lane_errors()
+
+    # Rate at each angle, four frames and one image each
+    case.write(FRAMES, 4)
+    for theta in ANGLES:
+        case.offsets(theta, 24, -40)
+        case.measure(True)
+        for _ in range(4):
+            case.frame(random_frame(case.rng, 0.15))
+        case.measure(False, RATE_MIN)
+        case.image()
+        case.check_pose()
+        case.check_counters()
+
+    case.check(IMAGES)
     case.check_lane_errors()
     case.end()
     return case
@@ -391,6 +430,27 @@ def weights():
         case.image()
         case.check_counters()
         case.clear_counters()
+
+    # Translations past 272 pixels across or 208 down miss the image at any angle,
+    # and 512 rows saturates at 384 pixels. Just inside those limits, a frame
+    # rotated so that a corner points along the axis overlaps the image's edge.
+    misses = [(0, 300 * 16, 0), (0, 0, 512 * 16), (8192, -280 * 16, 8 * 16),
+              (65536 - 4836, 4 * 16, -215 * 16)]
+    overlaps = [(4836, 265 * 16 + 5, -3 * 16), (65536 - 4836, -266 * 16 - 9, 5 * 16),
+                (11548, 0, 200 * 16 + 9), (65536 - 11548, 3 * 16, -205 * 16 - 3),
+                (0, 250 * 16 + 8, 0)]
+    case.write(CTRL, CTRL_ENABLE)
+    case.write(FRAMES, len(misses) + len(overlaps))
+    for index, (theta, tx, ty) in enumerate(misses + overlaps):
+        case.offsets(theta, tx, ty)
+        landed, dropped = case.frame_taps(random_frame(case.rng, 0.10))
+        assert dropped > 0 and (landed == 0) == (index < len(misses)), (theta, tx, ty, landed)
+        case.drain()
+        case.check_pose()
+        case.check(TAPS_OFF)
+        case.write(TAPS_OFF, 0)
+    case.image()
+    case.check_counters()
 
     case.check(IMAGES)
     case.end()
@@ -462,6 +522,30 @@ def gyro():
     case.check_pose()
     case.check_counters()
     case.check(IMAGES)
+
+    # Rates that saturate shift_x at +384 pixels and shift_y at -384 in one step.
+    # The first frame misses the image. The offsets of the second are added in full
+    # width before the one saturation, which leaves (254, -60) pixels, so the
+    # frame's left columns overlap the image's lower right corner.
+    case.clear_counters()
+    case.write(GAIN_TX, 20000)
+    case.write(GAIN_TY, 20000)
+    case.offsets(1000, 0, 0)
+    case.gyro(1000, 0, 30000, -30000)
+    case.gyro(60000, 0, 0, 0)
+    landed, dropped = case.frame_taps(random_frame(case.rng, 0.05))
+    assert landed == 0 and dropped > 0
+    case.drain()
+    case.check_pose()
+    case.check(TAPS_OFF)
+    case.write(TAPS_OFF, 0)
+    case.offsets(1000, -130 * 16, 324 * 16)
+    landed, dropped = case.frame_taps(random_frame(case.rng, 0.30))
+    assert landed > 0 and dropped > 0
+    case.image()
+    case.check_pose()
+    case.check_counters()
+    case.check(IMAGES)
     case.end()
     return case
 
@@ -490,6 +574,16 @@ def sof():
     for fault, lane, row in faults:
         case.frame(sparse(), fault, lane, row)
     case.drain()
+    case.check_lane_errors()
+
+    # Lane 1 reset at row 50 with its stripe full from that row on, so any of its
+    # later rows released under another row number shows
+    rows = sparse()
+    for row in range(50, HEIGHT):
+        rows[row] |= model.stripe_mask(1)
+    case.frame(rows, FAULT_LANE_RESET, 1, 50)
+    case.drain()
+    case.check(FRAMES_TRUNCATED)
     case.check_lane_errors()
 
     # Disabled frame
@@ -540,6 +634,32 @@ def readout():
             case.frame(dense())
         case.image()
         case.check_counters()
+
+    # Photons only in the last rows, moved to the first image rows, which the
+    # readout sends first. Every one of them must be in the image that the end of
+    # their frame starts.
+    def last_rows(density):
+        frame = [0] * HEIGHT
+        frame[HEIGHT - 1] = random_row(case.rng, density)
+        frame[HEIGHT - 2] = random_row(case.rng, 0.03)
+        return frame
+
+    case.write(FRAMES, 1)
+    for density, tx, ty in ((1.0, 8, -127 * 16), (0.5, 0, -126 * 16 - 8), (0.5, -8, -96 * 16)):
+        case.offsets(0, tx, ty)
+        case.frame(last_rows(density))
+        case.image()
+        case.check_counters()
+        case.check_pose()
+
+    # The same with the readout commanded near row 60
+    case.write(FRAMES, 0)
+    case.offsets(0, 8, -126 * 16)
+    case.frame(last_rows(1.0))
+    case.wait(1400)
+    case.readout_command()
+    case.image()
+    case.check_counters()
 
     case.check(IMAGES)
     case.check(FRAME_COUNT)
@@ -630,6 +750,39 @@ def resets():
     case.check_counters()
     case.check(IMAGES)
     case.check_lane_errors()
+
+    # Core reset between frames of an image, whose sums are in the banks: the next
+    # image holds only the frame after the reset
+    case.write(FRAMES, 0)
+    case.frame(traffic())
+    case.frame(traffic())
+    case.drain()
+    case.check(FRAME_COUNT)
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    case.program(CTRL_ENABLE, 0, 0, 8, -8, (0, 0, 0))
+    case.wait(CLEAR_WAIT)
+    case.frame(traffic())
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+
+    # Core reset some 300 beats into a readout, then a clean image
+    case.frame(traffic())
+    case.drain()
+    case.readout_command()
+    case.partial(300)
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    case.check(IMAGES)
+    case.check(STATUS, STATUS_LANE_OPEN)
+    case.program(CTRL_ENABLE, 0, 0, -8, -8, (0, 0, 0))
+    case.wait(CLEAR_WAIT)
+    case.frame(traffic())
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check(IMAGES)
     case.end()
     return case
 
@@ -689,6 +842,48 @@ def lanes():
     case.check_lane_errors()
     case.readout_command()
     case.image()
+    case.check(IMAGES)
+
+    # Lane 2 falls silent after row 49 while the others go on, by idle symbols and
+    # then by a stopped clock. A readout commanded in the frame, near row 30 and
+    # near row 51, starts when the frame ends early. A stopped clock can hold the
+    # last rows in the lane, so rows 47 to 49 are empty in that frame.
+    case.clear_counters()
+    case.offsets(0, 8, -8)
+    stopped = Outcome("truncated", range(47), uncertain=[(k, r) for k in range(LANES) for r in (47, 48, 49)])
+    for fault, cycles, outcome in ((FAULT_IDLE_FROM, 700, Outcome("truncated", range(50))),
+                                   (FAULT_CLOCK_STOP, 1150, stopped)):
+        case.drain()
+        case.frame(random_frame(case.rng, 0.05), fault, 2, 50, outcome=outcome)
+        case.wait(cycles)
+        case.readout_command()
+        case.image()
+        case.check_counters()
+        case.check_lane_errors()
+
+    # Every pixel set in rows 0 to 47 at a half-pixel offset fills the buffers until
+    # every lane overflows near row 78. Rows 56 to 104 are empty, so the row at which
+    # the frame ends does not matter, and rows 105 to 127 hold photons that no lane
+    # may release after its overflow. Every lane can stop at the same row, so the
+    # next frame's row 0 may be what ends the frame.
+    case.drain()
+    case.clear_counters()
+    case.lane(0, 0, 0)
+    for lane in (1, 2, 3):
+        case.lane(lane, 18, 0)
+    rows = [(1 << WIDTH) - 1] * 48 + [random_row(case.rng, 0.05) for _ in range(48, 56)]
+    rows += [0] * (105 - 56) + [random_row(case.rng, 0.10) for _ in range(105, HEIGHT)]
+    for lane in range(LANES):
+        case.model.lane_overflow(lane)
+    case.frame(rows, outcome=Outcome("truncated", range(56)))
+    case.drain()
+    case.wait(6000)
+    case.frame(random_frame(case.rng, 0.05))
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check_lane_errors()
     case.check(IMAGES)
     case.end()
     return case

@@ -68,8 +68,9 @@ reason = "asynchronous reset pins, released through vigor_reset_sync in each dom
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle", "u_reg_bridge.core_open"]
-reason = "request and acknowledge toggles and the core's open flag, through vigor_sync"
+from   = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle",
+          "u_reg_bridge.reg_ready", "u_reg_bridge.reg_open", "u_reg_bridge.core_ready", "u_reg_bridge.core_open"]
+reason = "request and acknowledge toggles and the halves' ready and open flags, through vigor_sync and vigor_sync_no_reset"
 
 [[crossing]]
 scheme = "qualified"

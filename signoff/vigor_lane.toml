@@ -45,8 +45,8 @@ reason = "Gray row pointers and Gray event counts, through vigor_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_buffer.core_up", "u_buffer.u_core_up_sync.q"]
-reason = "port-open handshake, core to lane and back, through vigor_sync"
+from   = ["u_buffer.lane_ready", "u_buffer.lane_open", "u_buffer.core_ready", "u_buffer.core_open"]
+reason = "ready and open flags of the crossing's two halves, through vigor_sync and vigor_sync_no_reset"
 
 [[crossing]]
 scheme = "qualified"

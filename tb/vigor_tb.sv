@@ -67,6 +67,16 @@ module vigor_tb;
   localparam int          REG_RESET_PS     = 125000;
   localparam int          LANE_RESET_PS    = 80000;
 
+  // Opening times after the last named reset rises, and the time that the
+  // core reset takes to close the register port, in cycles of each clock
+  localparam int          LANE_OPEN_LANE   = 7;
+  localparam int          LANE_OPEN_CORE   = 4;
+  localparam int          LANE_STATUS_CORE = 4;
+  localparam int          REG_OPEN_REG     = 7;
+  localparam int          REG_OPEN_CORE    = 4;
+  localparam int          GYRO_OPEN_CORE   = 8;
+  localparam int          ACK_CLOSE_REG    = 3;
+
   localparam int          LANE_PHASE_PS [LANES] = '{3100, 17700, 29300, 8900};
 
   // ==================================================================
@@ -358,6 +368,14 @@ module vigor_tb;
   longint      reg_request_ps;
   int          reg_errors;
   logic        reg_done_last   = 1'b0;
+  logic        reg_abandon     = 1'b0;
+  longint      reg_open_bound_ps;
+  longint      ack_rise_ps     = -1;
+
+  assign reg_open_bound_ps = longint'(REG_OPEN_REG) * REG_PERIOD_PS + REG_OPEN_CORE * core_period_ps;
+
+  always @(posedge reg_ack)
+    ack_rise_ps = now_ps();
 
   vigor_tb_regs u_regs (
     .reg_clk        (reg_clk),
@@ -365,6 +383,9 @@ module vigor_tb;
     .reg_rst_n      (reg_rst_n),
     .armed          (armed),
     .core_period_ps (core_period_ps),
+    .open_ps        (reg_open_bound_ps),
+    .close_ps       (longint'(ACK_CLOSE_REG) * REG_PERIOD_PS),
+    .abandon        (reg_abandon),
     .start          (reg_start),
     .start_write    (reg_start_write),
     .start_addr     (reg_start_addr),
@@ -504,27 +525,31 @@ module vigor_tb;
       last_beat_ps = now_ps();
     end
 
-  task automatic check_image(input int image);
+  // Beats first to last - 1 of an image, and with waiting clear only those
+  // already received
+  task automatic check_beats(input int image, input int first, input int last, input logic waiting,
+                             output int wrong, output int first_wrong);
     int          beat;
     int          idle;
-    int          wrong;
-    int          first_wrong;
     logic [63:0] got;
     logic [63:0] expected;
     int          x;
     int          y;
 
-    beat        = 0;
+    beat        = first;
     idle        = 0;
     wrong       = 0;
     first_wrong = -1;
-    while (beat < IMAGE_BEATS) begin
+    while (beat < last) begin
+      if (beats.size() == 0 && !waiting)
+        return;
       if (beats.size() == 0) begin
         @(posedge core_clk);
         idle = idle + 1;
         if (idle > IMAGE_WAIT) begin
           fail($sformatf("image %0d: %0d of %0d beats received, none for %0d cycles after the last at %0d ps (image_valid %b)",
-                         image, beat, IMAGE_BEATS, IMAGE_WAIT, last_beat_ps, image_valid));
+                         image, beat, last, IMAGE_WAIT, last_beat_ps, image_valid));
+          wrong = wrong + 1;
           return;
         end
         continue;
@@ -545,11 +570,51 @@ module vigor_tb;
         end
       beat = beat + 1;
     end
+  endtask
+
+  task automatic check_image(input int image);
+    int wrong;
+    int first_wrong;
+    check_beats(image, 0, IMAGE_BEATS, 1'b1, wrong, first_wrong);
     if (wrong > 0)
       fail($sformatf("image %0d: %0d of %0d pixels differ, first in beat %0d",
                      image, wrong, 4 * IMAGE_BEATS, first_wrong));
     else
       $display("image %0d matches at %0d ps", image, now_ps());
+  endtask
+
+  // An image that a core reset will cut short: its first beats, then at the
+  // reset whatever else has arrived
+  int partial_image = -1;
+  int partial_next  = 0;
+
+  task automatic check_partial(input int image, input int count);
+    int wrong;
+    int first_wrong;
+    check_beats(image, 0, count, 1'b1, wrong, first_wrong);
+    if (wrong > 0)
+      fail($sformatf("image %0d: %0d pixels of its first %0d beats differ", image, wrong, count));
+    partial_image = image;
+    partial_next  = count;
+  endtask
+
+  task automatic check_partial_rest();
+    int wrong;
+    int first_wrong;
+    int received;
+    received = beats.size();
+    if (received > IMAGE_BEATS - partial_next)
+      fail($sformatf("image %0d: %0d beats after its first %0d", partial_image, received, partial_next));
+    else begin
+      check_beats(partial_image, partial_next, IMAGE_BEATS, 1'b0, wrong, first_wrong);
+      if (wrong > 0)
+        fail($sformatf("image %0d: %0d pixels differ in the %0d beats before the core reset",
+                       partial_image, wrong, received));
+      else
+        $display("image %0d cut after %0d beats at %0d ps", partial_image, partial_next + received, now_ps());
+    end
+    beats.delete();
+    partial_image = -1;
   endtask
 
   // ==================================================================
@@ -575,11 +640,11 @@ module vigor_tb;
   // ==================================================================
 
   function automatic longint lane_open_ps();
-    return 8 * lane_period_max_ps() + 8 * core_period_ps;
+    return LANE_OPEN_LANE * lane_period_max_ps() + (LANE_OPEN_CORE + LANE_STATUS_CORE) * core_period_ps;
   endfunction
 
   function automatic longint reg_open_ps();
-    return 8 * REG_PERIOD_PS + 8 * core_period_ps;
+    return reg_open_bound_ps;
   endfunction
 
   function automatic longint open_ps(input logic [5:0] mask);
@@ -620,7 +685,7 @@ module vigor_tb;
     accepted = gyro_accepted;
     #(open_ps(mask) / 1000.0);
     if (mask[0] && !gyro_ready && !gyro_valid && gyro_accepted == accepted)
-      fail("gyro port not open 8 core_clk cycles after core reset");
+      fail($sformatf("gyro port not open %0d core_clk cycles after core reset", GYRO_OPEN_CORE));
   endtask
 
   // ==================================================================
@@ -649,7 +714,7 @@ module vigor_tb;
 
   // The window closes when FRAMES_DONE shows the last frame, so a design
   // that falls behind its lanes is not credited with the lanes' rate.
-  task automatic measure_end();
+  task automatic measure_end(input int minimum);
     logic [15:0] done;
     logic [15:0] dropped;
     logic [15:0] cut;
@@ -680,7 +745,13 @@ module vigor_tb;
     rate = 1.0e12 * integrated / real'(end_ps - measure_start_ps);
     $display("measured %0d of %0d frames integrated in %0d ns, the last one %0d ns after the lanes ended",
              integrated, measure_frames, (end_ps - measure_start_ps) / 1000, (end_ps - sent_ps) / 1000);
-    $display("FIGURE frame_rate_fps %0d", int'(rate));
+    if (minimum == 0)
+      $display("FIGURE frame_rate_fps %0d", int'(rate));
+    else begin
+      $display("frame rate %0d fps, at least %0d", int'(rate), minimum);
+      if (int'(rate) < minimum)
+        fail($sformatf("frame rate %0d fps is below %0d", int'(rate), minimum));
+    end
   endtask
 
   task automatic run_commands();
@@ -689,6 +760,7 @@ module vigor_tb;
     logic [15:0] data;
     longint      start;
     int          k;
+    int          reset_beats;
 
     pc = 0;
     while (pc < STIM_WORDS) begin
@@ -748,12 +820,25 @@ module vigor_tb;
           if (word[0])
             measure_begin();
           else
-            measure_end();
+            measure_end(int'(word[31:8]));
         end
 
         8'h0B: core_cycles(int'(word[31:0]));
 
-        8'h0C: apply_reset(word[37:32], longint'(word[31:0]) * 1000);
+        8'h0C: begin
+          reset_beats = beats_total;
+          apply_reset(word[37:32], longint'(word[31:0]) * 1000);
+          if (word[32] && partial_image >= 0) begin
+            if (beats_total != reset_beats)
+              fail($sformatf("%0d image beats sent after core reset", beats_total - reset_beats));
+            check_partial_rest();
+          end
+        end
+
+        8'h0D: begin
+          wait_lanes();
+          check_partial(int'(word[31:0]), int'(word[47:32]));
+        end
 
         8'h0F: return;
 
@@ -770,6 +855,8 @@ module vigor_tb;
     core_cycles(200);
     if (!lanes_done())
       fail("frames still queued at the end");
+    if (partial_image >= 0)
+      fail($sformatf("image %0d was cut short by no core reset", partial_image));
     if (beats.size() != 0)
       fail($sformatf("%0d image beats received that no IMAGE command checked", beats.size()));
     if (image_valid)
@@ -880,9 +967,9 @@ module vigor_tb;
       if (gyro_ready && core_rst_n)
         ready_ps = now_ps();
     end
-    if (ready_ps < 0 || ready_ps > release_ps + 8 * core_period_ps)
+    if (ready_ps < 0 || ready_ps > release_ps + GYRO_OPEN_CORE * core_period_ps)
       fail($sformatf("gyro_ready rose %0d ps after core reset, limit %0d ps", ready_ps - release_ps,
-                     8 * core_period_ps));
+                     GYRO_OPEN_CORE * core_period_ps));
     @(posedge core_clk);
     @(negedge core_clk);
     gyro_valid <= 1'b0;
@@ -919,6 +1006,8 @@ module vigor_tb;
     int          iteration;
     int          offsets;
     longint      access_ps;
+    longint      request_ps;
+    longint      release_ps;
 
     // Sweep from reg_req rising to two reg_clk cycles past the end of an
     // undisturbed access, in steps that also walk across the core_clk phase
@@ -939,8 +1028,8 @@ module vigor_tb;
 
         reg_begin(write, ADDR_FRAMES, pattern);
         @(posedge reg_req);
+        request_ps = now_ps();
         #((offset * step_ps) / 1000.0);
-        seen = reg_ack_seen && (reg_request_ps <= now_ps());
         assert_resets(mask);
         if (kind == 0) begin
           fork
@@ -948,12 +1037,19 @@ module vigor_tb;
             gyro_begin(64'(iteration));
           join
           release_resets(mask);
+          release_ps = now_ps();
           gyro_after_reset(now_ps());
         end else begin
           #(REG_RESET_PS / 1000.0);
           release_resets(mask);
+          release_ps = now_ps();
         end
         reg_end(data);
+
+        // An acknowledge that rises before the release, also one in the cycles
+        // that the core reset takes to close the port, is for an access that
+        // the core performed before its reset
+        seen = ack_rise_ps >= request_ps && ack_rise_ps <= release_ps;
 
         // A core reset clears FRAMES; a request still held is performed after it
         if (kind == 0)
@@ -973,6 +1069,58 @@ module vigor_tb;
         reg_expect(ADDR_ID, ID_VALUE, 16'hFFFF, "first access after reset");
       end
     end
+  endtask
+
+  // The register port reset cuts a write short at each offset, and the
+  // controller drops its request with it. The write is performed whole or
+  // not at all, and always once reg_ack has risen. The old and new values
+  // differ in every bit, so a write that is half performed shows.
+  task automatic reset_min_crossing_sweep();
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] data;
+    logic        acknowledged;
+    longint      request_ps;
+    int          step_ps;
+    int          offsets;
+    int          performed;
+    int          wrong;
+
+    step_ps   = core_period_ps / 2 + 97;
+    offsets   = int'((4 * REG_PERIOD_PS + 6 * core_period_ps + REG_PERIOD_PS) / step_ps);
+    performed = 0;
+    wrong     = 0;
+    old_value = 16'h5555;
+    reg_write_word(ADDR_GAIN_ROT, old_value);
+    for (int offset = 0; offset < offsets; offset++) begin
+      new_value = ~old_value;
+      reg_begin(1'b1, ADDR_GAIN_ROT, new_value);
+      @(posedge reg_req);
+      request_ps = now_ps();
+      #((offset * step_ps) / 1000.0);
+      acknowledged = reg_ack || ack_rise_ps >= request_ps;
+      reg_abandon  = 1'b1;
+      assert_resets(RESET_REG);
+      #(REG_RESET_PS / 1000.0);
+      release_resets(RESET_REG);
+      reg_abandon = 1'b0;
+      reg_end(data);
+
+      // First access right after the reset ends
+      reg_read_word(ADDR_GAIN_ROT, data);
+      if (data == new_value)
+        performed = performed + 1;
+      else if (data != old_value || acknowledged) begin
+        wrong = wrong + 1;
+        fail($sformatf("register reset %0d ps into a write of %04h over %04h%s: GAIN_ROT reads %04h",
+                       offset * step_ps, new_value, old_value, acknowledged ? " after reg_ack" : "", data));
+      end
+      old_value = data;
+      reg_expect(ADDR_ID, ID_VALUE, 16'hFFFF, "register port after a reset in a write");
+    end
+    $display("register reset in a write at %0d offsets: %0d performed, %0d lost, %0d wrong", offsets, performed,
+             offsets - performed - wrong, wrong);
+    reg_write_word(ADDR_GAIN_ROT, 16'd0);
   endtask
 
   task automatic reset_min_lane_sweep();
@@ -1070,6 +1218,7 @@ module vigor_tb;
     wait_clear();
     reg_write_word(ADDR_CTRL, CTRL_ENABLE);
     reset_min_register_sweep();
+    reset_min_crossing_sweep();
     $display("lane sweep at %0d ns", now_ps() / 1000);
     reset_min_lane_sweep();
     $display("interrupted image at %0d ns", now_ps() / 1000);
@@ -1205,7 +1354,7 @@ module vigor_tb;
     reg_expect(ADDR_ROWS_BAD, 16'd1, 16'hFFFF, "row with a bad CRC");
     reg_expect(ADDR_TAPS_OFF, 16'(off_taps), 16'hFFFF, "taps left of column 0");
     reg_expect(ADDR_FRAME_COUNT, 16'd2, 16'hFFFF, "frames in the image");
-    reg_expect(ADDR_POSE_TX, 16'hFFC0, 16'hFFFF, "pose_tx of TX_OFFSET -8");
+    reg_expect(ADDR_POSE_TX, 16'hFFE0, 16'hFFFF, "pose_tx of TX_OFFSET -8, in 1/64 pixel");
     reg_expect(ADDR_POSE_ANGLE, 16'd0, 16'hFFFF, "pose angle at zero offset");
 
     // Readout command, which reads back as 0

@@ -44,6 +44,8 @@ module vigor_tb_lane #(
   localparam logic [7:0]  FAULT_EARLY_END = 8'd6;
   localparam logic [7:0]  FAULT_SYMBOL    = 8'd7;
   localparam logic [7:0]  FAULT_BURST     = 8'd8;
+  localparam logic [7:0]  FAULT_IDLE      = 8'd9;
+  localparam logic [7:0]  FAULT_CLOCK     = 8'd10;
 
   // ==================================================================
   // 8b/10b encoder
@@ -185,6 +187,7 @@ module vigor_tb_lane #(
   logic [6:0]  fault_row    = 7'd0;
   logic [63:0] row_stripe   = 64'd0;
   logic [7:0]  row_crc      = 8'd0;
+  logic        halted       = 1'b0;
   event        fault_reset;
 
   initial begin
@@ -264,6 +267,10 @@ module vigor_tb_lane #(
           control = 1'b1;
           value   = 8'h1C;
         end
+        if (fault_code == FAULT_IDLE && row >= int'(fault_row)) begin
+          control = 1'b1;
+          value   = 8'h1C;
+        end
         if (fault_code == FAULT_RESET && row == int'(fault_row) && column == 4)
           -> fault_reset;
       end
@@ -283,7 +290,9 @@ module vigor_tb_lane #(
       end
     end
 
-    if (!invalid) begin
+    // Symbols of a stopped clock are never seen, so they must leave the
+    // running disparity as it was
+    if (!invalid && !halted) begin
       coded     = encode(value, control, disparity);
       disparity = coded[10];
       code      = coded[9:0];
@@ -307,11 +316,15 @@ module vigor_tb_lane #(
     forever begin
       period   = period_ps();
       edge_ps  = longint'($realtime * 1000.0);
-      lane_clk = 1'b1;
       position = active ? symbol : -1;
+
+      // A stopped clock stays low from the cycle that opens the fault row
+      // to the end of the frame, and idle follows
+      halted = active && fault_code == FAULT_CLOCK && symbol >= 1 + 9 * int'(fault_row);
       send_symbol(edge_ps, first);
       send_symbol(edge_ps + period / 2, second);
       prefetch();
+      lane_clk = !halted;
 
       #(HOLD_PS / 1000.0);
       lane_data = 20'($urandom);

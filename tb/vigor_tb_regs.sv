@@ -10,6 +10,9 @@ module vigor_tb_regs (
   input  logic        reg_rst_n,
   input  logic        armed,
   input  int          core_period_ps,
+  input  longint      open_ps,
+  input  longint      close_ps,
+  input  logic        abandon,
   input  logic        start,
   input  logic        start_write,
   input  logic [7:0]  start_addr,
@@ -39,10 +42,6 @@ module vigor_tb_regs (
     return 4 * REG_PERIOD_PS + 6 * core_period_ps;
   endfunction
 
-  function automatic longint open_bound_ps();
-    return 8 * REG_PERIOD_PS + 8 * core_period_ps;
-  endfunction
-
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
   endfunction
@@ -60,6 +59,8 @@ module vigor_tb_regs (
   longint reset_fall_ps    = 0;
   longint reset_release_ps = 0;
   longint ack_rise_ps      = 0;
+  longint reg_fall_ps      = 0;
+  longint core_fall_ps     = 0;
 
   wire    port_reset = !core_rst_n || !reg_rst_n;
 
@@ -71,6 +72,12 @@ module vigor_tb_regs (
 
   always @(posedge reg_ack)
     ack_rise_ps = now_ps();
+
+  always @(negedge reg_rst_n)
+    reg_fall_ps = now_ps();
+
+  always @(negedge core_rst_n)
+    core_fall_ps = now_ps();
 
   // ==================================================================
   // Master
@@ -112,7 +119,18 @@ module vigor_tb_regs (
       do begin
         @(negedge reg_clk);
         cycles = cycles + 1;
-      end while (!reg_ack && cycles < TIMEOUT_CYCLES);
+      end while (!reg_ack && !abandon && cycles < TIMEOUT_CYCLES);
+
+      // A controller that is reset with the port drops its request
+      if (!reg_ack && abandon) begin
+        reg_req    <= 1'b0;
+        reg_write  <= 1'b0;
+        reg_wdata  <= 16'd0;
+        done_rdata = 16'd0;
+        wait (!abandon);
+        done = !done;
+        continue;
+      end
 
       if (!reg_ack) begin
         fail($sformatf("no reg_ack within %0d reg_clk cycles, address %02h", TIMEOUT_CYCLES, start_addr));
@@ -122,8 +140,8 @@ module vigor_tb_regs (
         done_rdata = reg_rdata;
         // A request raised or held while the port is closed starts when it opens
         start_ps = request_ps;
-        if (reset_release_ps + open_bound_ps() > start_ps)
-          start_ps = reset_release_ps + open_bound_ps();
+        if (reset_release_ps + open_ps > start_ps)
+          start_ps = reset_release_ps + open_ps;
         elapsed = ack_rise_ps - request_ps;
         bound   = start_ps + access_bound_ps() - request_ps;
         if (elapsed > bound)
@@ -163,8 +181,10 @@ module vigor_tb_regs (
   task automatic check_levels();
     if (!armed || !clock_started)
       return;
-    if (reg_ack && port_reset && now_ps() > reset_fall_ps + 1000)
-      fail("reg_ack high during reset");
+    if (reg_ack && !reg_rst_n && now_ps() > reg_fall_ps + 1000)
+      fail("reg_ack high during register port reset");
+    if (reg_ack && !core_rst_n && now_ps() > core_fall_ps + close_ps)
+      fail("reg_ack high during core reset after the port has closed");
     if (!reg_ack && reg_rdata != 16'd0)
       fail($sformatf("reg_rdata %04h while reg_ack is low", reg_rdata));
   endtask
@@ -176,7 +196,7 @@ module vigor_tb_regs (
     check_levels();
     if (armed && reg_ack && !sampled_ack && !reg_req)
       fail("reg_ack rose without a request");
-    if (armed && !reg_ack && sampled_ack && reg_req && !port_reset && now_ps() > reset_release_ps + open_bound_ps())
+    if (armed && !reg_ack && sampled_ack && reg_req && !port_reset && now_ps() > reset_release_ps + open_ps)
       fail("reg_ack fell while reg_req was high");
     sampled_ack = reg_ack;
   end
