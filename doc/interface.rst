@@ -174,8 +174,10 @@ other K symbol    ignored                               next byte of the row, an
 
 After the CRC byte of row 127 the decoder hunts. A row is committed to the
 buffer after its CRC byte, with two flags: first (row 0 of a frame) and good
-(the CRC matches and none of its 9 symbols was an error or a K symbol). A
-corrupted SOF is therefore never seen as a frame start, and the whole frame is
+(the CRC matches and none of its 9 symbols was an error or a K symbol). The
+commit takes three rising edges of ``lane_clk`` after the edge that launches
+the word holding the CRC byte, so a row whose lane clock stops earlier is not
+committed and is lost. A corrupted SOF is therefore never seen as a frame start, and the whole frame is
 lost in that lane.
 
 3.4 Elastic buffer
@@ -188,7 +190,12 @@ bits 15:8, so bit *b* of word *w* is column 64\ *k* + 16\ *w* + *b*.
 When the first byte of a row arrives and the buffer holds 64 rows that the
 core side has not freed, as seen through the pointer synchronizer, the row
 cannot be written. The decoder then increments ``status_overflows`` once and
-hunts, so the rest of that frame is lost in that lane. A committed row is freed
+hunts, so the rest of that frame is lost in that lane. Because the deskew releases
+every row to all four partitions together, the four buffers fill at the same
+pace, and an overflow normally hits every lane within a row or two of the
+others. When all four stop at the same row, no partition presents a row, and
+the frame ends early only when the next frame's first rows arrive (section
+8.2). A committed row is freed
 when the top releases or discards it.
 
 4. Gyro port
