@@ -76,9 +76,16 @@ $(TOP_DIR)/vigor_placed.png: $(TOP_DIR)/2_place.odb flow/vigor/picture.tcl
 top-check-floorplan: $(TOP_DIR)/2_place.odb
 	BLOCK=vigor DEF=$(TOP_DIR)/2_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-top-scan: $(TOP_DIR)/vigor.v
-	BLOCK=vigor NETLIST="$(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(TOP_DIR)/scan_chains.rpt \
-	    SCAN_DIR=$(TOP_DIR)/scan tclsh scripts/scan_check.tcl
+# Every chain through the top's ports: the partitions' chains 2k and
+# 2k+1 in u_lanek, and the top's own chains 8 and 9
+TOP_SCAN = BLOCK=vigor NETLIST="$(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(TOP_DIR)/scan_chains.rpt \
+           PARTS="build/vigor_lane/scan_chains.rpt u_lane0 0 u_lane1 2 u_lane2 4 u_lane3 6"
+
+top-scan: $(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v
+	$(TOP_SCAN) SCAN_DIR=$(TOP_DIR)/scan tclsh scripts/scan_check.tcl
+
+top-scan-faults: $(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v
+	$(TOP_SCAN) tclsh tests/cases/scan/bad_chains.tcl
 
 top-flat: $(TOP_DIR)/vigor.spef build/vigor_lane/vigor_lane.spef
 	for corner in slow fast; do \
@@ -100,4 +107,4 @@ top-route:     $(TOP_DIR)/4_route.odb
 top:           $(TOP_DIR)/vigor.gds
 top-check:     top-check-floorplan top-early top-scan top-flat
 
-.PHONY: top top-synth top-floorplan top-place top-clock top-route top-check top-check-floorplan top-early top-scan top-flat top-signoff
+.PHONY: top top-synth top-floorplan top-place top-clock top-route top-check top-check-floorplan top-early top-scan top-scan-faults top-flat top-signoff
