@@ -80,7 +80,7 @@ routed: lane top
 
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
-signoff: lane top lane-check reset-xcheck flat-timing clock-check equiv
+signoff: lane top lane-check reset-xcheck top-scan reset-domains flat-timing clock-check equiv
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -114,8 +114,9 @@ listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
 ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck \
-    flat-timing-faults clock-check-faults equiv equiv-faults
+    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults
 	$(call listed,lane-check)
+	$(call listed,reset-domains)
 	$(call listed,clock-check)
 	$(call listed,flat-timing)
 

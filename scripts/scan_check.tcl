@@ -3,10 +3,14 @@
 # ------------------------------------------------------------------
 
 # BLOCK names the level, NETLIST its netlist (and any netlists of the
-# blocks it places), CHAINS the stitch's chain report.
+# blocks it places), CHAINS the stitch's chain report. PARTS names the
+# chain report of a placed block and, for each instance, the level's
+# chain that the block's chain 0 becomes, so that the block's chains are
+# shifted through the level's own ports.
 set block_name $::env(BLOCK)
 set netlists   $::env(NETLIST)
 set chain_file $::env(CHAINS)
+set parts      [expr {[info exists ::env(PARTS)] ? $::env(PARTS) : {}}]
 set work_dir   [expr {[info exists ::env(SCAN_DIR)] ? $::env(SCAN_DIR) : "build/scan/$block_name"}]
 set seed       [expr {[info exists ::env(SEED)] ? $::env(SEED) : 1}]
 
@@ -21,23 +25,32 @@ file mkdir $work_dir
 # ================================================================
 # Chain plan
 # ================================================================
-set chains {}
-set report [open $chain_file]
-foreach line [split [read $report] "\n"] {
-    set words [regexp -all -inline {\S+} $line]
-    if {[regexp {^\d+$} [lindex $words 0]]} {
-        lassign $words chain length lockups in_port out_port
-        lappend chains $chain
-        set scan_in($chain)  $in_port
-        set scan_out($chain) $out_port
-        set planned($chain)  $length
-        set cells($chain)    {}
-    } elseif {[lindex $words 0] eq "cell"} {
-        lassign $words kind chain position edge domain name
-        lappend cells($chain) [list [string map {\\ {}} $name] $edge]
+proc read_chains {file_name base prefix} {
+    set report [open $file_name]
+    foreach line [split [read $report] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[regexp {^\d+$} [lindex $words 0]]} {
+            lassign $words chain length lockups in_port out_port
+            set chain [expr {$chain + $base}]
+            lappend ::chains $chain
+            set ::scan_in($chain)  [regsub {\[\d+\]} $in_port "\[$chain\]"]
+            set ::scan_out($chain) [regsub {\[\d+\]} $out_port "\[$chain\]"]
+            set ::planned($chain)  $length
+            set ::cells($chain)    {}
+        } elseif {[lindex $words 0] eq "cell"} {
+            lassign $words kind chain position edge domain name
+            lappend ::cells([expr {$chain + $base}]) [list [string map {\\ {}} $name] $edge $prefix]
+        }
     }
+    close $report
 }
-close $report
+
+set chains {}
+read_chains $chain_file 0 {}
+foreach {instance base} [lrange $parts 1 end] {
+    read_chains [lindex $parts 0] $base $instance.
+}
+set chains [lsort -integer $chains]
 
 foreach chain $chains {
     if {[llength $cells($chain)] != $planned($chain)} {
@@ -193,8 +206,9 @@ set index 0
 foreach chain $chains {
     foreach cell $cells($chain) time $arrival($chain) {
         set bit [expr {int(floor((2 * ($cycles - 1) + 1.75 - $time) / 2.0))}]
-        puts $bench "    if (dut.\\[lindex $cell 0] .Q !== stream\[$index\]\[$bit\]) begin"
-        puts $bench "      if (order_errors\[$index\] < 3) \$display(\"chain $chain: [lindex $cell 0] holds %b, expected %b\", dut.\\[lindex $cell 0] .Q, stream\[$index\]\[$bit\]);"
+        set path "dut.[lindex $cell 2]\\[lindex $cell 0] .Q"
+        puts $bench "    if ($path !== stream\[$index\]\[$bit\]) begin"
+        puts $bench "      if (order_errors\[$index\] < 3) \$display(\"chain $chain: [lindex $cell 2][lindex $cell 0] holds %b, expected %b\", $path, stream\[$index\]\[$bit\]);"
         puts $bench "      order_errors\[$index\]++;"
         puts $bench "    end"
     }

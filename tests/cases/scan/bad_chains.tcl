@@ -2,11 +2,12 @@
 # bad_chains.tcl  Broken and swapped chains the scan check rejects
 # ------------------------------------------------------------------
 
-# Takes BLOCK, NETLIST and CHAINS as the scan check does, writes two
-# faulty copies of the netlist and runs the check on each. It exits 0
-# only if the check fails both.
+# Takes BLOCK, NETLIST, CHAINS and PARTS as the scan check does, writes
+# two faulty copies of the first netlist and runs the check on each with
+# the other netlists unchanged. It exits 0 only if the check fails both.
 set block_name $::env(BLOCK)
-set netlist    $::env(NETLIST)
+set netlists   $::env(NETLIST)
+set netlist    [lindex $netlists 0]
 set chain_file $::env(CHAINS)
 set work_dir   build/scan/bad_$block_name
 
@@ -88,7 +89,7 @@ foreach fault {broken swapped} {
     puts -nonewline $output [set $fault]
     close $output
 
-    set ::env(NETLIST)  $work_dir/$fault.v
+    set ::env(NETLIST)  [concat $work_dir/$fault.v [lrange $netlists 1 end]]
     set ::env(SCAN_DIR) $work_dir/$fault
     set status [catch {exec tclsh scripts/scan_check.tcl} result]
     regsub {\nchild process exited abnormally$} $result {} result
