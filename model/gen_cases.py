@@ -41,6 +41,7 @@ OP_MEASURE     = 0x0A
 OP_WAIT        = 0x0B
 OP_RESET       = 0x0C
 OP_PARTIAL     = 0x0D
+OP_DELAY       = 0x0E
 OP_END         = 0x0F
 
 # Lane faults that only the bench knows; the model sees their outcome
@@ -185,6 +186,9 @@ class Case:
 
     def wait(self, cycles):
         self.stim.append(word(OP_WAIT, cycles))
+
+    def delay(self, nanoseconds):
+        self.stim.append(word(OP_DELAY, nanoseconds))
 
     def reset(self, mask, length):
         self.harvest()
@@ -477,6 +481,39 @@ def pose_step():
     case.check_counters()
     case.check_pose()
     case.check_lane_errors()
+
+    # A frame cut right after row 0 by a false SOF in one lane, behind a frame whose
+    # last rows are full and ahead of a frame at a very different pose. The cut
+    # frame's row 0 can still wait in the finders when the false SOF's pose is
+    # computed, and must keep its own frame's pose. The delay puts the THETA_OFFSET
+    # write between the two pose requests, so that the two poses differ. It is
+    # counted in lane time, because the previous frame's end, which starts the cut
+    # frame's pose, follows the lanes.
+    case.clear_counters()
+    case.write(FRAMES, 3)
+    tail = random_frame(case.rng, 0.03)
+    for row in (125, 126, 127):
+        tail[row] = (1 << WIDTH) - 1
+    poses = [(0, 8, 8), (16384, -40 * 16 + 8, 24 * 16 + 8)]
+    cuts = [(1, 24300), (3, 24530), (2, 24260), (0, 24610), (1, 24450)]
+    for index, (lane, nanoseconds) in enumerate(cuts):
+        own = poses[index % 2]
+        following = poses[1 - index % 2]
+        case.drain()
+        case.offsets(*own)
+        case.frame(tail)
+        cut = random_frame(case.rng, 0.03)
+        cut[0] = random_row(case.rng, 0.5)
+        case.frame(cut, FAULT_FALSE_SOF, lane, 1)
+        case.delay(nanoseconds)
+        case.offsets(*following)
+        case.frame(random_frame(case.rng, 0.03))
+        case.image()
+        case.check_pose()
+        case.check_counters()
+        case.clear_counters()
+
+    case.check_lane_errors()
     case.end()
     return case
 
@@ -546,8 +583,92 @@ def gyro():
     case.check_pose()
     case.check_counters()
     case.check(IMAGES)
+
+    # Products of rate and interval far above 2^16, of either sign, with gains that
+    # keep the pose within 20 pixels. Each interval leaves one accumulator where a
+    # carry into bit 16 of the product, lost or added, changes its pose register.
+    # Then a product that saturates shift_x and shift_y, and one that brings them
+    # back far enough for the frame to overlap a corner of the image, shift_x
+    # again onto such an edge.
+    case.clear_counters()
+    case.write(GAIN_ROT, 4)
+    case.write(GAIN_TX, 40)
+    case.write(GAIN_TY, -30)
+    case.offsets(0, 8, -8)
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN | CTRL_RESTART)
+    steps = [
+        (1, [9000, 20000, -15000]),
+        (2, [-7000, -12000, -20000]),
+        (0, [20000, 3000, 4000]),
+        (0, [-20000, -3000, 5000]),
+    ]
+    timestamp = 61000
+    for index, (axis, rates) in enumerate(steps):
+        timestamp = edge_step(case, axis, rates, timestamp)
+        case.frame(random_frame(case.rng, 0.05))
+        case.drain()
+        case.check_pose()
+        if index % 2:
+            case.image()
+    case.check_counters()
+
+    case.write(GAIN_TX, 3000)
+    case.write(GAIN_TY, 3000)
+    case.gyro(timestamp, 0, 25000, -25000)
+    timestamp += 60000
+    case.gyro(timestamp, 0, 0, 0)
+    landed, dropped = case.frame_taps(random_frame(case.rng, 0.05))
+    assert landed == 0 and dropped > 0
+    case.drain()
+    case.check_pose()
+    timestamp = edge_step(case, 1, [0, -30000, 30000], timestamp + 500, 13000)
+    landed, dropped = case.frame_taps(random_frame(case.rng, 0.05))
+    assert landed > 0 and dropped > 0
+    case.image()
+    case.check_pose()
+    case.check_counters()
+    case.check(IMAGES)
     case.end()
     return case
+
+
+# Accumulator units in one step of POSE_ANGLE, POSE_TX and POSE_TY
+POSE_UNITS = (65536, 1024, 1024)
+
+
+def edge_step(case, axis, rates, timestamp, shortest=1000):
+    # Two samples, the first with the rates and the second, after the chosen
+    # interval, with none, so that the frames that follow need no extrapolation.
+    # The axis' rate is moved up from the one given until an interval from the
+    # shortest on puts that accumulator, unsaturated, on the last unit below a
+    # pose step (on the step itself for a negative product), with the product's
+    # low half times the gain within its high half of a carry into bit 16.
+    gain = signed16(case.model.registers[(GAIN_ROT, GAIN_TX, GAIN_TY)[axis]])
+    unit = POSE_UNITS[axis]
+    pose = case.model.pose
+    accumulator = (pose.angle, pose.shift_x, pose.shift_y)[axis]
+    for rate in range(rates[axis], rates[axis] + 2000):
+        for interval in range(shortest, 65536):
+            product = rate * interval
+            high = product >> 16
+            carry = ((product & 0xFFFF) * gain) % 65536 + high
+            total = accumulator + ((product * gain) >> 16)
+            if axis and not model.SHIFT_X_MIN < total < model.SHIFT_X_MAX:
+                continue
+            value = total % unit
+            if (high > 0 and value == unit - 1 and carry >= 65536) or \
+               (high < 0 and value == 0 and carry < 0):
+                rates = list(rates)
+                rates[axis] = rate
+                case.gyro(timestamp, *rates)
+                case.gyro(timestamp + interval, 0, 0, 0)
+                return timestamp + interval + 300
+    raise ValueError("no interval puts axis %d on a pose step" % axis)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
 
 
 def sof():

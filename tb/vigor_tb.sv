@@ -166,11 +166,19 @@ module vigor_tb;
   wire  [15:0] reg_rdata;
   wire         reg_ack;
   wire  [9:0]  scan_out;
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [9:0]  scan_in     = 10'd0;
+
+  // Test mode stops the lane and register clocks at their pins, and the
+  // register controller then runs on core_clk
+  wire         reg_clk_pin = reg_clk && !test_mode;
+  wire         port_clk    = test_mode ? core_clk : reg_clk;
 
   vigor dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
-    .reg_clk     (reg_clk),
+    .reg_clk     (reg_clk_pin),
     .reg_rst_n   (reg_rst_n),
     .lane_clk0   (lane_clk[0]),
     .lane_clk1   (lane_clk[1]),
@@ -196,9 +204,9 @@ module vigor_tb;
     .reg_wdata   (reg_wdata),
     .reg_rdata   (reg_rdata),
     .reg_ack     (reg_ack),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0),
-    .scan_in     (10'd0),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
@@ -277,6 +285,8 @@ module vigor_tb;
       .plan_index       (lane_plan[k]),
       .fetch_line       (lane_fetch[k]),
       .fetch_stripe     (frame_mem[lane_fetch[k] % FRAME_LINES][64 * k +: 64]),
+      .test_mode        (test_mode),
+      .core_clk         (core_clk),
       .lane_clk         (lane_clk[k]),
       .lane_data        (lane_data[k]),
       .fault_rst_n      (lane_fault_rst_n[k]),
@@ -378,7 +388,7 @@ module vigor_tb;
     ack_rise_ps = now_ps();
 
   vigor_tb_regs u_regs (
-    .reg_clk        (reg_clk),
+    .reg_clk        (port_clk),
     .core_rst_n     (core_rst_n),
     .reg_rst_n      (reg_rst_n),
     .armed          (armed),
@@ -824,6 +834,8 @@ module vigor_tb;
         end
 
         8'h0B: core_cycles(int'(word[31:0]));
+
+        8'h0E: #(real'(word[31:0]));
 
         8'h0C: begin
           reset_beats = beats_total;
@@ -1377,6 +1389,34 @@ module vigor_tb;
     reg_expect(8'h19, 16'd0, 16'hFFFF, "LANE1_ERRORS after lane 1 reset");
   endtask
 
+  // Every domain on core_clk with scan_en low: the lane and register clocks
+  // stop, and the ports open only if their domains are clocked. The register
+  // controller and the lanes then run on core_clk.
+  task automatic registers_test_mode();
+    assert_resets(RESET_CORE | RESET_REG | RESET_LANES);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #(CORE_RESET_PS / 1000.0);
+    release_resets(RESET_CORE | RESET_REG | RESET_LANES);
+    core_cycles(LANE_OPEN_LANE + LANE_OPEN_CORE + LANE_STATUS_CORE);
+
+    check_reset_values("in test mode");
+    reg_write_word(ADDR_GAIN_TX, 16'hA5C3);
+    reg_expect(ADDR_GAIN_TX, 16'hA5C3, 16'hFFFF, "write in test mode");
+
+    // A dropped frame decoded on core_clk in every lane
+    core_cycles(CLEAR_CYCLES);
+    wait_clear();
+    void'(queue_frame(frame_command(2, 0, 0, 0)));
+    drain();
+    reg_expect(ADDR_DONE, 16'd0, 16'hFFFF, "frame in test mode");
+    reg_expect(ADDR_TRUNCATED, 16'd0, 16'hFFFF, "frame in test mode");
+    reg_expect(ADDR_DROPPED, 16'd1, 16'hFFFF, "frame in test mode");
+    reg_expect(ADDR_ROWS_BAD, 16'd0, 16'hFFFF, "frame in test mode");
+    for (int k = 0; k < LANES; k++)
+      reg_expect(8'(ADDR_LANE_ERRORS + k), 16'd0, 16'hFFFF, "frame in test mode");
+  endtask
+
   task automatic run_registers();
     logic [15:0] status;
 
@@ -1398,6 +1438,7 @@ module vigor_tb;
     registers_unlisted();
     check_reset_values("after the unlisted addresses");
     registers_counters();
+    registers_test_mode();
   endtask
 
   // ==================================================================

@@ -16,6 +16,8 @@ module vigor_tb_lane #(
   output int          plan_index,
   output int          fetch_line,
   input  logic [63:0] fetch_stripe,
+  input  logic        test_mode,
+  input  logic        core_clk,
   output logic        lane_clk,
   output logic [19:0] lane_data,
   output logic        fault_rst_n,
@@ -314,6 +316,22 @@ module vigor_tb_lane #(
 
     #(PHASE_PS / 1000.0);
     forever begin
+      // In test mode the lane domain runs on core_clk, so the lane clock
+      // stays low and two symbols are launched 1 ns after each rising edge
+      // of core_clk, stable through the falling edge that captures them
+      if (test_mode) begin
+        @(posedge core_clk);
+        edge_ps  = longint'($realtime * 1000.0);
+        position = active ? symbol : -1;
+        halted   = 1'b0;
+        send_symbol(edge_ps, first);
+        send_symbol(edge_ps, second);
+        prefetch();
+        #1;
+        lane_data = {second, first};
+        continue;
+      end
+
       period   = period_ps();
       edge_ps  = longint'($realtime * 1000.0);
       position = active ? symbol : -1;
