@@ -20,7 +20,11 @@ window, the bank read budget, the pin count and the corridor's vertical
 capacity, the clock periods, the IR drop split and the macro areas.
 
 Every finding is listed in the following table with the test or run that
-covers it. R12 was found after the review, during verification. A testbench test is named by its run (``+test=NAME``).
+covers it. R12 was found after the review, during verification. R13 to R18
+come from a second review of the plan and the requirements, in which cases
+were worked through on paper and nothing was run. Each of them was then given
+a directed test or check and run on the design as it stood. A testbench test
+is named by its run (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +109,11 @@ covers it. R12 was found after the review, during verification. A testbench test
        register write resets the acknowledge toggle, so the next request is
        acknowledged at once with stale data.
      - high
-     - Both halves of every crossing are reset by either domain's reset,
-       synchronized into each domain. Ports stay closed until the other
-       side's release is seen, and the minimum reset lengths are derived
-       from that.
+     - Both halves of every crossing restart together, and ports stay
+       closed until the other side is seen ready. First done by resetting
+       both halves with either domain's reset, which R17 showed unsafe, and
+       now by a ready and open handshake between the halves, each reset by
+       its own domain only.
      - ``resets``, ``reset_min``
      - passes, also on both partition netlists (run 06)
    * - R8
@@ -158,7 +163,95 @@ covers it. R12 was found after the review, during verification. A testbench test
        and the truncated frame's photons are mapped with the next frame's
        pose.
      - low
-     - None yet. The deskew could hold the next frame's pose request until
-       every partition reports its pipeline empty of the previous frame.
-     - no test reaches the case
-     - open
+     - After a frame that ends early, the deskew starts no alignment
+       window, and so requests no pose, until every partition has reported
+       its finder and mappers empty in two consecutive cycles.
+     - ``pose_step``: five frames cut by a false SOF at row 1 behind full
+       rows, with a 90-degree pose step to the next frame
+     - fixed: 50 errors before, passes after (run 08)
+   * - R13
+     - Lane 2 stops after row 49 while the other lanes hold row 50, and no
+       head is a first row, so a limit that starts only at first rows never
+       runs. The deskew waits for ever and a readout commanded for the end
+       of the frame never starts. In another case lane 1 has no room for row
+       80, stores row 81 once a row is freed, and the rest of its frame is
+       added one row off.
+     - high
+     - None needed. The 96-cycle limit of the running state counts whenever
+       some partition presents a row and another does not, so the frame ends
+       early after row 49. A decoder that finds the buffer full hunts, so
+       the rest of that frame is lost in that lane and no row is stored out
+       of place.
+     - ``lanes``: a lane silent or with its clock stopped after row 49,
+       with a readout commanded in the frame, and an overflow with marker
+       rows after it
+     - holds, passes without a change (run 08)
+   * - R14
+     - At a rotation of atan(1/2), 26.6 degrees, the footprints along a
+       sensor row are said to use only ten banks, six of them twice, so
+       that a middle row needs 38 cycles against 25 and the buffers
+       overflow, while tests at small angles pass.
+     - high
+     - None needed. The rate was measured on the RTL at 26.57 and -26.57
+       degrees and at other angles, with 15% of pixels set, and held at the
+       lanes' own rate. Rows of a real rotation step by 0.894 pixel, not 1,
+       and the twelve photon slots, skid buffers and tap queues average the
+       busy banks over neighbouring rows.
+     - ``rotated``: at least 40,000 fps at 45, 0, 14.04, 26.57, -26.57,
+       36.87 and -45 degrees
+     - holds, 42,485 fps at every angle (run 08)
+   * - R15
+     - In a sparse frame the skid buffers, channels and tap queues are empty
+       when row 127 is released, while its photons are still in the buffer
+       read, finder and mappers. With a translation of -127 rows they belong
+       to image row 0, which the readout has already read, so they appear in
+       the next image. A still camera hides it, because row 127 is read
+       last.
+     - medium
+     - None needed. The readout also waits for every partition's busy
+       status (row read, finder, mappers and output registers), for the
+       banks' read-modify-write to finish, and for eight empty cycles in a
+       row.
+     - ``readout``: photons only in rows 126 and 127 moved to image rows
+       0 and 1, readout by ``FRAMES`` and by command
+     - holds, passes without a change (run 08)
+   * - R16
+     - The banks are cleared only by a readout. After power-up the first
+       image adds to random contents, and a core reset during an
+       integration leaves the old sums in the next image.
+     - medium
+     - None needed. After every core reset each word of every bank is
+       written to 0 in 512 cycles, during which frames are dropped and no
+       readout starts.
+     - ``resets``: core reset inside an integration and inside a readout;
+       ``reset_min`` from random flip-flop and SRAM contents
+     - holds, passes without a change (run 08)
+   * - R17
+     - The register port's reset also resets the core half of the register
+       bridge, asynchronously. Falling 50 ps before a ``core_clk`` edge
+       during a register write, it clears the request inside the setup
+       window of the register file, which is not in reset, so some bits are
+       written and others not. A lane reset does the same to the row status
+       that the deskew samples. Simulation clears everything at once, and
+       timing analysis does not time the assertion of a reset.
+     - high
+     - Every flip-flop is reset only by its own domain's reset. The other
+       domain's reset reaches a crossing through synchronizers, and each
+       half closes, then clears its pointers, toggles and held data in its
+       own clock once the other half is seen closed.
+     - reset domain check across both levels; ``reset_min``: register
+       port reset at 89 offsets through a write
+     - fixed: 837 faults before, none after (run 08)
+   * - R18
+     - After a pan of 512 rows, row 10 of the sensor maps to y = 522, which
+       a 9-bit record cuts to 10, so the frame is added as if the camera had
+       not moved. The translation limits of 48 and 128 pixels avoided the
+       wrap, but then landed such a frame 48 rows off instead of dropping
+       it.
+     - medium
+     - Translation limits of 384 pixels, past which every photon misses the
+       image at any rotation, and positions formed in full width and
+       clamped to a footprint wholly outside the image.
+     - ``weights``, ``gyro``, ``registers``: pans that miss the image,
+       overlaps near its limits, saturation at 384 pixels
+     - fixed: failed before the change, passes after (run 08)

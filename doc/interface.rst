@@ -400,8 +400,10 @@ Photons of the previous frame can still be in the finder and mappers when row
 0 of the next frame is released. Each partition keeps two coefficient sets.
 ``pose_load`` writes the waiting set, and the partition switches to it when
 row 0 of the next frame enters the multiply stage, whether or not that row has
-photons. Every photon is therefore mapped with the coefficients of its own
-frame.
+photons. Every pose request sends a ``pose_load``, also for a frame that is
+then dropped, and the deskew holds the next request after a frame that ends
+early until the partitions are empty (section 8.2). Every photon is therefore
+mapped with the coefficients of its own frame.
 
 7. Taps and banks
 =================
@@ -482,6 +484,13 @@ image, and the deskew aligns again. This covers a false SOF, a frame that ends
 early in one lane, an overflow, a silent lane and a lane reset. While no
 partition presents a row at all, the 96-cycle count does not run: the frame
 waits until a row arrives, and a readout command waits with it.
+
+After a frame that ends early, the deskew starts no alignment window, and so
+requests no pose, until every partition has reported its finder and mappers
+empty in two consecutive cycles. The truncated frame's row 0 may still wait in
+a finder behind earlier photons, and the next frame's ``pose_load`` would
+otherwise replace the coefficient set that this row has not yet taken (section
+6.4). First rows that arrive meanwhile wait in their buffers.
 
 9. Readout
 ==========
@@ -755,7 +764,9 @@ READOUT and RESTART together      Both take effect.
 14. Test mode
 =============
 
-With ``test_mode`` and ``scan_en`` at 1, every domain is clocked by
-``core_clk`` and the flip-flops form ten scan chains from ``scan_in`` to
+With ``test_mode`` at 1, every domain is clocked by ``core_clk``. With
+``scan_en`` also at 1, the flip-flops form ten scan chains from ``scan_in`` to
 ``scan_out``: chains 2\ *k* and 2\ *k* + 1 in partition *k*, chains 8 and 9 in
-the top. Both pins are 0 in functional mode.
+the top. With ``scan_en`` at 0 the block works as in functional mode, with the
+lane and register ports sampled on ``core_clk``. Both pins are 0 in functional
+mode.

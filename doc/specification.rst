@@ -281,13 +281,19 @@ partition). Each level synchronizes its own resets with ``vigor_reset_sync``,
 which asserts at once and releases on the domain's clock.
 
 A crossing cannot be reset from one side alone, because a Gray pointer would
-then jump by several bits and a toggle could look like a new request. Both
-halves of every crossing (the buffer's pointers and their synchronizers, and
-the register bridge's toggles and held data) are therefore reset by either of
-the two domains' resets, synchronized into each domain. A port stays closed
-until the other side's release has been seen, and no port accepts a transfer
-while the logic behind it is in reset. A lane reset alone empties that lane's
-buffer and ends the frame in progress at the deskew.
+then jump by several bits and a toggle could look like a new request. Nor can
+one domain's reset clear flip-flops of the other, because it would change them
+between that domain's clock edges, inside the setup window of logic that keeps
+running. Each flip-flop is therefore reset only by its own domain's reset, and
+the other domain's reset reaches a crossing as data, through synchronizers.
+Each half of a crossing (the buffer's lane and core halves, and the register
+bridge's two halves) keeps a ready and an open flag. A half closes in reset
+or when it sees the other half not ready, keeps its pointers, toggles and held
+data while the other half may still read them, clears them in its own clock
+once the other half is seen closed, and opens when both are ready. No port
+accepts a transfer while the logic behind it is in reset or its crossing is
+closed. A lane reset alone empties that lane's buffer and ends the frame in
+progress at the deskew.
 
 The effect of each reset alone, the opening of the ports and the minimum
 length of each reset are given in the Vigor-SAI interface specification,
@@ -307,10 +313,11 @@ From   To     Signal                                       Scheme
 lane   core   committed write row pointer, 7-bit Gray      two-flop synchronizer
 core   lane   freed read row pointer, 7-bit Gray           two-flop synchronizer
 lane   core   buffer words and row flags                   qualified by the synchronized pointer
-lane   core   open state, error counts in Gray code        two-flop synchronizer
+lane   core   error counts in Gray code                    two-flop synchronizer
 reg    core   request toggle, held address and data        synchronizer, then qualified
 core   reg    acknowledge toggle, held read data           synchronizer, then qualified
-pin    each   reset release                                vigor_reset_sync
+each   other  ready and open flags of each half            two-flop synchronizer
+pin    own    reset release                                vigor_reset_sync
 =====  =====  ===========================================  ======================================
 
 The lane-to-core crossings are all inside the partition. The register bridge
@@ -616,7 +623,7 @@ table.
      - frame alignment bounded to four row times, after which the frame is dropped in all lanes
      - 3
    * - Reset of one domain alone
-     - both halves of each crossing reset together
+     - each domain reset only by its own pin, crossings closed and cleared by a ready/open handshake
      - 6
    * - Still camera, a sensor row in two image rows
      - interleave over x[2:0] and y[1:0], which spreads a row over all sixteen banks

@@ -368,6 +368,7 @@ module vigor
     .row_first       (row_first),
     .row_good        (row_good),
     .row_ready       (row_ready),
+    .lane_busy       (lane_busy),
     .row_release     (row_release),
     .row_discard     (row_discard),
     .pose_request    (pose_request),

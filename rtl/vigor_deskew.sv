@@ -10,6 +10,7 @@ module vigor_deskew (
   input  logic [3:0] row_first,
   input  logic [3:0] row_good,
   input  logic [3:0] row_ready,
+  input  logic [3:0] lane_busy,
   output logic [3:0] row_release,
   output logic [3:0] row_discard,
 
@@ -73,6 +74,36 @@ module vigor_deskew (
     end else begin
       quiet_1 <= issued;
       quiet_2 <= quiet_1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Drain after an early end
+  // ----------------------------------------------------------------
+
+  // A frame that ends right after its row 0 may leave that row waiting
+  // in a finder behind earlier photons, with the partition's waiting
+  // coefficient set not yet taken. The next pose is requested only once
+  // every partition is empty, so its pose_load cannot overwrite that set.
+  logic       drain_wait;
+  logic [1:0] idle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_wait <= 1'b0;
+      idle_count <= '0;
+    end else begin
+      if (count_truncated) begin
+        drain_wait <= 1'b1;
+      end else if (idle_count == 2'd2) begin
+        drain_wait <= 1'b0;
+      end
+
+      if (|lane_busy || count_truncated) begin
+        idle_count <= '0;
+      end else if (idle_count != 2'd2) begin
+        idle_count <= idle_count + 2'd1;
+      end
     end
   end
 
@@ -152,7 +183,7 @@ module vigor_deskew (
         row_discard <= presents & ~first_q;
 
         if (!window_open) begin
-          if (|first_presents) begin
+          if (|first_presents && !drain_wait && !count_truncated) begin
             window_open  <= 1'b1;
             window_count <= WINDOW_LAST;
             pose_ready   <= 1'b0;
