@@ -83,6 +83,29 @@ RTL before the change (commit 1b4ef6e) and pass after it (3f134c4):
     gyro       image 0 beat 23 pixel (92, 0): expected 20, got 18
     gyro       POSE_TX 3fff against 5fff                      (48 and 128 pixel limits)
 
+Truncated frame and its coefficients (R12)
+------------------------------------------
+
+R12, found earlier by a surviving mutant, now has its test. The ``pose_step``
+run cuts five frames with a false SOF at row 1, right behind fully set rows,
+and steps the pose by 90 degrees to the next frame. On the deskew of the time
+(commit de65a00) the next frame's ``pose_load`` came 50 cycles after row 0's
+release, and row 0 entered the multiply stage 88 to 137 cycles after it, so
+the run failed with 50 errors (``image 1 beat 0 pixel (2, 0): expected 64,
+got 0``). With the deskew holding the next pose request until every partition
+is empty (commit 7ca2cd2) it passes, at every ``core_clk`` period from 7.0 to
+9.0 ns.
+
+Mutants
+-------
+
+Two top-level survivors got tests: a carry of the pose unit's split multiply
+(large gyro products that put an accumulator on a pose-register step, in
+``gyro``) and the lane clock mux in test mode (a test-mode phase at the end of
+``registers``, with every domain on ``core_clk``). The sampled mutants then
+gave 86.7% at the top (goal 85%) and 93.3% in the partition. The remaining
+survivors are listed, with the reason each one stands, in the testbench README.
+
 Cases that held
 ---------------
 
