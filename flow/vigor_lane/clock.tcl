@@ -88,10 +88,11 @@ $mux_core connect $core_root
 set_dont_touch [get_cells $lane_clock_mux]
 
 # In shift mode the lane tree still ends later than the core tree, and
-# the core-to-lane crossings become hold paths inside one clock. A delay
-# cell in front of every lane-side synchronizer's first stage covers
-# that. In functional mode these paths only have their 5 ns bound, and
-# all bits of a pointer get the same cell.
+# the core-to-lane crossings become hold paths inside one clock. Two delay
+# cells in front of every lane-side synchronizer's first stage cover that
+# (one left 8 ps of hold at the fast corner). In functional mode these
+# paths only have their 5 ns bound, and all bits of a pointer get the
+# same cells.
 source flow/vigor_lane/domains.tcl
 set block  [ord::get_db_block]
 set delays {}
@@ -102,17 +103,22 @@ foreach entry [clock_registers [lane_clock_net]] {
     }
     set data  [$stage findITerm D]
     set net   [$data getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_delay] "[$stage getName]_hold"]
-    set late  [odb::dbNet_create $block "[$stage getName]_hold_d"]
+    set index 0
+    foreach master $crossing_delays {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$stage getName]_hold$index"]
+        set late  [odb::dbNet_create $block "[$stage getName]_hold${index}_d"]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $late
+        $delay setLocation {*}[$stage getLocation]
+        $delay setPlacementStatus PLACED
+        lappend delays [$delay getName]
+        set net $late
+        incr index
+    }
     $data disconnect
-    $data connect $late
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $late
-    $delay setLocation {*}[$stage getLocation]
-    $delay setPlacementStatus PLACED
-    lappend delays [$delay getName]
+    $data connect $net
 }
-puts "Crossing delays     [llength $delays] lane-side synchronizer stages"
+puts "Crossing delays     [llength $delays] cells before lane-side synchronizer stages"
 detailed_placement
 
 # Functional repair sees no need for them and would take them out.

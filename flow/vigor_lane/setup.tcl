@@ -96,7 +96,7 @@ set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}
 # Clock trees
 # ================================================================
 set lane_clock_mux    u_lane_clock_mux.u_mux
-set crossing_delay    sg13g2_dlygate4sd3_1
+set crossing_delays   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set crossing_stages   {\.u_\w*sync\.stage}
 # Strong trunk buffers 200 um apart keep the core tree near 1.1 ns from
 # its pin. With buf_8 every 100 um it took 1.59 ns, over its share.
