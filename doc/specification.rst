@@ -329,29 +329,34 @@ is in the top.
 8.1 Size
 --------
 
-Each level's outline follows from its first synthesis at ``PHOTON_SLOTS`` = 3
-(run 02 of the run records and the flows' own synthesis). The partition's core
+Each level's outline follows from its synthesis at ``PHOTON_SLOTS`` = 3, which
+the floorplan scripts read (run 02 chose the slot count). The partition's core
 holds its standard cells, grown by 10% for scan flops, clock trees and repair,
 plus the buffer at 63%. The top's core holds its standard cells and the
 sixteen banks at 62% outside the partitions. The plan's first estimates and
-the outlines that the rule gives are compared in the following table.
+the outlines that the rule gives for the RTL of section 13 are compared in the
+following table.
 
 ===================  ============  ==============  ===========  ==============================
 Level                Cells         Macros          Utilization  Outline
 ===================  ============  ==============  ===========  ==============================
 vigor_lane, plan     22,000        0.0575 mm2      63%          0.55 mm2, 0.63 x 0.87 mm
-vigor_lane           11,076        0.0575 mm2      62.6%        0.425 mm2, 624 x 680.4 um
+vigor_lane           11,512        0.0575 mm2      60.8%        0.434 mm2, 624 x 695.52 um
 vigor, plan          30,000        2.40 mm2        62%          die 6.7 mm2, 2.72 x 2.47 mm
-vigor                45,375        2.40 mm2        61.6%        die 7.27 mm2, 2,828 x 2,570 um
+vigor                45,535        2.40 mm2        62.8%        die 7.31 mm2, 2,835.84 x 2,577.96 um
 ===================  ============  ==============  ===========  ==============================
 
 The partition's width of 624 um keeps four partitions, the corridor and the
 two channels within the bank columns' width, and its height follows from its
-area. The top's die height is set by its area, (0.961 + 2.402) / 0.62 mm2 of
-core plus the four partitions, which gives 2,567 um against 2,468 um for the
-arrangement of partitions, band and bank columns, and its width is 1.1 times
-its height. The utilization figures are those measured on the placed designs
-(run 04 for the partition, run 05 for the top).
+area: 188,621 um2 of cells, grown by 10%, and 57,521 um2 of buffer at 63% give
+695.52 um in whole rows. The top's die height is set by its area, (0.963 +
+2.402) / 0.62 mm2 of core outside the four partitions plus the partitions
+themselves, which gives 2,575 um against 2,468 um for the arrangement of
+partitions, band and bank columns, and its width is 1.1 times its height. The
+utilization figures are those of the placed designs, measured by the
+project's floorplan check outside the partitions (run 10). The partition's
+60.8% lies below its 63% because placement grew its cells by 5.7%, not by the
+10% that the outline allows for.
 
 The sign-off size check allows 1.5 times the cell setting of each level. The
 settings are 29,333 for the partition and 40,000 for the top, so the ceilings
@@ -364,8 +369,8 @@ The die is a rectangle 1.1 times as wide as it is tall. Its width must hold
 the three bank columns and the two channels between them,
 3 x 784.48 + 2 x 170 = 2,693 um, and its height the partition row, the band
 and the bank stack. In the plan these set the die at 2.72 by 2.47 mm. At the
-first synthesis the top's area rule gives the larger die, 2,828.16 by
-2,570.40 um (section 8.1).
+synthesis the top's area rule gives the larger die, 2,835.84 by 2,577.96 um
+(section 8.1).
 
 The partitions form a row along the south edge, each right behind its own
 lane pins. From west to east the row holds ``u_lane3``, ``u_lane2``, the bus
@@ -414,7 +419,7 @@ Metal5 the band offers about 2 x 238 tracks. A partition's north edge has
 95 + 57 x PHOTON_SLOTS pins (209 at the planned size, 266 at three slots),
 and ``u_lane3`` and ``u_lane0`` must bring them to the column channels
 through the band. The columns hang from the die's north edge, so the larger
-die and the shorter partitions widen the band to 370 um.
+die and the shorter partitions widen the band to 363 um.
 
 The centre column holds two pairs at its top, 980 um tall. Below them, in the
 remaining 0.6 mm directly above the corridor, sit the crossbar, deskew, pose,
@@ -547,40 +552,41 @@ measured results and the run records that give them.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - +0.967 ns partition, +0.411 ns top (runs 06, 07)
+     - +1.194 ns partition, +0.481 ns top (runs 09, 10)
    * - Hold slack, slow and fast corners
      - not negative
-     - +0.060 ns partition, +0.028 ns top (runs 06, 07)
+     - +0.061 ns partition, +0.057 ns top (runs 09, 10)
    * - Utilization
      - 63% partition, 62% top
-     - 62.6% partition, 63.9% top (runs 06, 07)
+     - 60.8% partition, 62.8% top, placed (run 10)
    * - Plain channels between partitions
      - at most 25 um
-     - 20.16 um (run 05)
+     - 20.16 um (run 10)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 4.39 ns, 0.38 ns, flat (run 07)
+     - 3.92 ns, 0.41 ns, flat (run 10)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 2.81 ns, 0.22 ns, flat (run 07)
+     - 2.28 ns, 0.19 ns, flat (run 10)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - 0.43 ns, longest 1.17 ns (run 07)
+     - 0.37 ns, longest 1.68 ns (run 09)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
-     - 0.073% partition, 0.060% top, estimate (runs 06, 07)
+     - 0.043% partition, 0.074% top, estimate (runs 09, 10)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - 42,742 fps (run 01)
+     - 42,764 fps (run 10)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
-     - matches on both netlists of each level (runs 06, 07)
+     - matches on both netlists of each level (runs 09, 10)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - 11,076 partition, 45,355 top (runs 06, 07)
+     - 11,512 partition, 45,535 top (runs 09, 10)
    * - DRC and LVS
      - clean, with no waiver
-     - clean at both levels, extra rules not run at the top (runs 06, 07)
+     - clean at both levels (runs 09, 10), the top's extra rules and a
+       stricter antenna deck run apart (run 10)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
@@ -638,7 +644,17 @@ table.
 The RTL is frozen at commit 9013bea. At that point every testbench run passes
 at both levels, line and branch coverage are 99.4% and 99.3% at the top and
 100% in the partition, and both levels are routed. The outlines that the
-utilization rule gives for this RTL are those of section 8.1: a partition of
-624 x 680.4 um and a die of 2,828.16 x 2,570.40 um. From here on an RTL
+utilization rule gave for this RTL were a partition of 624 x 680.4 um and a
+die of 2,828.16 x 2,570.40 um. From here on an RTL
 change needs a reason from a report, a review finding or a failing test, and
 is recorded in the run records with that reason.
+
+The RTL changed after the freeze for review findings, each with a test that
+failed before the change and passes after it (run 08): the crossings' resets
+(R17, lane buffer, lane partition and register bridge), the translation
+limits and the mapper's clamp (R18, pose unit and mapper), and the deskew's
+wait after a truncated frame (R12). The RTL stands at commit 7ca2cd2. Line and
+branch coverage are then 99.1% and 98.2% at the top and 100% and 98.4% in the
+partition (runs 09, 10), and the outlines that the utilization rule gives are
+those of section 8.1: a partition of 624 x 695.52 um and a die of 2,835.84 x
+2,577.96 um.
