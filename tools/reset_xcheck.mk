@@ -5,6 +5,7 @@
 XCHECK_DIR   ?= build/xcheck
 XCHECK_RTL   ?= rtl
 XCHECK_KIT   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM          ?= poppy
 XCHECK_SRAM  := $(XCHECK_KIT)/sg13g2_sram/verilog
 XCHECK_MODELS = $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -22,9 +23,9 @@ $(XCHECK_DIR)/files.f: designs/vigor.json scripts/reset_xcheck.sv
 	@printf '%s\n' $(XCHECK_MODELS) $(XCHECK_RTL_FILES) scripts/reset_xcheck.sv > $@
 
 reset-xcheck: $(XCHECK_DIR)/files.f
-	poppy sim -f $< --top reset_xcheck_tb -nospecify --timescale 1ns/1ps \
+	$(SIM) sim -f $< --top reset_xcheck_tb -nospecify --timescale 1ns/1ps \
 	    --build-threads 2 --threads 1 +order=core
-	poppy sim -f $< --top reset_xcheck_tb -nospecify --timescale 1ns/1ps \
+	$(SIM) sim -f $< --top reset_xcheck_tb -nospecify --timescale 1ns/1ps \
 	    --build-threads 2 --threads 1 +order=together
 
 .PHONY: reset-xcheck
