@@ -104,7 +104,7 @@ pictures: doc/images/vigor_lane.png doc/images/vigor.png
 # ==================================================================
 
 tools-check:
-	@for program in $(SIGNOFF) $(SYNTH) $(PNR) openroad klayout yosys verilator md5sum; do \
+	@for program in $(SIGNOFF) $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad sta klayout yosys verilator tclsh md5sum; do \
 	    command -v $$program >/dev/null || { echo "missing: $$program"; exit 1; }; \
 	done
 
