@@ -665,8 +665,8 @@ through synchronizers. A half behaves as follows.
 The pointers, toggles and held data that one half reads from the other are
 therefore never cleared while the reading half is open. A port opens when the
 halves of its crossings are open. A register access that has reached the core
-half when ``reg_rst_n`` falls is performed whole, and one that has not is lost, and
-which of the two happens to an access in flight is free. The effect of each
+half when ``reg_rst_n`` falls is performed whole, and one that has not is lost.
+Which of the two happens to an access in flight is free. The effect of each
 reset alone is the following.
 
 ==============  ==========================================================================
@@ -722,14 +722,15 @@ only as section 12.1 states.
 12.3 Minimum length
 -------------------
 
-Each reset must be held low for at least two cycles of the slowest clock that
-it reaches. A reset is asserted asynchronously in its own domain and released
-by a two-stage synchronizer, and this length lets that synchronizer and every
-pipeline of the domain see it. The other half of each crossing needs no
-minimum, because the ready flag stays low until that half has closed.
+Each reset must be held low for at least two cycles of the slowest clock of
+the domains that its crossings join. A reset is asserted asynchronously in its
+own domain and released by a two-stage synchronizer, which needs two cycles of
+its own clock, so the minimum leaves a margin. The other half of each crossing
+needs no minimum, because the ready flag stays low until that half has
+closed.
 
 ==============  ======================  ===========
-Reset           Clocks reached          Minimum
+Reset           Clocks joined           Minimum
 ==============  ======================  ===========
 core_rst_n      core, lane, register    125 ns
 lane_rst_nK     lane, core              80 ns

@@ -12,9 +12,9 @@ corner for setup and at the fast corner for hold, in the functional mode
 unless noted. ``signoff.csv`` holds the figures that the last recorded
 sign-off run gave, for sign-off's own record check.
 
-====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
-====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 01    vigor        testbench on RTL            --         --      --       --         --     --           01_first_bench
 02    both         synthesis                   --         --      --       --         --     3.22 (top)   02_first_synthesis
 03    vigor        mutants and coverage        --         --      --       --         --     --           03_mutants
@@ -22,4 +22,7 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 05    vigor        routed, GDS, full sign-off  +0.297     0       +0.085   0          0      7.27 (die)   05_top_first_signoff
 06    vigor_lane   signed off (PASS)           +0.967     0       +0.060   0          0      0.425 (die)  06_partition_pass
 07    vigor        signed off (PASS)           +0.411     0       +0.028   0          0      7.27 (die)   07_top_pass
-====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ====================
+08    both         review cases, testbench     --         --      --       --         --     --           08_second_review
+09    vigor_lane   signed off (PASS)           +1.194     0       +0.061   0          0      0.434 (die)  09_partition_second_pass
+10    vigor        signed off (PASS)           +0.481     0       +0.057   0          0      7.31 (die)   10_top_second_pass
+====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
