@@ -8,7 +8,7 @@ TOP_MACRO   := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_CPUS    ?= 7-14
-TOP_THREADS ?= 8
+TOP_THREADS := 8
 
 SYNTH       ?= gatesyn
 PNR         ?= laypnr

@@ -7,13 +7,15 @@ LANE_DESIGN  := designs/vigor_lane.json
 LANE_MACRO   := RM_IHPSG13_2P_256x16_c2_bm_bist
 LANE_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-THREADS      ?= 4
+# Pinned, because placement and routing repeat exactly only at a fixed
+# thread count, and the recorded sign-off figures come from 4
+LANE_THREADS := 4
 
 SYNTH        ?= gatesyn
 PNR          ?= laypnr
 STREAM       ?= klayout
 
-LANE_STAGE    = cd $(CURDIR) && THREADS=$(THREADS) $(PNR) -exit flow/vigor_lane/$(1).tcl > $(LANE_DIR)/$(1).log 2>&1 \
+LANE_STAGE    = cd $(CURDIR) && THREADS=$(LANE_THREADS) $(PNR) -exit flow/vigor_lane/$(1).tcl > $(LANE_DIR)/$(1).log 2>&1 \
                 || { tail -20 $(LANE_DIR)/$(1).log; exit 1; }
 
 LANE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))' 2>/dev/null)
@@ -27,7 +29,7 @@ $(LANE_DIR)/synth/sources.f: $(call content,lane-design,$(LANE_DESIGN))
 	python3 -c 'import json; print("\n".join(json.load(open("$(LANE_DESIGN)"))["files"]))' > $@
 
 $(LANE_DIR)/synth/synth.v: $(call content,lane-synth,$(LANE_DESIGN) $(LANE_RTL) constraints/vigor_lane.func.sdc tools/synth.tcl) $(LANE_DIR)/synth/sources.f
-	$(SYNTH) tools/synth.tcl vigor_lane $(LANE_DIR)/synth/sources.f constraints/vigor_lane.func.sdc $(LANE_DIR)/synth $(THREADS) $(LANE_MACRO) \
+	$(SYNTH) tools/synth.tcl vigor_lane $(LANE_DIR)/synth/sources.f constraints/vigor_lane.func.sdc $(LANE_DIR)/synth $(LANE_THREADS) $(LANE_MACRO) \
 	    > $(LANE_DIR)/synth/synth.log 2>&1 || { tail -20 $(LANE_DIR)/synth/synth.log; exit 1; }
 	grep FLOW-040 $(LANE_DIR)/synth/synth.log
 
@@ -53,7 +55,7 @@ $(LANE_DIR)/5_final.odb $(LANE_DIR)/vigor_lane.def $(LANE_DIR)/vigor_lane.v $(LA
 # Views and GDS
 # ================================================================
 $(LANE_DIR)/vigor_lane_%.lib: $(LANE_DIR)/5_final.odb
-	cd $(CURDIR) && VIEW_CORNER=$* THREADS=$(THREADS) $(PNR) -exit flow/vigor_lane/views.tcl > $(LANE_DIR)/views_$*.log 2>&1 \
+	cd $(CURDIR) && VIEW_CORNER=$* THREADS=$(LANE_THREADS) $(PNR) -exit flow/vigor_lane/views.tcl > $(LANE_DIR)/views_$*.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/views_$*.log; exit 1; }
 
 $(LANE_DIR)/vigor_lane.lef: $(LANE_DIR)/vigor_lane_slow.lib
