@@ -2,7 +2,6 @@
 # Makefile  Vigor-SAI build, checks and sign-off
 # ------------------------------------------------------------------
 
-THREADS ?= 8
 SIGNOFF ?= signoff
 
 all: lane top
