@@ -73,7 +73,7 @@ reset-domains: $(FLAT_DIR)/reset_domains.log
 # Each check must reject the top's parasitics with one net made heavy:
 # the clock into u_lane2, and the release into u_lane3.
 $(FLAT_DIR)/late_lane_clock.spef: $(FLAT_INPUTS) tests/cases/flat_timing/heavy_net.tcl
-	NETLIST=$(FLAT_DIR)/levels/vigor.v INSTANCE=u_lane2 PIN=core_clk FACTOR=200 \
+	NETLIST=$(FLAT_DIR)/levels/vigor.v INSTANCE=u_lane2 PIN=core_clk FACTOR=800 \
 	    SPEF=$(FLAT_DIR)/levels/vigor.spef BAD_SPEF=$@ $(FLAT_PIN) tclsh tests/cases/flat_timing/heavy_net.tcl
 
 $(FLAT_DIR)/slow_release.spef: $(FLAT_INPUTS) tests/cases/flat_timing/heavy_net.tcl
@@ -84,7 +84,8 @@ clock-check-faults: $(FLAT_DIR)/late_lane_clock.spef
 	if CORNER=slow $(FLAT_FILES) TOP_SPEF=$< $(FLAT_TIMER) scripts/check_clocks.tcl > $(FLAT_DIR)/late_lane_clock.log 2>&1; then \
 	    echo "check_clocks.tcl passed a late clock into u_lane2"; exit 1; \
 	fi
-	grep "^FAIL" $(FLAT_DIR)/late_lane_clock.log
+	grep "^FAIL  core_clk insertion .* over 5.1 ns" $(FLAT_DIR)/late_lane_clock.log
+	grep "^FAIL  core_clk skew .* over 0.8 ns" $(FLAT_DIR)/late_lane_clock.log
 
 flat-timing-faults: $(FLAT_DIR)/slow_release.spef
 	if MODE=func CORNER=slow REPORT=$(FLAT_DIR)/slow_release.rpt $(FLAT_FILES) TOP_SPEF=$< \
