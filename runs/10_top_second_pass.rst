@@ -56,3 +56,49 @@ The flat shift-mode hold rose from +0.017 ns on the first layout of this run
 to +0.072 ns once the partition's lane-side synchronizers had two delay cells
 (run 09). The release from the deskew reaches every partition's buffer read
 port within the cycle with at least 3.79 ns of setup slack.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean clone of commit ace5473, with an empty ``HOME``,
+rebuilt both levels from RTL to GDS, ran the project's own checks (partition
+clock and Gray-pointer check, four-state reset check, scan shift of all ten
+chains, reset domains, flat timing, clock targets, equivalence) and then the
+sign-off command on both levels, in 32 min 28 s:
+
+::
+
+    SIGNOFF PASS vigor_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS vigor: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  record       16 of 16 items passed
+
+The ``record`` check held every figure of both levels within 2% of
+``runs/signoff.csv``, so the rebuild reproduced the recorded layouts. The
+``lock`` check was not applicable there, because the clone has no locked
+limits beside it to compare.
+
+Extra rules and antennas
+------------------------
+
+The top's sign-off configuration leaves out the kit's extra DRC rules, which
+take about 110 minutes on this die. They were run apart, with the same
+configuration and ``extra_rules = true``, once on the layout built just before
+the deskew change of run 08, and the kit's antenna deck with diodes taken out
+of the count (the stricter copy that the sign-off notes describe) was run on
+the same layout and on the final GDS:
+
+==========================================  =============================  ==========================
+Run                                         Layout                         Markers
+==========================================  =============================  ==========================
+Extra rules                                 before the deskew change       2: M4.d and M5.d
+Stricter antenna deck                       before the deskew change       0
+Stricter antenna deck                       final (run 10)                 0
+Extra rules                                 final (run 10)                 0 (drc passes, 110 min)
+==========================================  =============================  ==========================
+
+The two markers were minimum-area shapes, 0.104 um2 of Metal4 at (1075.1,
+718.2) and 0.058 um2 of Metal5 at (2418.1, 721.5) against 0.144 um2, just
+above the north edges of ``u_lane2`` and ``u_lane0``, where the top's routes
+meet the partitions' pins. A scan of the final GDS for merged Metal2 to Metal5
+shapes under 0.144 um2 found none, and the same scan found both markers on
+the earlier layout.
