@@ -74,10 +74,22 @@ module vigor_lane_mapper
     a_wide = 19'(signed'(load_a));
     b_wide = 19'(signed'(load_b));
     case (lane_index)
-      2'd0:    begin lane_a = -(a_wide <<< 1); lane_b = -(b_wide <<< 1); end
-      2'd1:    begin lane_a = -a_wide;         lane_b = -b_wide;         end
-      2'd2:    begin lane_a = 19'sd0;          lane_b = 19'sd0;          end
-      default: begin lane_a = a_wide;          lane_b = b_wide;          end
+      2'd0: begin
+        lane_a = -(a_wide <<< 1);
+        lane_b = -(b_wide <<< 1);
+      end
+      2'd1: begin
+        lane_a = -a_wide;
+        lane_b = -b_wide;
+      end
+      2'd2: begin
+        lane_a = 19'sd0;
+        lane_b = 19'sd0;
+      end
+      default: begin
+        lane_a = a_wide;
+        lane_b = b_wide;
+      end
     endcase
     base_x = lane_a + b_wide + (19'(signed'(load_tx)) <<< 2) + 19'sd32768;
     base_y = lane_b - a_wide + (19'(signed'(load_ty)) <<< 2) + 19'sd16384;
