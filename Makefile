@@ -31,6 +31,8 @@ include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
+-include tools/netlist_run.mk
+-include tools/views.mk
 include tools/equiv.mk
 include flow/checks.mk
 
@@ -58,16 +60,25 @@ early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
 
 # Floorplan targets of both placed levels, and the check seen to fail
-floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
+floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lane.def build/vigor/vigor.def
 	mkdir -p $(OUT)
 	BLOCK=vigor_lane DEF=$(LANE_DIR)/2_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 	BLOCK=vigor DEF=$(TOP_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	@for level in vigor_lane vigor; do \
+	    BLOCK=$$level DEF=build/$$level/$$level.def REPORT_ONLY=1 openroad -no_init -exit scripts/check_floorplan.tcl \
+	        | sed -n "s/^utilization /final $$level utilization /p"; \
+	done
 	if BLOCK=vigor DEF=tests/cases/floorplan/vigor_bad.def LANE_VIEWS=tests/cases/floorplan \
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad top floorplan"; exit 1; fi
+	grep "^FAIL  utilization .* under the target" $(OUT)/floorplan_bad.log
+	grep "^FAIL  die aspect" $(OUT)/floorplan_bad.log
+	grep "^FAIL  plain channel" $(OUT)/floorplan_bad.log
 	if BLOCK=vigor_lane DEF=tests/cases/floorplan/vigor_lane_bad.def \
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_lane_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad partition floorplan"; exit 1; fi
+	grep "^FAIL  utilization .* under the target" $(OUT)/floorplan_lane_bad.log
+	grep "^FAIL  .* inside the halo of u_buffer" $(OUT)/floorplan_lane_bad.log
 
 # The routed layout of each level: constraints, macros, supplies, routing
 # and slack, whose failures must be listed in signoff/pending
@@ -79,7 +90,8 @@ routed: lane top
 
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
-signoff: lane top lane-check reset-xcheck top-scan reset-domains flat-timing clock-check equiv
+signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check equiv \
+         floorplan-check
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -112,9 +124,10 @@ tools-check:
 listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck \
+ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
     top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults
 	$(call listed,lane-check)
+	$(call listed,reset-xcheck-netlist)
 	$(call listed,reset-domains)
 	$(call listed,clock-check)
 	$(call listed,flat-timing)

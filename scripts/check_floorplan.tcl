@@ -19,7 +19,10 @@ proc um {value} {
 # ================================================================
 # Targets
 # ================================================================
-set utilization_slack 0.03
+set utilization_band  0.01
+set aspect_target     1.1
+set site_width        0.48
+set row_height        3.78
 set plain_channel_max 25.0
 set corridor_min      150.0
 set corridor_max      151.0
@@ -112,8 +115,36 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]] - $lane_area}]
 set measured  [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization  %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f %%" \
           [expr {100 * $measured}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
-if {$measured > $utilization + $utilization_slack} {
-    fail [format "utilization %.1f %% is over the target of %.0f %%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+if {$measured > $utilization + $utilization_band} {
+    fail [format "utilization %.1f %% is over the target of %.0f %% by more than a point" \
+              [expr {100 * $measured}] [expr {100 * $utilization}]]
+} elseif {$measured < $utilization - $utilization_band} {
+    fail [format "utilization %.1f %% is under the target of %.0f %% by more than a point" \
+              [expr {100 * $measured}] [expr {100 * $utilization}]]
+}
+
+# The final layout's utilization is reported for the record only, since
+# the tree, repair and hold buffers come after the placed figure.
+if {[info exists ::env(REPORT_ONLY)]} {
+    exit 0
+}
+
+# ================================================================
+# Aspect ratio
+# ================================================================
+# The top's die must be 1.1 times as wide as tall to within one site
+# of width or one row of height.
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "die          %.2f x %.2f um, %.0f um2, aspect %.4f" \
+          $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+if {$block_name eq "vigor"} {
+    set width_error  [expr {abs($die_width - $aspect_target * $die_height)}]
+    set height_error [expr {abs($die_height - $die_width / $aspect_target)}]
+    if {$width_error > $site_width + 1e-6 && $height_error > $row_height + 1e-6} {
+        fail [format "die aspect %.4f is off %.1f by %.2f um of width and %.2f um of height" \
+                  [expr {$die_width / $die_height}] $aspect_target $width_error $height_error]
+    }
 }
 
 # ================================================================

@@ -84,3 +84,10 @@ min = 2401000                      # sixteen RM_IHPSG13_1P_512x64 accumulator ba
 [[goal]]
 figure = "bench_frame_rate_fps"
 min = 40000                        # FIGURE frame_rate_fps of the sustained workload, 15% of pixels set
+
+# Outline at RTL freeze: 3,428,148 um2 of placed cells and banks at 62%
+# placed utilization outside four partitions at their own outline, on a
+# die 1.1 times as wide as tall (2,838.5 x 2,580.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7325000

@@ -36,3 +36,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "macro_area_um2"
 min = 57500                        # one RM_IHPSG13_2P_256x16 elastic buffer
+
+# Outline at RTL freeze: 256,991 um2 of placed cells and buffer at 63%
+# placed utilization gives 176 rows of 624 um, a die of 624 x 672.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 420000

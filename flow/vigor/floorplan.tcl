@@ -73,8 +73,8 @@ foreach inst [$block getInsts] {
 set bank_area [expr {16 * $bank_width * $bank_height}]
 set lane_area [expr {4 * $lane_width * $lane_height}]
 
-# Height from the area rule, cells and banks over the core outside the partitions
-set core_needed    [expr {($cell_area + $bank_area) / $utilization + $lane_area}]
+# Height from the area rule, placed cells and banks over the core outside the partitions
+set core_needed    [expr {($layout_growth * $cell_area + $bank_area) / $die_utilization + $lane_area}]
 set height_by_area [expr {sqrt($core_needed / $aspect_ratio) + 2 * $edge_margin_y}]
 
 # Height from the arrangement of the partition row, lane band and bank columns
@@ -86,7 +86,7 @@ set width_needed  [expr {max($row_width, $column_width) + 2 * $edge_margin_x + 2
 set height_by_arrangement [expr {max($pin_clearance + $lane_height + $lane_band + $stack_height + $edge_margin_y,
                                      $width_needed / $aspect_ratio)}]
 
-set core_rows   [expr {int(ceil((max($height_by_area, $height_by_arrangement) - 2 * $edge_margin_y) / $row_height))}]
+set core_rows   [expr {int(ceil((max($height_by_area, $height_by_arrangement) - 2 * $edge_margin_y) / $row_height - 1e-6))}]
 set die_height  [expr {$core_rows * $row_height + 2 * $edge_margin_y}]
 set core_sites  [expr {2 * int(ceil(($aspect_ratio * $die_height - 2 * $edge_margin_x) / $site_width / 2))}]
 set die_width   [expr {$core_sites * $site_width + 2 * $edge_margin_x}]
@@ -107,8 +107,8 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 set core_area [expr {($die_width - 2 * $edge_margin_x) * ($die_height - 2 * $edge_margin_y)}]
-puts [format "Utilization         %.1f %% of the core outside the partitions (target %.0f %%)" \
-          [expr {100 * ($cell_area + $bank_area) / ($core_area - $lane_area)}] [expr {100 * $utilization}]]
+puts [format "Utilization         %.1f %% expected after placement outside the partitions (target %.0f %%)" \
+          [expr {100 * ($layout_growth * $cell_area + $bank_area) / ($core_area - $lane_area)}] [expr {100 * $utilization}]]
 
 # ================================================================
 # Partition row

@@ -39,6 +39,12 @@ set shift_sdc         constraints/vigor.shift.sdc
 # Floorplan
 # ================================================================
 set utilization       0.62
+# The die is sized half a point over the target, which keeps it inside
+# its area goal: the top's cells have grown 0.1% since RTL freeze.
+set die_utilization   0.625
+# Placed over synthesized cell area (1,028,571 / 963,356 um2), measured
+# on the placed top of the last outline
+set layout_growth     1.068
 set aspect_ratio      1.1
 set edge_margin_x     10.08
 set edge_margin_y     11.34

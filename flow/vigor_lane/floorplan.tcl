@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
 set macro_area [expr {$buffer_width * $buffer_height}]
 
 # Area rule: the placed cells and the buffer fill the core to the
-# utilization target. Clock tree, port buffers and repair add about a
-# tenth to the synthesized cells, scan flops included.
+# utilization target. Placement grows the synthesized cells, scan flops
+# included, by the measured layout growth.
 set core_width  [expr {$partition_width - 2 * $edge_margin_x}]
 set core_needed [expr {($layout_growth * $cell_area + $macro_area) / $utilization}]
 set core_rows   [expr {int(ceil($core_needed / $core_width / $row_height))}]

@@ -30,7 +30,10 @@ set func_sdc          constraints/vigor_lane.func.sdc
 # follows from the area.
 set partition_width   624.00
 set utilization       0.63
-set layout_growth     1.10
+# Placed over synthesized cell area (199,453 / 188,621 um2), measured on
+# the placed partition of the last outline. The tree and repair come
+# later and count only in the final figure.
+set layout_growth     1.0575
 set edge_margin_x     4.80
 set edge_margin_y     3.78
 set buffer_halo       8.0

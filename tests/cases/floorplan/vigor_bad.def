@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN vigor ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2736000 2487240 ) ;
+DIEAREA ( 0 0 ) ( 2736000 2520000 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 5658 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 2472120 FS DO 5658 BY 1 STEP 480 0 ;
 COMPONENTS 21 ;
