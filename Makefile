@@ -91,7 +91,7 @@ routed: lane top
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
 signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check equiv \
-         floorplan-check
+         floorplan-check power-sources
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -125,7 +125,8 @@ listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
 ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
-    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults
+    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults \
+    power-sources power-sources-faults
 	$(call listed,lane-check)
 	$(call listed,reset-xcheck-netlist)
 	$(call listed,reset-domains)

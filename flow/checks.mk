@@ -113,3 +113,38 @@ reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_res
 
 .PHONY: flat-timing clock-check clock-check-faults flat-timing-faults
 .PHONY: reset-domains reset-domains-faults
+
+# ================================================================
+# Supply feed points
+# ================================================================
+# The sign-off configurations include the feed points as generated
+# files, which must equal a fresh copy from the final layouts.
+POWER_DIR   := build/power
+SOURCES_DIR ?= signoff
+
+$(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml &: build/vigor/vigor.def build/vigor_lane/vigor_lane.def \
+                                                                  scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl build/vigor/vigor.def build/vigor_lane/vigor_lane.def $(POWER_DIR)
+
+power-sources: $(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml
+	@for level in vigor vigor_lane; do \
+	    cmp $(POWER_DIR)/$$level.power.toml $(SOURCES_DIR)/$$level.power.toml \
+	        || { echo "$(SOURCES_DIR)/$$level.power.toml is stale: make power-sources-update"; exit 1; }; \
+	done
+	@echo "POWER SOURCES MATCH"
+
+power-sources-update: $(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml
+	cp $^ signoff/
+
+# A copy with one feed point of the partition moved by 100 um must fail.
+power-sources-faults: $(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml
+	mkdir -p $(POWER_DIR)/bad
+	cp signoff/vigor.power.toml $(POWER_DIR)/bad/
+	sed '0,/"TopMetal1", \([0-9.]*\), \([0-9]*\)\./s//"TopMetal1", \1, 1\2./' signoff/vigor_lane.power.toml \
+	    > $(POWER_DIR)/bad/vigor_lane.power.toml
+	if $(MAKE) --no-print-directory power-sources SOURCES_DIR=$(POWER_DIR)/bad > $(POWER_DIR)/bad.log 2>&1; then \
+	    echo "power-sources passed a moved feed point"; exit 1; \
+	fi
+	grep "bad/vigor_lane.power.toml is stale" $(POWER_DIR)/bad.log
+
+.PHONY: power-sources power-sources-update power-sources-faults

@@ -1,5 +1,5 @@
 # Vigor-SAI top level: sign-off configuration of the implementation
-include = "signoff/vigor.limits.toml"
+include = ["signoff/vigor.limits.toml", "signoff/vigor.power.toml"]
 design  = "designs/vigor.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Vigor-SAI lane partition: sign-off configuration of the implementation
-include = "signoff/vigor_lane.limits.toml"
+include = ["signoff/vigor_lane.limits.toml", "signoff/vigor_lane.power.toml"]
 design  = "designs/vigor_lane.json"
 
 [files]
