@@ -737,6 +737,16 @@ lane_rst_nK     lane, core              80 ns
 reg_rst_n       register, core          125 ns
 ==============  ======================  ===========
 
+These minimums hold once each domain has been reset at least once. From the
+power-up state, a half that its own reset has never reached holds ready and
+open flags of any value, and takes four cycles of its own clock after the
+core reset falls to close and set them: two through the synchronizer of the
+core's ready flag, one to close and one to set ready. A core reset asserted
+alone after power-up must therefore be held for at least four cycles of
+``reg_clk``, 250 ns, so that the core halves sample settled flags when they
+leave reset. Every reset asserted together after power-up needs only the
+minimums above.
+
 13. Requests that meet
 ======================
 
