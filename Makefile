@@ -31,8 +31,8 @@ include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
--include tools/netlist_run.mk
--include tools/views.mk
+include tools/netlist_run.mk
+include tools/views.mk
 include tools/equiv.mk
 include flow/checks.mk
 
@@ -64,10 +64,7 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lan
 	mkdir -p $(OUT)
 	BLOCK=vigor_lane DEF=$(LANE_DIR)/2_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 	BLOCK=vigor DEF=$(TOP_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
-	@for level in vigor_lane vigor; do \
-	    BLOCK=$$level DEF=build/$$level/$$level.def REPORT_ONLY=1 openroad -no_init -exit scripts/check_floorplan.tcl \
-	        | sed -n "s/^utilization /final $$level utilization /p"; \
-	done
+	BLOCK=vigor DEF=build/vigor/vigor.def FINAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 	if BLOCK=vigor DEF=tests/cases/floorplan/vigor_bad.def LANE_VIEWS=tests/cases/floorplan \
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad top floorplan"; exit 1; fi
@@ -91,7 +88,7 @@ routed: lane top
 # Every check of both levels, partition first. Whole runs keep sign-off's
 # own folders, where the top's level check finds the partition's verdict.
 signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check equiv \
-         floorplan-check power-sources
+         floorplan-check power-sources netlist-run views-check
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 
@@ -126,7 +123,7 @@ listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending
 
 ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
     top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults \
-    power-sources power-sources-faults
+    power-sources power-sources-faults netlist-run netlist-run-faults
 	$(call listed,lane-check)
 	$(call listed,reset-xcheck-netlist)
 	$(call listed,reset-domains)

@@ -284,7 +284,7 @@ class Case:
 
     def summary(self):
         integrated = self.outcomes["complete"] + self.outcomes["truncated"]
-        return ("%-10s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
+        return ("%-13s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
                 "images %d  photons %7d  taps off %6d" % (
                     self.name, self.queued, integrated, self.outcomes["truncated"],
                     self.outcomes["dropped"], self.outcomes["lost"], len(self.images),
@@ -1010,7 +1010,58 @@ def lanes():
     return case
 
 
-CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes)
+# ------------------------------------------------------------------
+# Netlist runs
+# ------------------------------------------------------------------
+
+ROW_SYMBOLS = 9
+
+# Poses in turn: identity, then 45 degrees with a translation of (1.5, -2.5) pixels
+NETLIST_POSES = ((0, 0, 0), (8192, 24, -40))
+
+
+def netlist_case(clocks, ppm, skews, seed):
+    # One frame per image, so that every frame is compared on its own. Every
+    # order of skews, in rows, holds 0, 1 and 2 and puts two rows between a
+    # pair of neighbouring lanes.
+    case = Case(os.path.join("netlist", clocks), seed)
+    case.setup([(0, offset) for offset in ppm], frames=1)
+
+    for index, rows in enumerate(skews):
+        assert sorted(set(rows)) == [0, 1, 2]
+        assert any(abs(rows[lane] - rows[lane + 1]) == 2 for lane in range(LANES - 1))
+        for lane in range(LANES):
+            case.lane(lane, rows[lane] * ROW_SYMBOLS, ppm[lane])
+        case.offsets(*NETLIST_POSES[index % len(NETLIST_POSES)])
+        case.frame(random_frame(case.rng, 0.15))
+        case.image()
+        case.check_counters()
+        case.check(FRAME_COUNT)
+        case.check(IMAGES)
+        case.check_pose()
+        case.check_lane_errors()
+
+    case.end()
+    return case
+
+
+def netlist_fast():
+    return netlist_case("fast", (300, 300, 300, 300),
+                        ((0, 2, 1, 0), (2, 0, 1, 2), (1, 0, 2, 0), (1, 2, 0, 2)), 1101)
+
+
+def netlist_slow():
+    return netlist_case("slow", (-300, -300, -300, -300),
+                        ((2, 0, 0, 1), (0, 1, 2, 0), (0, 0, 2, 1), (1, 2, 0, 0)), 1102)
+
+
+def netlist_mixed():
+    return netlist_case("mixed", (300, -300, 300, -300),
+                        ((0, 2, 0, 1), (2, 1, 0, 2), (1, 0, 2, 1), (2, 0, 1, 0)), 1103)
+
+
+CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes,
+                 netlist_fast, netlist_slow, netlist_mixed)
 
 
 def main():

@@ -125,8 +125,17 @@ module vigor_tb;
     end
   end
 
+  // Netlist runs give the flops' clock-to-output delay
+  real clk_to_q_ns = 0.0;
+
+  initial begin
+    if ($value$plusargs("clk_to_q_ns=%f", clk_to_q_ns))
+      ;
+  end
+
   task automatic core_cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count)
+      @(posedge core_clk);
   endtask
 
   // ==================================================================
@@ -387,8 +396,35 @@ module vigor_tb;
   always @(posedge reg_ack)
     ack_rise_ps = now_ps();
 
+  // In netlist runs the port changes one clock-to-output delay after its
+  // clock edge. The master's clock follows the port's clock by that delay,
+  // and the master sees the port through copies that change after its own
+  // edge, as the RTL's registers change it. Its monitor then finds every
+  // change of the port at one of its rising edges.
+  logic        port_clk_late     = 1'b0;
+  logic        master_ack_copy   = 1'b0;
+  logic [15:0] master_rdata_copy = 16'd0;
+  wire         master_clk;
+  wire         master_ack;
+  wire  [15:0] master_rdata;
+
+  always @(port_clk)
+    if (clk_to_q_ns > 0.0) begin
+      #(clk_to_q_ns);
+      port_clk_late = port_clk;
+    end
+
+  always @(reg_ack or reg_rdata) begin
+    master_ack_copy   <= reg_ack;
+    master_rdata_copy <= reg_rdata;
+  end
+
+  assign master_clk   = (clk_to_q_ns > 0.0) ? port_clk_late : port_clk;
+  assign master_ack   = (clk_to_q_ns > 0.0) ? master_ack_copy : reg_ack;
+  assign master_rdata = (clk_to_q_ns > 0.0) ? master_rdata_copy : reg_rdata;
+
   vigor_tb_regs u_regs (
-    .reg_clk        (port_clk),
+    .reg_clk        (master_clk),
     .core_rst_n     (core_rst_n),
     .reg_rst_n      (reg_rst_n),
     .armed          (armed),
@@ -409,8 +445,8 @@ module vigor_tb;
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata),
-    .reg_ack        (reg_ack)
+    .reg_rdata      (master_rdata),
+    .reg_ack        (master_ack)
   );
 
   task automatic reg_begin(input logic write, input logic [7:0] address, input logic [15:0] data);
@@ -508,6 +544,9 @@ module vigor_tb;
   logic [63:0] beat_held_data   = 64'd0;
   int          beats_total      = 0;
   longint      last_beat_ps     = 0;
+  int          images_compared  = 0;
+  int          images_matched   = 0;
+  longint      beats_compared   = 0;
 
   always @(posedge core_clk) begin
     if (backpressure <= 0)
@@ -578,7 +617,8 @@ module vigor_tb;
             fail($sformatf("image %0d beat %0d pixel (%0d, %0d): expected %0d, got %0d",
                            image, beat, x, y, expected[16 * p +: 16], got[16 * p +: 16]));
         end
-      beat = beat + 1;
+      beat           = beat + 1;
+      beats_compared = beats_compared + 1;
     end
   endtask
 
@@ -586,11 +626,14 @@ module vigor_tb;
     int wrong;
     int first_wrong;
     check_beats(image, 0, IMAGE_BEATS, 1'b1, wrong, first_wrong);
+    images_compared = images_compared + 1;
     if (wrong > 0)
       fail($sformatf("image %0d: %0d of %0d pixels differ, first in beat %0d",
                      image, wrong, 4 * IMAGE_BEATS, first_wrong));
-    else
+    else begin
+      images_matched = images_matched + 1;
       $display("image %0d matches at %0d ps", image, now_ps());
+    end
   endtask
 
   // An image that a core reset will cut short: its first beats, then at the
@@ -702,6 +745,23 @@ module vigor_tb;
   // Command interpreter
   // ==================================================================
 
+  // A frame matches when no check fails from its FRAME command to the next
+  // one, or to the end of the list. With one frame per image that covers
+  // its image and the registers read after it.
+  int     registers_compared = 0;
+  int     frames_closed      = 0;
+  int     frames_matched     = 0;
+  int     frame_errors_mark  = -1;
+
+  function automatic void close_frame();
+    if (frame_errors_mark < 0)
+      return;
+    frames_closed = frames_closed + 1;
+    if (errors + reg_errors == frame_errors_mark)
+      frames_matched = frames_matched + 1;
+    frame_errors_mark = -1;
+  endfunction
+
   logic   measuring        = 1'b0;
   longint measure_start_ps = -1;
   int     measure_frames   = 0;
@@ -781,12 +841,15 @@ module vigor_tb;
 
         8'h02: begin
           reg_read_word(word[23:16], data);
+          registers_compared = registers_compared + 1;
           if (((data ^ word[15:0]) & word[47:32]) != 16'd0)
             fail($sformatf("command %0d: register %02h reads %04h, expected %04h under mask %04h",
                            pc - 1, word[23:16], data, word[15:0], word[47:32]));
         end
 
         8'h03: begin
+          close_frame();
+          frame_errors_mark = errors + reg_errors;
           start = queue_frame(word);
           if (measuring) begin
             if (measure_start_ps < 0)
@@ -1051,7 +1114,8 @@ module vigor_tb;
           release_resets(mask);
           release_ps = now_ps();
           gyro_after_reset(now_ps());
-        end else begin
+        end
+        else begin
           #(REG_RESET_PS / 1000.0);
           release_resets(mask);
           release_ps = now_ps();
@@ -1157,7 +1221,8 @@ module vigor_tb;
           if (((row_symbol - 1) / 9) % 2 != parity)
             row_symbol = row_symbol + 9;
           wait (lane_position[lane_index] >= row_symbol - 1);
-          repeat (cycle) @(posedge lane_clk[lane_index]);
+          repeat (cycle)
+            @(posedge lane_clk[lane_index]);
           #($urandom_range(LANE_PERIOD_PS - 1000, 0) / 1000.0);
 
           apply_reset(mask, length_ps);
@@ -1442,6 +1507,34 @@ module vigor_tb;
   endtask
 
   // ==================================================================
+  // Run: netlist
+  // ==================================================================
+
+  string clocks = "mixed";
+
+  task automatic run_netlist();
+    if ($value$plusargs("clocks=%s", clocks))
+      ;
+    $display("netlist run, lane clocks %s, clock-to-output %0.3f ns", clocks, clk_to_q_ns);
+    load_case({"netlist/", clocks});
+    if (errors != 0)
+      return;
+    power_on_reset();
+    run_commands();
+    finish_case();
+    close_frame();
+
+    $display("compared %0d frames, %0d images of %0d beats in all, %0d register reads",
+             frames_closed, images_compared, beats_compared, registers_compared);
+    if (frames_closed == 0 || images_compared != frames_closed)
+      fail($sformatf("%0d frames sent and %0d images compared, one image per frame expected",
+                     frames_closed, images_compared));
+    if (beats_compared != longint'(images_compared) * IMAGE_BEATS)
+      fail($sformatf("%0d beats compared in %0d images", beats_compared, images_compared));
+    $display("FIGURE netlist_frames_matched %0d", frames_matched);
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
 
@@ -1474,6 +1567,8 @@ module vigor_tb;
         run_registers();
         finish_case();
       end
+      "netlist":
+        run_netlist();
       default: begin
         load_case(test_name);
         if (errors == 0) begin
