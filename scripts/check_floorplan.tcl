@@ -115,18 +115,16 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]] - $lane_area}]
 set measured  [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization  %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f %%" \
           [expr {100 * $measured}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
-if {$measured > $utilization + $utilization_band} {
+# The target holds at placement. A final layout's figure, which adds the
+# trees, repair and hold buffers, is reported only.
+if {[info exists ::env(FINAL)]} {
+    puts [format "final utilization %.1f %%" [expr {100 * $measured}]]
+} elseif {$measured > $utilization + $utilization_band} {
     fail [format "utilization %.1f %% is over the target of %.0f %% by more than a point" \
               [expr {100 * $measured}] [expr {100 * $utilization}]]
 } elseif {$measured < $utilization - $utilization_band} {
     fail [format "utilization %.1f %% is under the target of %.0f %% by more than a point" \
               [expr {100 * $measured}] [expr {100 * $utilization}]]
-}
-
-# The final layout's utilization is reported for the record only, since
-# the tree, repair and hold buffers come after the placed figure.
-if {[info exists ::env(REPORT_ONLY)]} {
-    exit 0
 }
 
 # ================================================================

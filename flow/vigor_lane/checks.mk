@@ -7,7 +7,7 @@ OPENROAD  ?= openroad -no_init -exit
 
 # Floorplan, clock trees and Gray pointers of the routed partition
 lane-check: $(LANE_DIR)/vigor_lane.def $(LANE_DIR)/vigor_lane.spef
-	BLOCK=vigor_lane DEF=$(LANE_DIR)/vigor_lane.def $(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=vigor_lane DEF=$(LANE_DIR)/vigor_lane.def FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 	for corner in slow fast; do \
 	    DEF=$(LANE_DIR)/vigor_lane.def SPEF=$(LANE_DIR)/vigor_lane.spef CORNER=$$corner \
 	        $(OPENROAD) scripts/check_lane_timing.tcl || exit 1; \
