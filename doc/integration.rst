@@ -9,82 +9,146 @@ Vigor-SAI integration notes
 1. Placement
 ============
 
-Vigor-SAI is delivered as one hard block, ``vigor``, with all 289 pins on its
-south edge. The block contains four lane partitions and a top level, but the
-chip sees a single outline, 2,828.16 um by 2,570.40 um at RTL freeze
-(Vigor-SAI specification, section 8.1).
+Vigor-SAI is delivered as one hard block, ``vigor``, with all 289 signal pins
+on its south edge. The block contains four lane partitions and a top level,
+but the chip sees a single outline, 2,835.84 um by 2,577.96 um (Vigor-SAI
+specification, section 8.1). The outline, pins and obstructions are those of
+the LEF abstract (section 8).
 
-The pin order along the south edge is fixed by the neighbours. The PHY abuts
-the block, with lanes 3 to 0 running west to east, each in front of its own
-partition. The gyro and image buses sit between lanes 1 and 2, in the ISP's
-bit order, with the register, clock, reset and test pins beside them. The
-order is given in the Vigor-SAI specification, section 8.5, for the block in
-R0. The block must be placed so that this edge faces the PHY and the lanes
-keep their west-to-east order.
+The block must be placed so that its south edge faces the PHY and the lanes
+keep their west-to-east order. The block uses Metal1 to Metal5 for signals,
+and its grids use Metal5, TopMetal1 and TopMetal2. The abstract obstructs
+Metal1 to TopMetal1 over the whole outline and TopMetal2 everywhere except on
+the block's supply straps, so the chip routes no signal across the block. Its
+only connection above the block is the supply on TopMetal2 (section 3).
 
-The block uses Metal1 to Metal5 for signals, and its grids use Metal5,
-TopMetal1 and TopMetal2. The chip must therefore route no signal across the
-block. Its only connection above the block is the supply on TopMetal2
-(section 6).
+2. South edge
+=============
 
-2. Connections
-==============
+The pins along the south edge follow the neighbours' order, for the block in
+R0. Lanes 3 to 0 run west to east, each in front of its own partition, and
+the register, gyro, clock, reset, test and image pins sit in the corridor
+between lanes 2 and 1. The groups are listed west to east in the following
+table, with the span of their pin centres. Every pin is 0.2 um wide, 1 um
+deep and on Metal2 or Metal4, and its exact place is in the abstract.
 
-The block's neighbours and the rule that each interface keeps are listed in
-the following table. The budgets themselves are stated once, in the Vigor-SAI
-specification, section 10.3, and the protocols in the Vigor-SAI interface
-specification.
+==============================================  ======================  ====================
+Pins, west to east                              Span (um)               Neighbour
+==============================================  ======================  ====================
+scan_in[6:7], lane_rst_n3, lane_data3,          282.14 to 489.50        PHY, lane 3
+scan_out[6:7], lane_clk3
+scan_in[4:5], lane_rst_n2, lane_data2,          926.30 to 1,133.66      PHY, lane 2
+scan_out[4:5], lane_clk2
+reg_req, reg_write, reg_addr, reg_wdata,        1,344.38 to 1,377.98    camera controller
+reg_rdata, reg_ack
+gyro_data[0] to [63], gyro_valid, gyro_ready    1,378.94 to 1,430.78    sensor hub
+core_clk, core_rst_n, reg_clk, reg_rst_n,       1,431.26 to 1,435.58    clock generator,
+test_mode, scan_en                                                      test logic
+image_data[0] to [63], image_valid,             1,436.06 to 1,487.90    ISP
+image_ready
+scan_in[8], scan_out[8], scan_in[9],            1,488.86 to 1,491.26    chip test logic
+scan_out[9]
+lane_clk1, scan_out[2:3], lane_data1,           1,701.98 to 1,909.34    PHY, lane 1
+lane_rst_n1, scan_in[2:3]
+lane_clk0, scan_out[0:1], lane_data0,           2,346.14 to 2,553.50    PHY, lane 0
+lane_rst_n0, scan_in[0:1]
+==============================================  ======================  ====================
 
-==================  ==================  ==========================================================
-Interface           Neighbour           Integration rule
-==================  ==================  ==========================================================
-lane_clk0 to 3,     PHY, abutting       timed against the block's pins, so the PHY's clock and
-lane_data0 to 3                         data must arrive there with the stated eye
-gyro_*              sensor hub          the hub is across the die, and its path must fit the
-                                        budget counted from the block's port registers
-image_*             ISP                 valid and ready in both directions, same rule as gyro
-reg_*               camera controller   four-phase handshake on reg_clk
-scan_in, scan_out   chip test logic     used in shift mode only
-==================  ==================  ==========================================================
+The gyro and image buses are in ascending bit order, as the ISP's and the
+hub's buses are. The bits of each lane's ``lane_data`` are not in bit order,
+because they stand in front of the partition's own pins, which follow its
+placement. ``u_lane1`` and ``u_lane0`` are mirrored, so their groups run the
+other way round. The PHY's wiring must therefore take the bit order from the
+abstract.
 
-The lane data is captured on the falling edge of ``lane_clk`` (Vigor-SAI
-specification, section 5.2). The margins there assume a duty cycle of 50%,
-so the PHY's recovered clock must keep its falling edge near the middle of the
-cycle at the block's pins. The lane clock and its data must be wired from the
-PHY with matched delay, because the block's budget is counted at its pins.
+3. Supply
+=========
 
-The block's ports are timed with ``sg13g2_buf_4`` driving every input and a
-load of 20 fF on every output. The chip must drive each input at least as
-strongly and load each output with no more than 20 fF, or place a buffer next
-to the pin.
+The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAMs' array
+and periphery supplies are joined to ``VDD`` inside the block. The block's
+supply pins are the straps of its top-level grid on TopMetal2. The straps run
+west to east across the whole outline, 6 um wide, at a pitch of 60 um for each
+net and 30 um between the two nets: 42 ``VDD`` straps with centres from
+y = 71.34 um and 43 ``VSS`` straps from y = 41.34 um. Both ends of every strap
+lie on the west and east edges. Two narrower straps near the south edge (3 um
+wide, centred at y = 14 um and 22 um) stop 23 um short of both edges and are
+split around the corridor pins, so the chip does not join them.
 
-3. Clocks
+3.1 Feed points
+---------------
+
+The chip feeds the block at both ends of every full-width TopMetal2 strap,
+where a core ring or the chip's own grid meets the west and east edges. The
+block's static drop is analysed from exactly these 170 points (84 on ``VDD``
+and 86 on ``VSS``), each held at the ideal supply, so the chip's own drop up to
+the block's edges comes on top of the figures below. Each partition is fed
+inside the block where the top's TopMetal2 straps drop vias onto its TopMetal1
+straps (143 points on ``VDD`` and 132 on ``VSS``), and its own drop adds to the
+top's. The drops of sign-off's static analysis at the workload's power are
+given in the following table (run 11).
+
+=======  =============  ===================  =====================  =======
+Rail     Top, 2.0%      Partition, 1.0%      Sum, worst partition   Limit
+=======  =============  ===================  =====================  =======
+VDD      0.27%          0.049%               0.32%                  3%
+VSS      0.26%          0.048%               0.31%                  3%
+=======  =============  ===================  =====================  =======
+
+The top's analysis counts each partition with the power of its own sign-off
+run (11.15 mW), so the figures hold for the whole block. The feed points are
+generated from the final layouts by ``scripts/power_sources.tcl`` and
+compared with the sign-off configurations by ``make power-sources``.
+
+4. Clocks
 =========
 
 The block has six clock pins, listed in the following table with their
-sources.
+sources and periods. The lane period is 25 MHz at +300 ppm.
 
-==============  =====================================  ===========  ===========================
-Pin             Source                                 Frequency    Used in shift mode
-==============  =====================================  ===========  ===========================
-core_clk        chip clock generator                   128 MHz      yes, at 25 MHz
-lane_clk0 to 3  PHY recovered clock of each lane       25 MHz       no, replaced by core_clk
-reg_clk         camera controller                      16 MHz       no, replaced by core_clk
-==============  =====================================  ===========  ===========================
+==============  =================================  ===========  ============  ===========================
+Pin             Source                             Func period  Shift period  Setup uncertainty (func)
+==============  =================================  ===========  ============  ===========================
+core_clk        chip clock generator               7.8125 ns    40 ns         0.234375 ns
+lane_clk0 to 3  PHY recovered clock of each lane   39.988 ns    not used      1.19964 ns
+reg_clk         camera controller                  62.5 ns      not used      1.875 ns
+==============  =================================  ===========  ============  ===========================
 
 The three kinds of clock are asynchronous to each other, and the lane clocks
 are asynchronous to each other too. Every crossing between them is inside the
 block, where it is synchronized and bounded, so the chip must time no path
-from one of these clocks to another.
+from one of these clocks to another. The hold uncertainty is 50 ps on every
+clock, and the chip's clocks must carry no more jitter than these
+uncertainties allow.
 
-The insertion delay of ``core_clk`` inside the block is at most 5.1 ns, and
-that of each lane clock at most 4.6 ns. The block's Liberty views give the
-actual latency of each clock pin, and the chip's clock tree balances the
-``core_clk`` pin against its other sinks with that latency. The block is
-constrained with a setup uncertainty of 3% of each period and a hold uncertainty
-of 50 ps, so the chip's clocks must carry no more jitter than these allow.
+The insertion delays inside the block are given in the following table. The
+latest and skew figures are those of flat timing across both levels (run 11).
+The mean arrival is the mean latency of the clock at the block's own
+registers, which the port budgets count from (run 14).
 
-4. Resets
+==============  ======================  ===========================
+Clock           Latest, skew (slow)     Mean arrival, slow and fast
+==============  ======================  ===========================
+core_clk        4.05 ns, 0.28 ns        3.765 ns, 1.615 ns
+lane_clk0 to 3  2.07 ns, 0.18 ns        not used, timed at the pin
+reg_clk                                 0.787 ns, 0.334 ns
+==============  ======================  ===========================
+
+The ``gyro_*``, ``image_*`` and ``reg_*`` budgets are counted from the mean
+arrival, so they hold as stated when the chip's registers at the other end
+see their clock at the same time as the block's registers. The chip's clock
+tree must therefore reach the ``core_clk`` pin about 3.77 ns (slow) and
+1.62 ns (fast) before it reaches the sensor hub's and the ISP's registers,
+and likewise ``reg_clk`` 0.79 ns and 0.33 ns before the camera controller's.
+Any other balance moves the budgets by the difference, one for one: a
+``core_clk`` pin that is reached later shortens the inputs' share outside the
+block and lengthens the outputs'. The lane budget is counted at the pins
+instead, because the PHY forwards its clock with the data.
+
+The timing views carry these latencies as clock tree arcs at each clock pin,
+which a timer adds only when the clock is propagated. The hand-off SDC names
+the register whose clock arrives nearest the mean at both corners (section 9).
+
+5. Resets
 =========
 
 Each clock domain has its own active-low reset pin: ``core_rst_n``,
@@ -94,83 +158,175 @@ order, without regard to the clocks. Each reset must be held low for at least
 its minimum length, which counts cycles of the clocks that it reaches, so
 those clocks must run while it is held. The minimum lengths, the effect of
 each reset alone and the ports that stay closed during reset are given in the
-Vigor-SAI interface specification, section 12.
+Vigor-SAI interface specification, section 12. For placing the reset sources,
+the minimum lengths are 125 ns for ``core_rst_n`` and ``reg_rst_n`` and 80 ns
+for each ``lane_rst_nK``. A ``core_rst_n`` asserted alone after power-up,
+before the other resets, must be held for 250 ns, because the halves of the
+crossings that no reset has reached yet need four cycles of their own clock
+to settle their handshake flags (interface specification, section 12.3).
+Resets asserted together at power-up need only their minimums.
 
-Every reset pin must be held high in shift mode, because the resets act on the
-flops asynchronously and would disturb the chains.
+The resets may be released in any order. Each port opens after the last of
+the resets behind it has been released, within the times of the interface
+specification, section 12.2. Every reset pin must be held high in shift mode,
+because the resets act on the flops asynchronously and would disturb the
+chains. The SDC bounds each reset pin to 5 ns up to its synchronizers and
+times no hold on it.
 
-5. Modes and scan
+6. Modes and scan
 =================
 
-The block has two modes. The pins ``test_mode`` and ``scan_en`` are both 0 in
-functional mode and both 1 in shift mode. In shift mode the clock muxes put
-``core_clk`` on the lane and register domains, and every domain shifts at
-25 MHz from the ``core_clk`` pin. ``test_mode`` selects the clock muxes and is
-treated as static by the constraints, so it must be changed only while the
-block is held in reset.
+The pins ``test_mode`` and ``scan_en`` are both 0 in functional mode and both
+1 in shift mode. In shift mode the clock muxes put ``core_clk`` on the lane
+and register domains, and every domain shifts at 25 MHz from the ``core_clk``
+pin. ``test_mode`` selects the clock muxes and is treated as static by the
+constraints, so it must be changed only while the block is held in reset.
 
-The flops form the ten scan chains listed in the following table. Chain *n*
-runs from ``scan_in[n]`` to ``scan_out[n]``.
+The flops form the ten scan chains listed in the following table, with their
+lengths as stitched (run 11). Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``.
 
-=======  ===============  ============================
-Chains   Level            Pins
-=======  ===============  ============================
-0, 1     u_lane0          in front of lane 0
-2, 3     u_lane1          in front of lane 1
-4, 5     u_lane2          in front of lane 2
-6, 7     u_lane3          in front of lane 3
-8, 9     top              in the corridor, beside the
-                          image bus
-=======  ===============  ============================
+=======  =========  ======================  ============================
+Chains   Level      Length (flops)          Pins
+=======  =========  ======================  ============================
+0, 1     u_lane0    745, 745                in front of lane 0
+2, 3     u_lane1    745, 745                in front of lane 1
+4, 5     u_lane2    745, 745                in front of lane 2
+6, 7     u_lane3    745, 745                in front of lane 3
+8, 9     top        5,071, 5,070            in the corridor, beside the
+                                            image bus
+=======  =========  ======================  ============================
 
-The falling-edge lane capture flops of each partition head one of its chains. The
-chain lengths are fixed when the chains are stitched after placement, and
-will be stated with the netlist. Capture cycles (``test_mode`` at 1 and
-``scan_en`` at 0) are not a mode of the block's sign-off. They use the
-functional paths on one clock at 40 ns and are not timed separately.
+Chain 0 of each partition and chain 9 carry one lockup latch each where the
+chain passes from one clock tree to the other. The falling-edge lane capture
+flops of each partition head its first chain. Capture cycles (``test_mode``
+at 1 and ``scan_en`` at 0) are not a mode of the block's sign-off. They use
+the functional paths on one clock at 40 ns and are not timed separately.
 
-6. Supply
-=========
+7. Port budgets
+===============
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAMs' array
-and periphery supplies are joined to ``VDD`` inside the block. The block's
-supply pins are the straps of its top-level grid on TopMetal2, and the chip's
-grid must join every one of them. The static drop inside the block is at most
-3% of the supply on each rail, measured with the block fed over all its
-TopMetal2 pins. The chip's own drop up to those pins is outside that budget.
-The share of the 3% between the block's levels is given in the Vigor-SAI
-specification, section 9.
+The budgets are stated once, in the Vigor-SAI specification, section 10.3,
+and the protocols in the Vigor-SAI interface specification. The neighbours
+and the rule that each interface keeps are listed in the following table.
 
-7. Hand-off views
+==================  ==================  ==========================================================
+Interface           Neighbour           Integration rule
+==================  ==================  ==========================================================
+lane_clk0 to 3,     PHY, abutting       timed against the block's pins, so the PHY's clock and
+lane_data0 to 3                         data must arrive there with the stated eye
+gyro_*              sensor hub          the hub is across the die, and its path must fit the
+                                        budget counted from the block's mean clock arrival
+image_*             ISP                 valid and ready in both directions, same rule as gyro
+reg_*               camera controller   four-phase handshake on reg_clk
+scan_in, scan_out   chip test logic     16 ns each way in shift mode, bounded to 5 ns like
+                                        asynchronous pins in functional mode
+==================  ==================  ==========================================================
+
+The lane data is captured on the falling edge of ``lane_clk`` (Vigor-SAI
+specification, section 5.2). The margins there assume a duty cycle of 50%,
+so the PHY's recovered clock must keep its falling edge near the middle of
+the cycle at the block's pins. The lane clock and its data must be wired from
+the PHY with matched delay, because the block's budget is counted at its pins.
+
+The block's ports are timed with ``sg13g2_buf_4`` driving every input and a
+load of 20 fF on every output. The chip must drive each input at least as
+strongly and load each output with no more than 20 fF, or place a buffer next
+to the pin.
+
+8. Hand-off views
 =================
 
-The views in the following table are built by make from a clean checkout.
-None of them is committed to the repository. Until the block is signed off,
-they are built from the best routed database, and the README states whether
-the block is signed off.
+``make views`` builds the views below under ``build/views`` from each level's
+final files, and ``make views-check`` reads every one of them back. None of
+them is committed. Until the block is signed off, they are built from the best
+routed database, and the README states whether the block is signed off. The
+views of ``vigor_lane`` are internal to the block and are listed because a
+flat chip-level analysis reads its netlist and parasitics.
 
-==================  =================================================================
-View                Content
-==================  =================================================================
-GDS                 the whole block, with the kit's SRAM layouts merged in
-LEF abstract        outline, pins, supply pins on TopMetal2 and obstructions
-Liberty             one view per corner: slow_1p08V_125C, typ_1p20V_25C and
-                    fast_1p32V_m40C, each written with that corner alone
-Netlist             the final Verilog netlist of the top and of ``vigor_lane``
-SPEF                parasitics extracted from the final layout of each level
-SDC                 one file per mode, ``func`` and ``shift``, for each level
-==================  =================================================================
+====================================  ==========================================================
+File                                  Content and origin
+====================================  ==========================================================
+vigor/vigor.gds                       the whole block, merged with the partitions' and the
+                                      SRAMs' layouts, as it passed DRC and LVS
+vigor/vigor.lef                       abstract of the routed top, written by the router, with
+                                      TopMetal2 obstructed outside the supply straps
+vigor/vigor_MODE_CORNER.lib           timing model of the top's ports, func and shift, at slow,
+                                      typ and fast, one corner and mode a session
+vigor/vigor.v, vigor_lane/...v        final netlist of each level
+vigor_hierarchy.v                     the top and the ``vigor_lane`` module in one file
+vigor/vigor.spef, vigor_lane/...spef  parasitics of each level from the layout flow
+vigor/vigor.MODE.sdc                  stand-alone constraints of each mode
+vigor_lane/...                        the same for the partition, whose functional timing
+                                      views are those the top was built on
+====================================  ==========================================================
 
-The Liberty views are written from the routed block with its extracted
-parasitics. They carry the block's side of every port path and the latency of
-every clock pin. The views of ``vigor_lane`` are internal to the block and are
-listed only because a flat chip-level analysis reads its netlist and SPEF.
+The timing models are written by the router's ``write_timing_model`` on the
+final database of each level, with the hand-off SDC of that mode read without
+its ``set_driving_cell`` lines. The top's database holds the partitions as
+macros with their own views, so the top's model carries every port's arc,
+whether it ends at a top register or inside a partition. Its setup and hold
+arcs include the data path and the clock path inside the block, its clock
+pins carry the insertion delay as clock tree arcs, and it has no power. The
+delay arcs are not derated, so the chip's analysis must apply the 5% of the
+block's constraints. The model leaves out exceptions with ``-through`` or
+``-to``, and treats the partitions' tied pins (``lane_index``, ``scan_en``)
+as constant. The shift-mode views of the top are written on the partitions'
+shift views, because only those time the lane pins on ``core_clk``.
 
-8. Chip-level constraints
+The views were read back as follows (run 14).
+
+=======================  ============================================  =====================================
+View                     Read by                                       Result
+=======================  ============================================  =====================================
+GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 468 cells; every pin
+                         against the abstract                          label on its abstract pin (291, 294)
+LEF                      the router, placed as a macro in a test die   289 signal pins on the south edge,
+                                                                       Metal2 and Metal4; supplies on
+                                                                       TopMetal2; obstructions on every layer
+Liberty                  the timer, in a wrapper of the netlist's      every pin has an arc but the test
+                         ports                                         controls, the lane and register
+                                                                       clocks in shift and the partition's
+                                                                       nine constant bits; port slack within
+                                                                       0.10 ns of the netlist's
+Netlist, SPEF, SDC       the timer, each mode at slow and fast         no unmatched object; no unconstrained
+                                                                       endpoint beyond the known ones
+=======================  ============================================  =====================================
+
+The worst slack of each mode on the hand-off files is compared with sign-off's
+in the following table. The hand-off SPEF is the layout flow's single
+extraction, whereas sign-off extracts each corner afresh, which accounts for
+up to 72 ps of setup at slow and 21 ps of hold at fast.
+
+======================  =====================  =====================
+Level, mode             Hand-off (run 14)      Sign-off (run 11)
+======================  =====================  =====================
+vigor, func             +0.544, +0.082 ns      +0.541, +0.061 ns
+vigor, shift            +2.187, +0.082 ns      +3.441, +0.061 ns
+vigor_lane, func        +0.953, +0.048 ns      +0.881, +0.042 ns
+vigor_lane, shift       +2.530, +0.048 ns      +2.534, +0.042 ns
+======================  =====================  =====================
+
+Each pair gives setup at slow and hold at fast. The top's shift setup differs
+most, because sign-off times the top in shift mode on the partitions'
+functional views, in which the 80 lane data pins of the partitions have no
+check. On the partitions' shift views the worst shift path is 2.187 ns, close
+to flat timing's 2.163 ns (run 11).
+
+9. Chip-level constraints
 =========================
 
-The chip's constraints for the block's ports follow the block's own SDC of
-each mode. The rules that the chip must keep are these.
+The hand-off SDC of each mode is written from the block's constraint files,
+with every object named as in the netlist and nothing sourced. Where the
+constraint files ask the sign-off helper for the mean clock arrival, the
+hand-off SDC names the register found there as the reference pin of the port
+delays (``core_clk_reference``, ``reg_clk_reference``), with the mean arrival
+of both corners in a comment. On the netlist and parasitics this reproduces
+the budgets of section 7 at every corner. A chip analysis that reads the block
+as its timing view can't name that pin and must instead count the budgets from
+the mean arrivals of section 4.
+
+The rules that the chip must keep are these.
 
 - ``core_clk`` is defined at 7.8125 ns, each lane clock at 39.988 ns (25 MHz
   at +300 ppm) and ``reg_clk`` at 62.5 ns.
@@ -183,3 +339,20 @@ each mode. The rules that the chip must keep are these.
   wired with matched delay.
 - The reset pins are asynchronous inputs and need only their minimum length
   and a clean edge.
+
+10. Estimates and limits of the views
+=====================================
+
+The following figures and views rest on estimates or leave something out.
+
+- No view of the block carries power. The IR drop of section 3.1 counts each
+  partition with its own sign-off run's power.
+- The hand-off SPEF gives hold at the fast corner up to 21 ps better than
+  sign-off's own extraction, so a chip analysis on it must keep that margin.
+- The timing model's port slack differs from the netlist's by up to 0.10 ns
+  at slow, optimistic at outputs and pessimistic at inputs, since the model
+  carries one clock tree arc for all registers of a clock and no derate on
+  the clock nets. Port paths with less margin must be timed on the netlist.
+- The mean arrivals and the reference registers are measured on the layout
+  flow's parasitics, 0.11 ns (slow) below the 3.88 ns that sign-off measures
+  on its own extraction (run 11).

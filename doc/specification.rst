@@ -330,37 +330,70 @@ is in the top.
 --------
 
 Each level's outline follows from its synthesis at ``PHOTON_SLOTS`` = 3, which
-the floorplan scripts read (run 02 chose the slot count). The partition's core
-holds its standard cells, grown by 10% for scan flops, clock trees and repair,
-plus the buffer at 63%. The top's core holds its standard cells and the
-sixteen banks at 62% outside the partitions. The plan's first estimates and
-the outlines that the rule gives for the RTL of section 13 are compared in the
-following table.
-
-===================  ============  ==============  ===========  ==============================
-Level                Cells         Macros          Utilization  Outline
-===================  ============  ==============  ===========  ==============================
-vigor_lane, plan     22,000        0.0575 mm2      63%          0.55 mm2, 0.63 x 0.87 mm
-vigor_lane           11,512        0.0575 mm2      60.8%        0.434 mm2, 624 x 695.52 um
-vigor, plan          30,000        2.40 mm2        62%          die 6.7 mm2, 2.72 x 2.47 mm
-vigor                45,535        2.40 mm2        62.8%        die 7.31 mm2, 2,835.84 x 2,577.96 um
-===================  ============  ==============  ===========  ==============================
+the floorplan scripts read (run 02 chose the slot count). A level's core
+holds its placed standard cells and its macros at the utilization target: 63%
+for the partition and 62% for the top outside the four partitions. Placement
+grows the synthesized cells, scan flops included, by buffering and sizing, so
+the scripts count the growth measured on the last placed layout of each
+level: 5.75% in the partition (199,453 over 188,621 um2) and 6.8% in the top
+(1,028,571 over 963,356 um2).
 
 The partition's width of 624 um keeps four partitions, the corridor and the
-two channels within the bank columns' width, and its height follows from its
-area: 188,621 um2 of cells, grown by 10%, and 57,521 um2 of buffer at 63% give
-695.52 um in whole rows. The top's die height is set by its area, (0.963 +
-2.402) / 0.62 mm2 of core outside the four partitions plus the partitions
-themselves, which gives 2,575 um against 2,468 um for the arrangement of
-partitions, band and bank columns, and its width is 1.1 times its height. The
-utilization figures are those of the placed designs, measured by the
-project's floorplan check outside the partitions (run 10). The partition's
-60.8% lies below its 63% because placement grew its cells by 5.7%, not by the
-10% that the outline allows for.
+two channels within the bank columns' width. Its height follows from the area
+rule, (1.0575 x 188,621 + 57,521) um2 at 63%, which gives 176 rows and a
+partition of 624 by 672.84 um (419,852 um2). The top's die height follows
+from its area rule, the placed cells and banks, (1.068 x 0.964 + 2.402) mm2,
+over the core outside the partitions plus the partitions themselves, at 1.1
+times as wide as tall. It gives 2,576 um against 2,468 um for the arrangement
+of partitions, band and bank columns. The top's cells have grown 0.1% since
+RTL freeze, so the die is sized at 62.5%, half a point over the target, which
+keeps it inside its area goal at 2,835.84 by 2,577.96 um (7,310,682 um2).
+The floorplan check holds each level's placed utilization within one point
+of its target.
 
-The sign-off size check allows 1.5 times the cell setting of each level. The
-settings are 29,333 for the partition and 40,000 for the top, so the ceilings
-(44,000 and 60,000) hold both levels.
+The utilization of each level, measured by the project's floorplan check
+(outside the partitions at the top), is given in the following table for the
+placed design and for the final routed design, which also holds the clock
+trees, repair and hold buffers (run 11).
+
+============  ======  ========  ========  =====================  ===========
+Level         Target  Placed    Final     Die                    Area goal
+============  ======  ========  ========  =====================  ===========
+vigor_lane    63%     62.9%     64.7%     624 x 672.84 um        420,000 um2
+vigor         62%     62.2%     63.1%     2,835.84 x 2,577.96 um 7,325,000 um2
+============  ======  ========  ========  =====================  ===========
+
+The requirements' first estimates and the design's sizes are compared in the
+following table. Cells are the placed standard cells without fill (run 11).
+
+=======================  ===================  ======================  ===============================
+Quantity                 Estimate             Design                  Cause of the difference
+=======================  ===================  ======================  ===============================
+cells, one partition     22,000               13,249 (11,512          the decoder, buffer control,
+                                              synthesized)            finder and three mappers need
+                                                                      half the logic estimated
+partition's buffer       0.05 mm2             0.0575 mm2              the kit's 256 x 16 two-port
+                                                                      macro
+cells, top               30,000               57,329 (45,640          sixteen bank pipelines with
+                                              synthesized)            forwarding, the 12-slot
+                                                                      crossbar, the readout buses
+                                                                      and their channel registers
+banks                    16 x 0.15 mm2        16 x 0.150 mm2          as estimated
+cells, whole block       about 118,000        110,325                 the top's excess nearly makes
+                                                                      up the partitions' shortfall
+area, whole block        some 6.5 mm2         7.31 mm2 die            the die holds 2.40 mm2 of
+                                                                      banks and 1.08 mm2 of top
+                                                                      cells at 62%, with four
+                                                                      partitions at 63%
+=======================  ===================  ======================  ===============================
+
+The planned size of the block is therefore about 110,000 placed cells on a
+die of 7.3 mm2: four partitions of about 13,000 placed cells and 0.42 mm2
+each, and a top of about 57,000 placed cells with sixteen banks. The slot
+count stays at 3, within the accepted 1 to 3, and no logic was added or
+removed to reach a size. The sign-off size check allows 1.5 times the cell
+setting of each level (29,333 for the partition and 40,000 for the top), so
+its ceilings of 44,000 and 60,000 synthesized cells hold both levels.
 
 8.2 Die and partition row
 -------------------------
@@ -368,9 +401,8 @@ settings are 29,333 for the partition and 40,000 for the top, so the ceilings
 The die is a rectangle 1.1 times as wide as it is tall. Its width must hold
 the three bank columns and the two channels between them,
 3 x 784.48 + 2 x 170 = 2,693 um, and its height the partition row, the band
-and the bank stack. In the plan these set the die at 2.72 by 2.47 mm. At the
-synthesis the top's area rule gives the larger die, 2,835.84 by 2,577.96 um
-(section 8.1).
+and the bank stack. In the plan these set the die at 2.72 by 2.47 mm. The
+top's area rule gives the larger die, 2,835.84 by 2,577.96 um (section 8.1).
 
 The partitions form a row along the south edge, each right behind its own
 lane pins. From west to east the row holds ``u_lane3``, ``u_lane2``, the bus
@@ -419,7 +451,7 @@ Metal5 the band offers about 2 x 238 tracks. A partition's north edge has
 95 + 57 x PHOTON_SLOTS pins (209 at the planned size, 266 at three slots),
 and ``u_lane3`` and ``u_lane0`` must bring them to the column channels
 through the band. The columns hang from the die's north edge, so the larger
-die and the shorter partitions widen the band to 363 um.
+die and the shorter partitions widen the band to 386 um.
 
 The centre column holds two pairs at its top, 980 um tall. Below them, in the
 remaining 0.6 mm directly above the corridor, sit the crossbar, deskew, pose,
@@ -471,9 +503,23 @@ grid. The top's TopMetal2 straps cross the partitions and drop onto their
 TopMetal1 supply pins.
 
 The drops of the two levels add, so the 3% allowed on each rail is shared as
-2.0% for the top, measured from the block's TopMetal2 pins to the partitions'
-pins and the top's own cells, and 1.0% for a partition, measured from its
-TopMetal1 pins.
+2.0% for the top and 1.0% for a partition. The top is fed where the chip
+joins it, at the west and east ends of its TopMetal2 straps, and its drop is
+measured from there to the partitions' pins and the top's own cells. A
+partition is fed where the top's TopMetal2 straps drop vias onto its
+TopMetal1 straps, and its drop is measured from those vias. The drops of
+sign-off's static analysis are given in the following table (run 11).
+
+=======  ===========  ==================  ==================  =======
+Rail     Top          Partition           Sum                 Limit
+=======  ===========  ==================  ==================  =======
+VDD      0.27%        0.049%              0.32%               3%
+VSS      0.26%        0.048%              0.31%               3%
+=======  ===========  ==================  ==================  =======
+
+The top's analysis counts every partition with the power of the partition's
+own sign-off run, 11.15 mW, so the figures include the whole block. The grid
+needed no change for the new feed points.
 
 10. Timing budgets
 ==================
@@ -552,41 +598,46 @@ measured results and the run records that give them.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - +1.194 ns partition, +0.481 ns top (runs 09, 10)
+     - +0.881 ns partition, +0.541 ns top; flat +0.544 ns (run 11)
    * - Hold slack, slow and fast corners
      - not negative
-     - +0.061 ns partition, +0.057 ns top (runs 09, 10)
+     - +0.042 ns partition, +0.061 ns top; flat +0.048 ns (run 11)
    * - Utilization
      - 63% partition, 62% top
-     - 60.8% partition, 62.8% top, placed (run 10)
+     - 62.9% partition, 62.2% top, placed; 64.7% and 63.1% final (run 11)
+   * - Die area at the outline of RTL freeze
+     - 420,000 um2 partition, 7,325,000 um2 top
+     - 419,852 um2, 7,310,682 um2 (run 11)
    * - Plain channels between partitions
      - at most 25 um
-     - 20.16 um (run 10)
+     - 20.16 um (run 11)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 3.92 ns, 0.41 ns, flat (run 10)
+     - 4.05 ns, 0.28 ns, flat (run 11)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 2.28 ns, 0.19 ns, flat (run 10)
+     - 2.07 ns, 0.18 ns, flat (run 11)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - 0.37 ns, longest 1.68 ns (run 09)
+     - 0.36 ns, longest 1.63 ns (run 11)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
-     - 0.043% partition, 0.074% top, estimate (runs 09, 10)
+     - 0.049% partition, 0.27% top, 0.32% together, fed at the
+       strap ends and the partitions' vias (run 11)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - 42,764 fps (run 10)
+     - 42,764 fps (run 11)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
-     - matches on both netlists of each level (runs 09, 10)
+     - 12 of 12 frames match, lane clocks all fast, all slow and
+       mixed, on the routed netlists of both levels together (run 15)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - 11,512 partition, 45,535 top (runs 09, 10)
+     - 11,512 partition, 45,640 top (run 11)
    * - DRC and LVS
      - clean, with no waiver
-     - clean at both levels (runs 09, 10), the top's extra rules and a
-       stricter antenna deck run apart (run 10)
+     - clean at both levels (run 11), the top's extra rules run apart
+       (run 13)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
@@ -656,5 +707,6 @@ limits and the mapper's clamp (R18, pose unit and mapper), and the deskew's
 wait after a truncated frame (R12). The RTL stands at commit 7ca2cd2. Line and
 branch coverage are then 99.1% and 98.2% at the top and 100% and 98.4% in the
 partition (runs 09, 10), and the outlines that the utilization rule gives are
-those of section 8.1: a partition of 624 x 695.52 um and a die of 2,835.84 x
-2,577.96 um.
+those of section 8.1: a partition of 624 x 672.84 um and a die of 2,835.84 x
+2,577.96 um. A later review asked for one statement per line, which split the
+lane mapper's case arms without changing its netlist.

@@ -25,4 +25,10 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 08    both         review cases, testbench     --         --      --       --         --     --           08_second_review
 09    vigor_lane   signed off (PASS)           +1.194     0       +0.061   0          0      0.434 (die)  09_partition_second_pass
 10    vigor        signed off (PASS)           +0.481     0       +0.057   0          0      7.31 (die)   10_top_second_pass
+11    vigor_lane   signed off (PASS), outline  +0.881     0       +0.042   0          0      0.420 (die)  11_outline_closure
+11    vigor        signed off (PASS), outline  +0.541     0       +0.061   0          0      7.31 (die)   11_outline_closure
+12    both         four-state reset, netlists  --         --      --       --         --     --           12_reset_netlists
+13    vigor        extra DRC rules, apart      --         --      --       --         0      7.31 (die)   13_extra_rules
+14    both         hand-off views, read back   +0.544     0       +0.048   --         --     --           14_views
+15    both         netlist run, 12 frames      --         --      --       --         --     --           15_netlist_run
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
