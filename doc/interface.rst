@@ -72,33 +72,33 @@ the cycle, ``photon_ready``, which drives only the enables of the slots'
 output queues, and the constant ``lane_index``. The partition adds 64 times
 ``lane_index`` to its own column numbers.
 
-====================  =====  =======  ==========================================================
-Port                  Dir    Width    Function
-====================  =====  =======  ==========================================================
-lane_clk              in     1        lane clock (south edge)
-lane_data             in     20       lane symbols (south edge)
-lane_rst_n            in     1        lane reset (south edge)
-scan_in, scan_out     in/out 2        scan chains 2k and 2k+1 (south edge)
-core_clk, core_rst_n  in     1        core clock and reset
-test_mode, scan_en    in     1        test controls
-row_avail             out    1        a committed row stripe waits at the head of the buffer
-row_first             out    1        the waiting row is the first row of a frame
-row_good              out    1        the waiting row had a good CRC and no symbol error
-row_ready             out    1        the finder can accept a released row
-row_release           in     1        one-cycle pulse, read and process the waiting row
-row_discard           in     1        one-cycle pulse, free the waiting row unread
-pose_load             in     1        one-cycle pulse, pose_* hold the next frame's coefficients
-pose_a, pose_b        in     16       rotation coefficients (section 6.5)
-pose_tx, pose_ty      in     16       translation (section 6.5)
-photon_valid          out    S        photon record valid, one per slot
-photon_ready          in     S        photon record accepted, one per slot
-photon_data           out    55 x S   photon records (section 7.3)
-status_open           out    1        the lane port is open (section 12)
-status_busy           out    1        a row or photon is in flight in the finder or mappers
-status_code_errors    out    8        wrapping count of symbol errors
-status_overflows      out    8        wrapping count of rows lost to a full buffer
-lane_index            in     2        lane number *k*, tied to a constant by the top
-====================  =====  =======  ==========================================================
+====================  =======  =======  ==========================================================
+Port                  Dir      Width    Function
+====================  =======  =======  ==========================================================
+lane_clk              in       1        lane clock (south edge)
+lane_data             in       20       lane symbols (south edge)
+lane_rst_n            in       1        lane reset (south edge)
+scan_in, scan_out     in/out   2        scan chains 2k and 2k+1 (south edge)
+core_clk, core_rst_n  in       1        core clock and reset
+test_mode, scan_en    in       1        test controls
+row_avail             out      1        a committed row stripe waits at the head of the buffer
+row_first             out      1        the waiting row is the first row of a frame
+row_good              out      1        the waiting row had a good CRC and no symbol error
+row_ready             out      1        the finder can accept a released row
+row_release           in       1        one-cycle pulse, read and process the waiting row
+row_discard           in       1        one-cycle pulse, free the waiting row unread
+pose_load             in       1        one-cycle pulse, pose_* hold the next frame's coefficients
+pose_a, pose_b        in       16       rotation coefficients (section 6.5)
+pose_tx, pose_ty      in       16       translation (section 6.5)
+photon_valid          out      S        photon record valid, one per slot
+photon_ready          in       S        photon record accepted, one per slot
+photon_data           out      55 x S   photon records (section 7.3)
+status_open           out      1        the lane port is open (section 12)
+status_busy           out      1        a row or photon is in flight in the finder or mappers
+status_code_errors    out      8        wrapping count of symbol errors
+status_overflows      out      8        wrapping count of rows lost to a full buffer
+lane_index            in       2        lane number *k*, tied to a constant by the top
+====================  =======  =======  ==========================================================
 
 The row signals obey two rules. ``row_avail``, ``row_first``, ``row_good`` and
 ``row_ready`` reflect every ``row_release`` or ``row_discard`` issued two or
@@ -308,14 +308,14 @@ by 16 iterations of rotation-mode CORDIC, exactly as follows.
 The table ``T`` holds atan(2^-i) in units of 2^-20 of a turn, rounded to the
 nearest integer:
 
-====  =======  ====  =====  ====  =====  ====  ===
-i     T[i]     i     T[i]   i     T[i]   i     T[i]
-====  =======  ====  =====  ====  =====  ====  ===
-0     131,072  4     10,417 8     652    12    41
-1     77,376   5     5,213  9     326    13    20
-2     40,884   6     2,607  10    163    14    10
-3     20,753   7     1,304  11    81     15    5
-====  =======  ====  =====  ====  =====  ====  ===
+====  =======  ====  ======  ====  =====  ====  ===
+i     T[i]     i     T[i]    i     T[i]   i     T[i]
+====  =======  ====  ======  ====  =====  ====  ===
+0     131,072  4     10,417  8     652    12    41
+1     77,376   5     5,213   9     326    13    20
+2     40,884   6     2,607   10    163    14    10
+3     20,753   7     1,304   11    81     15    5
+====  =======  ====  ======  ====  =====  ====  ===
 
 The start value 39,797 is the CORDIC gain correction for 16 iterations,
 0.6072529 x 65,536. ``x`` and ``y`` need 18 signed bits and ``z`` 20. The
@@ -702,13 +702,13 @@ named resets rises. The figures count three cycles for every two-stage
 synchronizer on the way, the reset synchronizers included, which covers a first
 stage that settles to the old value.
 
-==============  ======================  =====================================
-Port            Resets                  Opens within
-==============  ======================  =====================================
-lane k          lane_rst_nK, core_rst_n 7 lane_clk cycles and 4 core_clk cycles
-register port   reg_rst_n, core_rst_n   7 reg_clk cycles and 4 core_clk cycles
-gyro port       core_rst_n              8 core_clk cycles
-==============  ======================  =====================================
+==============  ========================  =====================================
+Port            Resets                    Opens within
+==============  ========================  =====================================
+lane k          lane_rst_nK, core_rst_n   7 lane_clk cycles and 4 core_clk cycles
+register port   reg_rst_n, core_rst_n     7 reg_clk cycles and 4 core_clk cycles
+gyro port       core_rst_n                8 core_clk cycles
+==============  ========================  =====================================
 
 ``STATUS.LANE_OPEN`` shows a lane open at most 4 ``core_clk`` cycles after the
 lane opens. An SOF that arrives before its lane opens is not seen, so that

@@ -356,12 +356,12 @@ The utilization of each level, measured by the project's floorplan check
 placed design and for the final routed design, which also holds the clock
 trees, repair and hold buffers (run 11).
 
-============  ======  ========  ========  =====================  ===========
-Level         Target  Placed    Final     Die                    Area goal
-============  ======  ========  ========  =====================  ===========
-vigor_lane    63%     62.9%     64.7%     624 x 672.84 um        420,000 um2
-vigor         62%     62.2%     63.1%     2,835.84 x 2,577.96 um 7,325,000 um2
-============  ======  ========  ========  =====================  ===========
+============  ======  ========  ========  ========================  =============
+Level         Target  Placed    Final     Die                       Area goal
+============  ======  ========  ========  ========================  =============
+vigor_lane    63%     62.9%     64.7%     624 x 672.84 um           420,000 um2
+vigor         62%     62.2%     63.1%     2,835.84 x 2,577.96 um    7,325,000 um2
+============  ======  ========  ========  ========================  =============
 
 The requirements' first estimates and the design's sizes are compared in the
 following table. Cells are the placed standard cells without fill (run 11).

@@ -27,23 +27,23 @@ simulation failed, and five had nothing to judge.
 
 The main figures are the following.
 
-==============================  =============  ===============================
-Figure                          Value          Target
-==============================  =============  ===============================
-Synthesized cells               11,076         at most 44,000
+==============================  ================  ===============================
+Figure                          Value             Target
+==============================  ================  ===============================
+Synthesized cells               11,076            at most 44,000
 Die                             624 x 680.4 um
-Utilization                     62.6%          63%
-Setup slack, slow, func         +0.967 ns      0 or more
-Hold slack, fast, func          +0.060 ns      0 or more
-Hold slack, fast, shift         +0.060 ns      0 or more
-core_clk arrival, slow          1.53 ns        about 1.5 ns
-lane_clk arrival, slow          2.56 ns        at most 4.6 ns
+Utilization                     62.6%             63%
+Setup slack, slow, func         +0.967 ns         0 or more
+Hold slack, fast, func          +0.060 ns         0 or more
+Hold slack, fast, shift         +0.060 ns         0 or more
+core_clk arrival, slow          1.53 ns           about 1.5 ns
+lane_clk arrival, slow          2.56 ns           at most 4.6 ns
 Router violations, DRC, LVS     0, pass, pass
-IR drop                         0.073%         at most 1.0%
+IR drop                         0.073%            at most 1.0%
 Power (workload)                10.3 mW
-Mutants (all, control)          90%, 75%       85%, 70%
-Coverage (lines, branches)      99.2%, 99.1%   90%, 90%
-==============================  =============  ===============================
+Mutants (all, control)          90%, 75%          85%, 70%
+Coverage (lines, branches)      99.2%, 99.1%      90%, 90%
+==============================  ================  ===============================
 
 Gate simulation runs the top's bench with the partition as a netlist and the
 rest as RTL, from three random starts and from all ones. Both failures are

@@ -31,22 +31,22 @@ took 14 min 39 s:
     note: the kit's extra rules were not run: decks.extra_rules is false in a
           design of over 10,000 cells
 
-===============================  ===========  ===========  ===================
-Figure                           Run 05       Run 07       Target
-===============================  ===========  ===========  ===================
+===============================  ===========  =============  ===================
+Figure                           Run 05       Run 07         Target
+===============================  ===========  =============  ===================
 Checks passed                    26           30
-Setup slack, slow, func          +0.297 ns    +0.411 ns    0 or more
-Setup slack, slow, shift                      +2.080 ns    0 or more
-Hold slack, fast, func           +0.085 ns    +0.028 ns    0 or more
-Hold slack, fast, shift                       +0.028 ns    0 or more
+Setup slack, slow, func          +0.297 ns    +0.411 ns      0 or more
+Setup slack, slow, shift                      +2.080 ns      0 or more
+Hold slack, fast, func           +0.085 ns    +0.028 ns      0 or more
+Hold slack, fast, shift                       +0.028 ns      0 or more
 core_clk latency, top registers  4.79 ns      4.20 ns
 core_clk skew, top registers     0.19 ns      0.18 ns
 Router violations, DRC markers   0, 0         0, 0
-IR drop                          0.064%       0.060%       2.0%
+IR drop                          0.064%       0.060%         2.0%
 Power (workload)                 158 mW       199 mW
-Mutants (all, control)                        86.7%, 100%  85%, 70%
-Coverage (lines, branches)                    99.4%, 99.3% 90%, 90%
-===============================  ===========  ===========  ===================
+Mutants (all, control)                        86.7%, 100%    85%, 70%
+Coverage (lines, branches)                    99.4%, 99.3%   90%, 90%
+===============================  ===========  =============  ===================
 
 The project's own checks, run by ``make ci`` on a clean clone of the same
 commit, gave the following. Flat across both levels at the slow corner,

@@ -39,18 +39,18 @@ Frame rate, workload run         42,742 fps   42,764 fps   40,000 fps
 The IR drop is an estimate, because the partition's Liberty view carries no
 power. The project's own checks on the same layout gave the following.
 
-==============================================  ===============================  =========
-Check                                           Result                           Target
-==============================================  ===============================  =========
-Flat timing, func, slow and fast                setup +0.528 ns, hold +0.072 ns  0 or more
-Flat timing, shift, slow and fast               setup +2.569 ns, hold +0.072 ns  0 or more
-core_clk insertion and skew, flat, 14,882 sinks 3.919 ns, 0.406 ns               5.1, 0.8
-lane_clk insertion and skew, flat               2.282 ns, 0.185 ns               4.6, 0.5
-Reset domains                                   no fault                         none
-Scan shift, all ten chains through the top      flush, pattern and order pass
-Placed utilization outside the partitions       62.8%                            62%
-Plain channels, corridor                        20.16 um, 150.72 um              25 um
-==============================================  ===============================  =========
+================================================  ===============================  =========
+Check                                             Result                           Target
+================================================  ===============================  =========
+Flat timing, func, slow and fast                  setup +0.528 ns, hold +0.072 ns  0 or more
+Flat timing, shift, slow and fast                 setup +2.569 ns, hold +0.072 ns  0 or more
+core_clk insertion and skew, flat, 14,882 sinks   3.919 ns, 0.406 ns               5.1, 0.8
+lane_clk insertion and skew, flat                 2.282 ns, 0.185 ns               4.6, 0.5
+Reset domains                                     no fault                         none
+Scan shift, all ten chains through the top        flush, pattern and order pass
+Placed utilization outside the partitions         62.8%                            62%
+Plain channels, corridor                          20.16 um, 150.72 um              25 um
+================================================  ===============================  =========
 
 The flat shift-mode hold rose from +0.017 ns on the first layout of this run
 to +0.072 ns once the partition's lane-side synchronizers had two delay cells

@@ -63,20 +63,19 @@ Both levels were rebuilt from the same RTL and signed off. The figures before
 the slow corner and hold at the fast one, both from sign-off, and
 utilization is that of the floorplan check.
 
-==============================  ====================  ====================  ======================  ======================
-Figure                          vigor_lane, run 09    vigor_lane, run 11    vigor, run 10           vigor, run 11
-==============================  ====================  ====================  ======================  ======================
-Die                             624 x 695.52 um       624 x 672.84 um       2,835.84 x 2,577.96 um  2,835.84 x 2,577.96 um
-Die area (goal)                 434,004 um2           419,852 um2 (420,000) 7,310,682 um2           7,310,682 um2
-                                                                                                    (7,325,000)
-Utilization placed, final       60.8%, 62.1%          62.9%, 64.7%          62.8%, 63.8%           62.2%, 63.1%
-Setup WNS, TNS                  +1.194 ns, 0          +0.881 ns, 0          +0.481 ns, 0            +0.541 ns, 0
-Hold WNS                        +0.061 ns             +0.042 ns             +0.057 ns               +0.061 ns
-IR drop VDD, VSS                0.043%, 0.043%        0.049%, 0.048%        0.074%, 0.074%          0.27%, 0.26%
-Feed                            all TopMetal1         143 and 132 vias      all TopMetal2           170 strap ends
-Power                           10.19 mW              11.15 mW              198.6 mW                200.8 mW
-Router and DRC violations       0, 0                  0, 0                  0, 0                    0, 0
-==============================  ====================  ====================  ======================  ======================
+==============================  ======================  ========================  ========================  ========================
+Figure                          vigor_lane, run 09      vigor_lane, run 11        vigor, run 10             vigor, run 11
+==============================  ======================  ========================  ========================  ========================
+Die                             624 x 695.52 um         624 x 672.84 um           2,835.84 x 2,577.96 um    2,835.84 x 2,577.96 um
+Die area, goal                  434,004 um2, none       419,852 um2, 420,000      7,310,682 um2, none       7,310,682 um2, 7,325,000
+Utilization placed, final       60.8%, 62.1%            62.9%, 64.7%              62.8%, 63.8%              62.2%, 63.1%
+Setup WNS, TNS                  +1.194 ns, 0            +0.881 ns, 0              +0.481 ns, 0              +0.541 ns, 0
+Hold WNS                        +0.061 ns               +0.042 ns                 +0.057 ns                 +0.061 ns
+IR drop VDD, VSS                0.043%, worst rail      0.049%, 0.048%            0.074%, worst rail        0.27%, 0.26%
+Feed                            all TopMetal1           143 and 132 vias          all TopMetal2             170 strap ends
+Power                           10.19 mW                11.15 mW                  198.6 mW                  200.8 mW
+Router and DRC violations       0, 0                    0, 0                      0, 0                      0, 0
+==============================  ======================  ========================  ========================  ========================
 
 Flat timing across both levels gives +0.544 ns of setup (functional, slow)
 and +0.048 ns of hold (fast), and ``core_clk`` reaches every sink within

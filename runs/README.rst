@@ -10,7 +10,10 @@ Each run that decided something has a short record in this folder. The table
 below gives the stage each reached and its main figures. Slack is at the slow
 corner for setup and at the fast corner for hold, in the functional mode
 unless noted. ``signoff.csv`` holds the figures that the last recorded
-sign-off run gave, for sign-off's own record check.
+sign-off run gave, for sign-off's own record check. Runs 11 to 16 are of the
+layouts of release 1.0, commit e00d4e2, whose rebuild on a clean clone in
+run 16 gave the same DEF files byte for byte. Row 16 gives the worst setup
+and hold slack of the two levels.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -31,4 +34,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 13    vigor        extra DRC rules, apart      --         --      --       --         0      7.31 (die)   13_extra_rules
 14    both         hand-off views, read back   +0.544     0       +0.048   --         --     --           14_views
 15    both         netlist run, 12 frames      --         --      --       --         --     --           15_netlist_run
+16    both         release 1.0, clean clone    +0.541     0       +0.042   0          0      7.31 (die)   16_release
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
