@@ -34,6 +34,7 @@ include tools/reset_xcheck.mk
 include tools/netlist_run.mk
 include tools/views.mk
 include tools/equiv.mk
+include eco/eco.mk
 include flow/checks.mk
 
 # ==================================================================

@@ -467,6 +467,9 @@ rows presented are discarded, and the frame is dropped and counted. A lost,
 corrupted or false SOF, or a silent lane, therefore never merges two frames
 and never stalls the deskew.
 
+Every dropped frame also sets the bits of ``DROP_CAUSES`` that name its causes
+(section 10.4).
+
 8.2 Running
 -----------
 
@@ -549,7 +552,7 @@ after that, since ``POSE_VALID`` is set while ``GYRO_EN`` is clear.
 =======  =================  ======  ==================================================
 Address  Name               Access  Content
 =======  =================  ======  ==================================================
-0x00     ID                 RO      0x5A01
+0x00     ID                 RO      0x5A02
 0x01     CTRL               RW      control (section 10.2)
 0x02     FRAMES             RW      frames per image, 0 for readout on command only
 0x03     STATUS             RO      status (section 10.3)
@@ -569,6 +572,7 @@ Address  Name               Access  Content
 0x13     FRAMES_TRUNCATED   RC      frames ended early
 0x14     ROWS_BAD           RC      row stripes discarded for a bad CRC or symbol
 0x15     TAPS_OFF           RC      taps dropped outside the image
+0x16     DROP_CAUSES        RC      causes of dropped frames (section 10.4)
 0x18     LANE0_ERRORS       RO      {status_overflows, status_code_errors} of lane 0
 0x19     LANE1_ERRORS       RO      the same for lane 1
 0x1A     LANE2_ERRORS       RO      the same for lane 2
@@ -576,7 +580,7 @@ Address  Name               Access  Content
 =======  =================  ======  ==================================================
 
 RC counters are 16 bits, saturate at 65,535 and are cleared by a write of any
-value. ``FRAME_COUNT`` also saturates at 65,535. ``LANEk_ERRORS`` holds the
+value. ``DROP_CAUSES`` is also cleared by a write of any value. ``FRAME_COUNT`` also saturates at 65,535. ``LANEk_ERRORS`` holds the
 overflow count in bits 15:8 and the symbol error count in bits 7:0. The lane
 error counts wrap at 256 and are cleared by that lane's reset or by core
 reset. Outputs are defined only once every reset has been applied after
@@ -613,7 +617,49 @@ Bits   Field             Meaning
 11:8   LANE_OPEN         status_open of lanes 3 to 0 (bit 8 is lane 0)
 =====  ================  ========================================================
 
-10.4 Timing of writes
+10.4 DROP_CAUSES
+----------------
+
+``DROP_CAUSES`` tells why frames were dropped since it was last cleared. Each
+frame that ``FRAMES_DROPPED`` counts sets the cause bits that held when the
+deskew dropped it, in the cycle in which ``FRAMES_DROPPED`` counts it. A frame
+whose four first rows arrived can be dropped for several causes at once, and
+then sets each of their bits. A frame dropped because its alignment window
+ended sets ``WINDOW`` alone, and writes ``FIRST_SEEN`` (section 8.1). The
+register has the following fields. Bits not listed read 0.
+
+=====  ==========  ==================================================================
+Bits   Field       Set when a frame is dropped with
+=====  ==========  ==================================================================
+0      DISABLED    ``CTRL.ENABLE`` clear
+1      READOUT     a readout pending or running (``STATUS.READOUT_PENDING`` or
+                   ``STATUS.READOUT_ACTIVE``)
+2      CLEARING    the banks being cleared after core reset (``STATUS.CLEARING``)
+3      NO_POSE     the pose not valid (``STATUS.POSE_VALID`` clear)
+4      WINDOW      its alignment window ended before all four partitions presented
+                   a first row
+11:8   FIRST_SEEN  the partitions that had presented a first row when the alignment
+                   window of the last frame dropped with ``WINDOW`` ended (bit 8 is
+                   partition 0)
+=====  ==========  ==================================================================
+
+A partition counts in ``FIRST_SEEN`` if it presented a row with the first flag
+in any cycle from the start of the window to its end. ``FIRST_SEEN`` keeps its
+value until the next frame dropped with ``WINDOW``, or until the register is
+cleared. A lane that is silent or late therefore shows as a clear bit of
+``FIRST_SEEN`` with ``WINDOW`` set, and a readout that software started too
+early shows as ``READOUT``.
+
+A write of any value clears the register. When the write is performed in the
+cycle in which a drop sets bits, the register afterwards holds exactly the
+bits of that drop, and ``FIRST_SEEN`` holds that drop's value if it set
+``WINDOW``, so that no drop goes unseen. The register reads 0 after core
+reset, and keeps its value through a reset of the register port alone.
+
+Release 1.1 has ``DROP_CAUSES`` and reads ``ID`` as 0x5A02. Release 1.0 reads
+``ID`` as 0x5A01, and address 0x16 reads 0 there and ignores writes.
+
+10.5 Timing of writes
 ---------------------
 
 A write takes effect in the core domain in the cycle that the bridge performs
@@ -761,7 +807,7 @@ Two taps on one bank word         Both weights are added, each once, in either o
 Photons of two frames in flight   Each photon is mapped with its own frame's coefficients
                                   (section 6.4).
 Register write during readout     The register changes at once. The running readout is not
-                                  affected. Its effect on frames follows section 10.4.
+                                  affected. Its effect on frames follows section 10.5.
 Readout command mid-frame         The readout waits for the end of the frame (section 9.1).
 Gyro sample with a frame start    A sample accepted in the cycle of the pose request is
                                   included in that frame's pose (section 5.3).
@@ -769,6 +815,7 @@ Reset in mid-transfer             The transfer is lost (section 12.2).
 Lanes out of alignment            First rows within 96 cycles of each other are aligned,
                                   otherwise the frame is dropped (section 8.1).
 Bank clear and a frame start      The frame is dropped (section 8.1).
+Clear of DROP_CAUSES with a drop  The register holds the bits of that drop (section 10.4).
 READOUT and RESTART together      Both take effect.
 ================================  ===========================================================
 
