@@ -26,6 +26,12 @@ FORCE:
 # Levels
 # ==================================================================
 
+# The own checks judge release 1.1, the ECO on release 1.0's top. With
+# FINAL_TOP=build/vigor FINAL_RTL=rtl FINAL_SOURCES= they judge release 1.0.
+FINAL_TOP     ?= build/vigor_eco
+FINAL_RTL     ?= build/eco/src/rtl
+FINAL_SOURCES ?= build/eco/src/applied
+
 include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
@@ -61,11 +67,13 @@ early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
 
 # Floorplan targets of both placed levels, and the check seen to fail
-floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lane.def build/vigor/vigor.def
+# The ECO places no cell of release 1.0 anew, so the top's placement
+# stays release 1.0's, and its final layout is the ECO's.
+floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lane.def $(FINAL_TOP)/vigor.def
 	mkdir -p $(OUT)
 	BLOCK=vigor_lane DEF=$(LANE_DIR)/2_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 	BLOCK=vigor DEF=$(TOP_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
-	BLOCK=vigor DEF=build/vigor/vigor.def FINAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
+	BLOCK=vigor DEF=$(FINAL_TOP)/vigor.def FINAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 	if BLOCK=vigor DEF=tests/cases/floorplan/vigor_bad.def LANE_VIEWS=tests/cases/floorplan \
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad top floorplan"; exit 1; fi

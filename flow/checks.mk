@@ -2,14 +2,14 @@
 # checks.mk  Flat timing and clock targets across both levels
 # ------------------------------------------------------------------
 
-FLAT_DIR     := build/flat
+FLAT_DIR     := build/flat/$(notdir $(FINAL_TOP))
 FLAT_CPUS    ?= 4-6
 FLAT_SECONDS ?= 900
 TIMER        ?= sta -no_init -exit
 FLAT_PIN      = taskset -c $(FLAT_CPUS)
 FLAT_TIMER    = timeout $(FLAT_SECONDS) $(FLAT_PIN) $(TIMER)
 
-FLAT_LEVELS  := build/vigor/vigor.v build/vigor/vigor.spef \
+FLAT_LEVELS  := $(FINAL_TOP)/vigor.v $(FINAL_TOP)/vigor.spef \
                 build/vigor_lane/vigor_lane.v build/vigor_lane/vigor_lane.spef
 FLAT_INPUTS  := $(addprefix $(FLAT_DIR)/levels/,$(notdir $(FLAT_LEVELS)))
 FLAT_FILES    = TOP_NETLIST=$(FLAT_DIR)/levels/vigor.v TOP_SPEF=$(FLAT_DIR)/levels/vigor.spef \
@@ -119,12 +119,13 @@ reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_res
 # ================================================================
 # The sign-off configurations include the feed points as generated
 # files, which must equal a fresh copy from the final layouts.
-POWER_DIR   := build/power
+# The ECO leaves the grid as it was, so both releases share the files.
+POWER_DIR   := build/power/$(notdir $(FINAL_TOP))
 SOURCES_DIR ?= signoff
 
-$(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml &: build/vigor/vigor.def build/vigor_lane/vigor_lane.def \
+$(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml &: $(FINAL_TOP)/vigor.def build/vigor_lane/vigor_lane.def \
                                                                   scripts/power_sources.tcl
-	tclsh scripts/power_sources.tcl build/vigor/vigor.def build/vigor_lane/vigor_lane.def $(POWER_DIR)
+	tclsh scripts/power_sources.tcl $(FINAL_TOP)/vigor.def build/vigor_lane/vigor_lane.def $(POWER_DIR)
 
 power-sources: $(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml
 	@for level in vigor vigor_lane; do \

@@ -1,0 +1,120 @@
+# Vigor-SAI top level, release 1.1: the ECO on release 1.0's routed top
+include = ["signoff/vigor.limits.toml", "signoff/vigor.power.toml"]
+design  = "designs/vigor_eco.json"
+patience = 3
+
+# The flow's repair rounds read this configuration's own extraction of
+# an ECO step's DEF: -D eco_stage=NAME.
+[vars]
+eco_stage = "vigor"
+
+[files]
+synth = "build/vigor_eco/synth/synth.v"
+def   = "build/vigor_eco/$eco_stage.def"
+gds   = "build/vigor_eco/vigor.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vigor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vigor.shift.sdc"]
+
+# ==================================================================
+# Frozen layout
+# ==================================================================
+# The start is release 1.0's routed top, which make rebuilds from
+# release 1.0's sources and scripts.
+[frozen]
+start  = "build/vigor/vigor.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes the register file and the deskew on release 1.0's routed top"
+
+# ==================================================================
+# Macros
+# ==================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The partition's elastic buffer, for the bench that runs its RTL
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Release 1.0's partition, unchanged
+[[macro]]
+name = "vigor_lane"
+lef  = "build/vigor_lane/vigor_lane.lef"
+gds  = "build/vigor_lane/vigor_lane.gds"
+lib  = { slow = "build/vigor_lane/vigor_lane_slow.lib", typical = "build/vigor_lane/vigor_lane_typ.lib", fast = "build/vigor_lane/vigor_lane_fast.lib" }
+# ==================================================================
+# Scan
+# ==================================================================
+# Scan flops replace plain ones after the floorplan and are stitched
+# after placement; the RTL ties the top's scan outputs low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+# ==================================================================
+# Crossings
+# ==================================================================
+# The partitions release their reset pins through vigor_reset_sync in
+# each of their domains, which their own sign-off judges.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+to     = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes  = ["func"]
+reason = "reset pins of the partitions, synchronized inside each partition"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through vigor_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request_toggle", "u_reg_bridge.acknowledge_toggle",
+          "u_reg_bridge.reg_ready", "u_reg_bridge.reg_open", "u_reg_bridge.core_ready", "u_reg_bridge.core_open"]
+reason = "request and acknowledge toggles and the halves' ready and open flags, through vigor_sync and vigor_sync_no_reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_rdata"]
+reason = "held request and read data, stable from their toggle until the synchronized toggle has been seen"
+
+# The partitions' chains start in their lane domain. In functional mode
+# scan_en holds every scan mux on its functional input.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan data is taken only while scan_en is 1, in shift mode"
+
+# Only w00 reaches 256, for a photon on a whole pixel; the partition
+# drives bit 8 of the other weights as a constant, which its view
+# leaves without a clock.
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.photon_data[36]", "u_lane*.photon_data[45]", "u_lane*.photon_data[54]",
+          "u_lane*.photon_data[91]", "u_lane*.photon_data[100]", "u_lane*.photon_data[109]",
+          "u_lane*.photon_data[146]", "u_lane*.photon_data[155]", "u_lane*.photon_data[164]"]
+reason = "w10, w01 and w11 stay below 256, so their bit 8 is constant 0"
+
+# ==================================================================
+# Decks
+# ==================================================================
+# The kit's extra rules run on one core and take over an hour on this
+# die; they are left out as at a release.
+[decks]
+extra_rules = false
