@@ -2,10 +2,10 @@
 # reset_xcheck.mk  Four-state reset simulation of RTL and final netlists
 # ------------------------------------------------------------------
 
-XCHECK_DIR          ?= build/xcheck
-XCHECK_RTL          ?= rtl
+XCHECK_DIR          ?= build/xcheck/$(notdir $(FINAL_TOP))
+XCHECK_RTL          ?= $(FINAL_RTL)
 XCHECK_KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-XCHECK_TOP_NETLIST  ?= build/vigor/vigor.v
+XCHECK_TOP_NETLIST  ?= $(FINAL_TOP)/vigor.v
 XCHECK_LANE_NETLIST ?= build/vigor_lane/vigor_lane.v
 XCHECK_TIMEOUT      ?= 900
 SIM                 ?= poppy
@@ -50,7 +50,7 @@ endef
 # Registers start unknown; the start by the core reset alone and by every
 # reset together are separate runs. The partition's harness runs on its
 # RTL too, which shows that it passes where the RTL does.
-reset-xcheck: designs/vigor.json designs/vigor_lane.json scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv
+reset-xcheck: designs/vigor.json designs/vigor_lane.json scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv $(FINAL_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(XCHECK_MODELS) $(call xcheck_files,vigor) scripts/reset_xcheck.sv > $(XCHECK_DIR)/files.f
 	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_SRAM_2P) $(call xcheck_files,vigor_lane) \
@@ -69,7 +69,8 @@ reset-xcheck: designs/vigor.json designs/vigor_lane.json scripts/reset_xcheck.sv
 # reports every level.
 XCHECK_NET = $(XCHECK_DIR)/netlist
 
-reset-xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv
+reset-xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST) scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv \
+                      $(FINAL_SOURCES)
 	@mkdir -p $(XCHECK_NET)
 	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_SRAM_2P) $(XCHECK_RTL)/vigor_pkg.sv $(XCHECK_LANE_NETLIST) \
 	    scripts/reset_xcheck_lane.sv > $(XCHECK_NET)/lane_files.f
@@ -95,7 +96,8 @@ xcheck-netlist-run:
 # together, which the intact netlist passes, on an unknown output.
 XCHECK_BAD := $(XCHECK_DIR)/faults
 
-reset-xcheck-faults: $(XCHECK_LANE_NETLIST) tests/cases/reset_xcheck/open_sync_feed.sed scripts/reset_xcheck_lane.sv
+reset-xcheck-faults: $(XCHECK_LANE_NETLIST) tests/cases/reset_xcheck/open_sync_feed.sed scripts/reset_xcheck_lane.sv \
+                     $(FINAL_SOURCES)
 	@mkdir -p $(XCHECK_BAD)
 	sed -f tests/cases/reset_xcheck/open_sync_feed.sed $(XCHECK_LANE_NETLIST) > $(XCHECK_BAD)/vigor_lane.v
 	! cmp -s $(XCHECK_LANE_NETLIST) $(XCHECK_BAD)/vigor_lane.v

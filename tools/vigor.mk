@@ -78,13 +78,13 @@ top-check-floorplan: $(TOP_DIR)/2_place.odb
 
 # Every chain through the top's ports: the partitions' chains 2k and
 # 2k+1 in u_lanek, and the top's own chains 8 and 9
-TOP_SCAN = BLOCK=vigor NETLIST="$(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(TOP_DIR)/scan_chains.rpt \
+TOP_SCAN = BLOCK=vigor NETLIST="$(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(FINAL_TOP)/scan_chains.rpt \
            PARTS="build/vigor_lane/scan_chains.rpt u_lane0 0 u_lane1 2 u_lane2 4 u_lane3 6"
 
-top-scan: $(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v
-	$(TOP_SCAN) SCAN_DIR=$(TOP_DIR)/scan tclsh scripts/scan_check.tcl
+top-scan: $(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v
+	$(TOP_SCAN) SCAN_DIR=$(FINAL_TOP)/scan tclsh scripts/scan_check.tcl
 
-top-scan-faults: $(TOP_DIR)/vigor.v build/vigor_lane/vigor_lane.v
+top-scan-faults: $(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v
 	$(TOP_SCAN) tclsh tests/cases/scan/bad_chains.tcl
 
 top-flat: $(TOP_DIR)/vigor.spef build/vigor_lane/vigor_lane.spef
