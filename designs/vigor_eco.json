@@ -102,18 +102,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=rotated",
-      "+test=weights",
-      "+test=pose_step",
-      "+test=gyro",
-      "+test=sof",
-      "+test=readout",
-      "+test=banks",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=lanes"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=rotated +cases=build/eco/src/tests/cases",
+      "+test=weights +cases=build/eco/src/tests/cases",
+      "+test=pose_step +cases=build/eco/src/tests/cases",
+      "+test=gyro +cases=build/eco/src/tests/cases",
+      "+test=sof +cases=build/eco/src/tests/cases",
+      "+test=readout +cases=build/eco/src/tests/cases",
+      "+test=banks +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=reset_min +cases=build/eco/src/tests/cases +verilator+rand+reset+2",
+      "+test=registers +cases=build/eco/src/tests/cases",
+      "+test=lanes +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

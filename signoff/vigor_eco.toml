@@ -31,6 +31,32 @@ start  = "build/vigor/vigor.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 changes the register file and the deskew on release 1.0's routed top"
 
+# Bounds from the patch: 22 new flip-flops (13 in the deskew, 9 in the
+# register file) with about 3 gates each, the read multiplexer's new
+# address and ID bits (about 40 gates in, 40 out), and repair of the new
+# paths (up to 60 buffers and 60 resized cells). Every cell of release
+# 1.0 keeps its place, and each new cell brings about two new or
+# reconnected nets.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 # ==================================================================
 # Macros
 # ==================================================================
