@@ -2,12 +2,17 @@
 # netlist_run.mk  Testbench on the routed netlists of both levels
 # ------------------------------------------------------------------
 
-NETLIST_TOP      ?= build/vigor/vigor.v
+# Release 1.1: the ECO's top over release 1.0's partition, with the bench
+# and cases of the release 1.1 sources
+NETLIST_TOP      ?= build/vigor_eco/vigor.v
 NETLIST_LANE     ?= build/vigor_lane/vigor_lane.v
+NETLIST_SRC      := build/eco/src
+NETLIST_CASES    := $(NETLIST_SRC)/tests/cases
+NETLIST_DESIGN   := designs/vigor_eco.json
 NETLIST_DIR      ?= build/netlist
 NETLIST_CPUS     ?= 3-6
 NETLIST_SECONDS  ?= 900
-NETLIST_CLOCKS   := fast slow mixed
+NETLIST_CLOCKS   := fast slow mixed gyro
 NETLIST_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM              ?= poppy
 
@@ -33,17 +38,17 @@ NETLIST_SRAM   := $(addprefix $(NETLIST_KIT)/sg13g2_sram/verilog/, \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x16_c2_bm_bist.v)
 NETLIST_MODELS  = $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(NETLIST_DIR)/cells.v $(NETLIST_SRAM)
 NETLIST_BENCH   = $(shell python3 -c \
-    'import json; print(" ".join(json.load(open("designs/vigor.json"))["bench"]["files"]))')
+    'import json; print(" ".join(json.load(open("$(NETLIST_DESIGN)"))["bench"]["files"]))')
 
 # Every u_lane instance takes the partition's netlist, since the top's
 # netlist holds no module of that name
-$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v FORCE
+$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v $(NETLIST_SRC)/applied FORCE
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_LANE) $(NETLIST_BENCH) > $@
 
 # ================================================================
 # Runs
 # ================================================================
-#   1 file list  2 lane clocks  3 cases folder  4 log
+#   1 file list  2 case  3 cases folder  4 log
 netlist_sim = taskset -c $(NETLIST_CPUS) timeout $(NETLIST_SECONDS) \
     $(SIM) sim -f $(1) +define+FUNCTIONAL +define+NETLIST_CLK_TO_Q=$(NETLIST_CLK_TO_Q) \
     --top vigor_tb -nospecify --timescale 1ns/1ps --build-threads 1 --threads 1 \
@@ -61,10 +66,10 @@ netlist_passed = tail -1 $(1) | grep -qx "BENCH PASS" \
 
 $(NETLIST_DIR)/run_%.log: $(NETLIST_DIR)/files.f FORCE
 	@rm -f $@; start=$$(date +%s); \
-	$(call netlist_sim,$<,$*,tests/cases,$@.new); status=$$?; \
+	$(call netlist_sim,$<,$*,$(NETLIST_CASES),$@.new); status=$$?; \
 	grep -E "^(ERROR|compared|FIGURE|BENCH)" $@.new | head -20; \
 	echo "run $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
-	if [ $$status -eq 0 ] && $(call netlist_passed,$@.new,tests/cases/netlist/$*/stim.hex); then \
+	if [ $$status -eq 0 ] && $(call netlist_passed,$@.new,$(NETLIST_CASES)/netlist/$*/stim.hex); then \
 	    mv $@.new $@; \
 	else \
 	    echo "netlist run $* failed, see $@.new"; exit 1; \
@@ -81,29 +86,29 @@ netlist-run: $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log
 # fail, the second exactly at the changed beat.
 NETLIST_BAD := $(NETLIST_DIR)/bad
 
-netlist-run-faults: $(NETLIST_DIR)/cells.v FORCE
+netlist-run-faults: $(NETLIST_DIR)/cells.v $(NETLIST_SRC)/applied FORCE
 	rm -rf $(NETLIST_BAD) && mkdir -p $(NETLIST_BAD)/cases/netlist
-	sed -f tests/cases/equiv/one_gate.sed $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
+	sed -f $(NETLIST_CASES)/equiv/one_gate.sed $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
 	! cmp -s $(NETLIST_LANE) $(NETLIST_BAD)/vigor_lane.v
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_BAD)/vigor_lane.v $(NETLIST_BENCH) > $(NETLIST_BAD)/gate.f
-	$(call netlist_sim,$(NETLIST_BAD)/gate.f,fast,tests/cases,$(NETLIST_BAD)/gate.log) \
+	$(call netlist_sim,$(NETLIST_BAD)/gate.f,fast,$(NETLIST_CASES),$(NETLIST_BAD)/gate.log) \
 	    || { tail -5 $(NETLIST_BAD)/gate.log; exit 1; }
 	grep -E "^(compared|FIGURE|BENCH)" $(NETLIST_BAD)/gate.log
 	grep -q "^compared " $(NETLIST_BAD)/gate.log
-	if $(call netlist_passed,$(NETLIST_BAD)/gate.log,tests/cases/netlist/fast/stim.hex); then \
+	if $(call netlist_passed,$(NETLIST_BAD)/gate.log,$(NETLIST_CASES)/netlist/fast/stim.hex); then \
 	    echo "netlist run passed with a changed gate"; exit 1; fi
 
-	cp -r tests/cases/netlist/fast $(NETLIST_BAD)/cases/netlist/fast
-	sed -i -f tests/cases/netlist/one_beat.sed $(NETLIST_BAD)/cases/netlist/fast/expect.hex
-	! cmp -s tests/cases/netlist/fast/expect.hex $(NETLIST_BAD)/cases/netlist/fast/expect.hex
+	cp -r $(NETLIST_CASES)/netlist/fast $(NETLIST_BAD)/cases/netlist/fast
+	sed -i -f $(NETLIST_CASES)/netlist/one_beat.sed $(NETLIST_BAD)/cases/netlist/fast/expect.hex
+	! cmp -s $(NETLIST_CASES)/netlist/fast/expect.hex $(NETLIST_BAD)/cases/netlist/fast/expect.hex
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_LANE) $(NETLIST_BENCH) > $(NETLIST_BAD)/image.f
 	$(call netlist_sim,$(NETLIST_BAD)/image.f,fast,$(NETLIST_BAD)/cases,$(NETLIST_BAD)/image.log) \
 	    || { tail -5 $(NETLIST_BAD)/image.log; exit 1; }
 	grep -E "^(ERROR|compared|FIGURE|BENCH)" $(NETLIST_BAD)/image.log
-	if $(call netlist_passed,$(NETLIST_BAD)/image.log,tests/cases/netlist/fast/stim.hex); then \
+	if $(call netlist_passed,$(NETLIST_BAD)/image.log,$(NETLIST_CASES)/netlist/fast/stim.hex); then \
 	    echo "netlist run passed with a changed image"; exit 1; fi
 	grep -q "^ERROR .* image 2 beat 4000 " $(NETLIST_BAD)/image.log
-	grep -qx "FIGURE netlist_frames_matched $$(( $$($(call netlist_frames,tests/cases/netlist/fast/stim.hex)) - 1 ))" \
+	grep -qx "FIGURE netlist_frames_matched $$(( $$($(call netlist_frames,$(NETLIST_CASES)/netlist/fast/stim.hex)) - 1 ))" \
 	    $(NETLIST_BAD)/image.log
 
 .PHONY: netlist-run netlist-run-faults
