@@ -35,6 +35,7 @@ FINAL_SOURCES ?= build/eco/src/applied
 include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
+include tools/vigor_eco.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
 include tools/netlist_run.mk
@@ -56,15 +57,18 @@ $(LANE_DIR)/2_place.def: $(LANE_DIR)/2_place.odb
 bench:
 	$(SIGNOFF) run signoff/vigor.toml --only lock,design,bench --out $(OUT)/vigor-bench
 	$(SIGNOFF) run signoff/vigor_lane.toml --only lock,design,bench --out $(OUT)/vigor_lane-bench
+	$(SIGNOFF) run signoff/vigor_eco.toml --only lock,design,bench --out $(OUT)/vigor_eco-bench
 
 mutants:
 	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage --out $(OUT)/vigor-mutants
 	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage --out $(OUT)/vigor_lane-mutants
+	$(SIGNOFF) run signoff/vigor_eco_mutants.toml --only mutants --out $(OUT)/vigor_eco-mutants
 
 # Constraints and taps of each placed level
-early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
+early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) build/vigor_eco/route.def
 	$(SIGNOFF) run signoff/vigor_lane.toml --early $(LANE_DIR)/2_place.def --out $(OUT)/vigor_lane-early
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
+	$(SIGNOFF) run signoff/vigor_eco.toml --early build/vigor_eco/route.def --out $(OUT)/vigor_eco-early
 
 # Floorplan targets of both placed levels, and the check seen to fail
 # The ECO places no cell of release 1.0 anew, so the top's placement
@@ -90,16 +94,24 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lan
 # and slack, whose failures must be listed in signoff/pending
 ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
 
-routed: lane top
+routed: lane top eco
 	$(SIGNOFF) run signoff/vigor_lane.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor_lane-routed
 	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
+	$(SIGNOFF) run signoff/vigor_eco.toml --only $(ROUTED_CHECKS),frozen --out $(OUT)/vigor_eco-routed
 
-# Every check of both levels, partition first. Whole runs keep sign-off's
-# own folders, where the top's level check finds the partition's verdict.
-signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check equiv \
-         floorplan-check power-sources netlist-run views-check
+# Release 1.0's two levels from RTL, then the ECO of release 1.1, and
+# every check of the partition and of the ECO's top, partition first.
+# Whole runs keep sign-off's own folders, where the top's level check
+# finds the partition's verdict.
+signoff: lane top eco lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
+         equiv equiv-eco floorplan-check power-sources netlist-run views-check views-compare
 	$(SIGNOFF) run signoff/vigor_lane.toml
-	$(SIGNOFF) run signoff/vigor.toml
+	$(SIGNOFF) run signoff/vigor_eco.toml
+
+# Release 1.0's top under its own configuration
+signoff-release-1.0: lane top
+	$(SIGNOFF) run signoff/vigor_lane.toml
+	$(SIGNOFF) run signoff/vigor.toml --out $(OUT)/vigor-release-1.0
 
 # ==================================================================
 # Pictures
@@ -130,8 +142,8 @@ tools-check:
 listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-ci: bench mutants lane top early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
-    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults \
+ci: bench mutants lane top eco early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
+    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-eco equiv-faults \
     power-sources power-sources-faults netlist-run netlist-run-faults
 	$(call listed,lane-check)
 	$(call listed,reset-xcheck-netlist)

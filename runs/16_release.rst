@@ -16,8 +16,10 @@ another clean clone with an empty ``HOME``.
 1. make signoff
 ===============
 
-``make signoff`` took 34 min 47 s on the machine's 15 cores. Its last lines
-for each level were::
+``make signoff`` took 34 min 47 s on the 15 cores of the machine that ran it.
+Run times are figures of that machine: the same ``make signoff`` of commit
+c7387ef on another machine of the same kind took 69 minutes, with the same
+verdicts and figures. Its last lines for each level were::
 
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
