@@ -123,22 +123,23 @@ uncertainties allow.
 The insertion delays inside the block are given in the following table. The
 latest and skew figures are those of flat timing across both levels (run 11).
 The mean arrival is the mean latency of the clock at the block's own
-registers, which the port budgets count from (run 14).
+registers, which the port budgets count from, measured on sign-off's own
+extraction of release 1.1 (run 18).
 
 ==============  ======================  ===========================
 Clock           Latest, skew (slow)     Mean arrival, slow and fast
 ==============  ======================  ===========================
-core_clk        4.05 ns, 0.28 ns        3.765 ns, 1.615 ns
+core_clk        4.05 ns, 0.28 ns        3.878 ns, 1.643 ns
 lane_clk0 to 3  2.07 ns, 0.18 ns        not used, timed at the pin
-reg_clk                                 0.787 ns, 0.334 ns
+reg_clk                                 0.805 ns, 0.335 ns
 ==============  ======================  ===========================
 
 The ``gyro_*``, ``image_*`` and ``reg_*`` budgets are counted from the mean
 arrival, so they hold as stated when the chip's registers at the other end
 see their clock at the same time as the block's registers. The chip's clock
-tree must therefore reach the ``core_clk`` pin about 3.77 ns (slow) and
-1.62 ns (fast) before it reaches the sensor hub's and the ISP's registers,
-and likewise ``reg_clk`` 0.79 ns and 0.33 ns before the camera controller's.
+tree must therefore reach the ``core_clk`` pin about 3.88 ns (slow) and
+1.64 ns (fast) before it reaches the sensor hub's and the ISP's registers,
+and likewise ``reg_clk`` 0.81 ns and 0.34 ns before the camera controller's.
 Any other balance moves the budgets by the difference, one for one: a
 ``core_clk`` pin that is reached later shortens the inputs' share outside the
 block and lengthens the outputs'. The lane budget is counted at the pins
@@ -237,49 +238,70 @@ to the pin.
 8. Hand-off views
 =================
 
-``make views`` builds the views below under ``build/views`` from each level's
-final files, and ``make views-check`` reads every one of them back. None of
-them is committed. Until the block is signed off, they are built from the best
-routed database, and the README states whether the block is signed off. The
-views of ``vigor_lane`` are internal to the block and are listed because a
-flat chip-level analysis reads its netlist and parasitics.
+``make views`` builds the views below under ``build/views`` from the final
+files of release 1.1's top and of the partition, and ``make views-check``
+reads every one of them back. None of them is committed. Until the block is
+signed off, they are built from the best routed database, and the README
+states whether the block is signed off. The views of ``vigor_lane`` are
+internal to the block and are listed because a flat chip-level analysis reads
+its netlist and parasitics.
 
-====================================  ==========================================================
-File                                  Content and origin
-====================================  ==========================================================
-vigor/vigor.gds                       the whole block, merged with the partitions' and the
-                                      SRAMs' layouts, as it passed DRC and LVS
-vigor/vigor.lef                       abstract of the routed top, written by the router, with
-                                      TopMetal2 obstructed outside the supply straps
-vigor/vigor_MODE_CORNER.lib           timing model of the top's ports, func and shift, at slow,
-                                      typ and fast, one corner and mode a session
-vigor/vigor.v, vigor_lane/...v        final netlist of each level
-vigor_hierarchy.v                     the top and the ``vigor_lane`` module in one file
-vigor/vigor.spef, vigor_lane/...spef  parasitics of each level from the layout flow
-vigor/vigor.MODE.sdc                  stand-alone constraints of each mode
-vigor_lane/...                        the same for the partition, whose functional timing
-                                      views are those the top was built on
-====================================  ==========================================================
+Every view that holds parasitics takes them from the sign-off command's own
+extraction of its level, which ``make views`` runs on the level's final DEF
+with the level's sign-off configuration. That extraction gives one SPEF for
+each corner (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``),
+and each corner's timing views are written on the SPEF of that corner. The
+views are listed in the following table with the parasitics that each holds,
+which the header comment of the SPEF, Liberty and SDC files names as well.
+
+===================================  ============================================  ===============================
+File                                 Content and origin                            Parasitics
+===================================  ============================================  ===============================
+vigor/vigor.gds                      the whole block, merged with the partitions'  none
+                                     and the SRAMs' layouts, the file that
+                                     sign-off's DRC and LVS read
+vigor/vigor.lef                      abstract of the routed top, written by the    none
+                                     router, with TopMetal2 obstructed outside
+                                     the supply straps
+vigor/vigor_CORNER.spef              parasitics of the top at slow, typ and fast   sign-off's extraction of the
+                                                                                   top at that corner
+vigor/vigor_MODE_CORNER.lib          timing model of the top's ports, func and     vigor_CORNER.spef, with the
+                                     shift, at slow, typ and fast, one corner and  partitions as their hand-off
+                                     mode a session                                views of the same mode and
+                                                                                   corner
+vigor/vigor.MODE.sdc                 stand-alone constraints of each mode          mean arrivals measured on
+                                                                                   vigor_slow.spef and
+                                                                                   vigor_fast.spef
+vigor/vigor.v, vigor_lane/...v       final netlist of each level                   none
+vigor_hierarchy.v                    the top and the ``vigor_lane`` module in one  none
+                                     file
+vigor_lane/...                       the same views of the partition               the partition's own extraction,
+                                                                                   as for the top
+===================================  ============================================  ===============================
 
 The timing models are written by the router's ``write_timing_model`` on the
-final database of each level, with the hand-off SDC of that mode read without
-its ``set_driving_cell`` lines. The top's database holds the partitions as
-macros with their own views, so the top's model carries every port's arc,
-whether it ends at a top register or inside a partition. Its setup and hold
-arcs include the data path and the clock path inside the block, its clock
-pins carry the insertion delay as clock tree arcs, and it has no power. The
-delay arcs are not derated, so the chip's analysis must apply the 5% of the
-block's constraints. The model leaves out exceptions with ``-through`` or
-``-to``, and treats the partitions' tied pins (``lane_index``, ``scan_en``)
-as constant. The shift-mode views of the top are written on the partitions'
-shift views, because only those time the lane pins on ``core_clk``.
+final database of each level and the SPEF of the corner, with the hand-off SDC
+of that mode read without its ``set_driving_cell`` lines. The top's database
+holds the partitions as macros, and the top's sessions read the partition's
+hand-off views, so the top's model carries every port's arc, whether it ends
+at a top register or inside a partition. Its setup and hold arcs include the
+data path and the clock path inside the block, its clock pins carry the
+insertion delay as clock tree arcs, and it has no power. The delay arcs are
+not derated, so the chip's analysis must apply the 5% of the block's
+constraints. The model leaves out exceptions with ``-through`` or ``-to``, and
+treats the partitions' tied pins (``lane_index``, ``scan_en``) as constant.
+The shift-mode views of the top are written on the partitions' shift views,
+because only those time the lane pins on ``core_clk``. The partition's
+functional views leave ``scan_en`` free, as the views that the top was built
+on do, so they keep the arcs of the scan pins.
 
-The views were read back as follows (run 14).
+The views of release 1.1 were read back as follows (run 18). Release 1.0's
+views gave the same results (run 17).
 
 =======================  ============================================  =====================================
 View                     Read by                                       Result
 =======================  ============================================  =====================================
-GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 468 cells; every pin
+GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 470 cells; every pin
                          against the abstract                          label on its abstract pin (291, 294)
 LEF                      the router, placed as a macro in a test die   289 signal pins on the south edge,
                                                                        Metal2 and Metal4; supplies on
@@ -289,29 +311,33 @@ Liberty                  the timer, in a wrapper of the netlist's      every pin
                                                                        clocks in shift and the partition's
                                                                        nine constant bits; port slack within
                                                                        0.10 ns of the netlist's
-Netlist, SPEF, SDC       the timer, each mode at slow and fast         no unmatched object; no unconstrained
-                                                                       endpoint beyond the known ones
+Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatched object; no unconstrained
+                         the SPEF of the corner                        endpoint beyond the known ones
 =======================  ============================================  =====================================
 
-The worst slack of each mode on the hand-off files is compared with sign-off's
-in the following table. The hand-off SPEF is the layout flow's single
-extraction, whereas sign-off extracts each corner afresh, which accounts for
-up to 72 ps of setup at slow and 21 ps of hold at fast.
+The worst slack of each mode on the hand-off files is given in the following
+table, with release 1.0's sign-off run as the reference. Each pair gives
+setup at slow and hold at fast. On sign-off's own extraction, release 1.0's
+hand-off files give exactly sign-off's figures. The layout flow's single
+extraction, which the views held before, gave up to 21 ps more hold at fast
+and 72 ps more setup at slow (run 14). Release 1.1's figures were not compared
+with a sign-off run of release 1.1.
 
-======================  =====================  =====================
-Level, mode             Hand-off (run 14)      Sign-off (run 11)
-======================  =====================  =====================
-vigor, func             +0.544, +0.082 ns      +0.541, +0.061 ns
-vigor, shift            +2.187, +0.082 ns      +3.441, +0.061 ns
-vigor_lane, func        +0.953, +0.048 ns      +0.881, +0.042 ns
-vigor_lane, shift       +2.530, +0.048 ns      +2.534, +0.042 ns
-======================  =====================  =====================
+==================  ==================  ==================  ==================  ==================
+Level, mode         Release 1.1         Release 1.0         Sign-off, 1.0       Flow's SPEF, 1.0
+                    (run 18)            (run 17)            (run 11)            (run 14)
+==================  ==================  ==================  ==================  ==================
+vigor, func         +0.540, +0.061 ns   +0.541, +0.061 ns   +0.541, +0.061 ns   +0.544, +0.082 ns
+vigor, shift        +2.188, +0.061 ns   +2.197, +0.061 ns   +3.441, +0.061 ns   +2.187, +0.082 ns
+vigor_lane, func    +0.881, +0.042 ns   +0.881, +0.042 ns   +0.881, +0.042 ns   +0.953, +0.048 ns
+vigor_lane, shift   +2.534, +0.042 ns   +2.534, +0.042 ns   +2.534, +0.042 ns   +2.530, +0.048 ns
+==================  ==================  ==================  ==================  ==================
 
-Each pair gives setup at slow and hold at fast. The top's shift setup differs
-most, because sign-off times the top in shift mode on the partitions'
-functional views, in which the 80 lane data pins of the partitions have no
-check. On the partitions' shift views the worst shift path is 2.187 ns, close
-to flat timing's 2.163 ns (run 11).
+The top's shift setup is the one exception, because sign-off times the top in
+shift mode on the partitions' functional views, in which the 80 lane data pins
+of the partitions have no check. On the partitions' shift views the worst
+shift path is 2.188 ns in release 1.1, close to flat timing's 2.163 ns for
+release 1.0 (run 11).
 
 9. Chip-level constraints
 =========================
@@ -340,19 +366,90 @@ The rules that the chip must keep are these.
 - The reset pins are asynchronous inputs and need only their minimum length
   and a clean edge.
 
-10. Estimates and limits of the views
+10. Release 1.1
+===============
+
+Release 1.1 adds the register ``DROP_CAUSES`` at address 0x16, which tells
+why frames were dropped, and reads ``ID`` as 0x5A02 (Vigor-SAI interface
+specification, section 10.4). Release 1.0 reads ``ID`` as 0x5A01, and address
+0x16 reads 0 there. Release 1.1 is a functional ECO on release 1.0's routed
+top. It adds logic in the register file and the deskew only, and keeps the
+pins, the outline, the placement of release 1.0's cells, the clock trees and
+the partition. The chip places, supplies and clocks it as release 1.0. The
+abstract and the port budgets are unchanged, but some port arcs of the timing
+views have moved by more than the tolerance below.
+
+``make views-compare`` builds release 1.0's views under ``build/views-1.0``
+from its own top, with release 1.0's sign-off configuration for the
+extraction, and compares them with release 1.1's by the rules in the
+following table.
+
+============================  ==============================================  ==================================
+View                          Compared                                        Rule
+============================  ==============================================  ==================================
+LEF, each level               outline; every pin's name, direction, layer     identical
+                              and shapes; pin order along each edge;
+                              obstructions
+LEF, each level               antenna figures of each pin                     reported, not judged
+Liberty, each level, mode     minimum period of each clock pin                at most the clock's period,
+and corner                                                                    change reported
+Liberty, each level, mode     pins and their directions; arcs by type,        pins and arcs identical; values
+and corner                    related pin and sense; every table value of     within 10 ps, capacitance within
+                              every arc and constraint; pin capacitance       8 fF
+SDC, each level and mode      every line after the header                     commands identical; figures in
+                                                                              comments within 10 ps
+============================  ==============================================  ==================================
+
+The tolerance follows from what the ECO can change at a port. It adds 22
+flops on ``core_clk`` leaves, in the register file and the deskew, and
+reroutes the nets around its new cells. One flop with about 30 um of wire
+adds some 8 fF to a leaf net, which a ``sg13g2_buf_4``, the tree's usual leaf
+driver, turns into about 10 ps at slow. The tolerance of 10 ps therefore admits one such sink on the leaf of
+a port register, or a short detour of a port net, and an arc that moves
+further shows a port path that the ECO has reached. A pin capacitance moves
+the chip's input delay through the stated driver (``sg13g2_buf_4``, about
+1.3 ps per fF at slow), so 8 fF matches the same 10 ps. The minimum period of
+a clock pin is the worst path between the block's own registers, which the
+ECO may change, so it is held to the clock's period instead. Release 1.1's
+tables are read at release 1.0's breakpoints where the two differ.
+
+The comparison of run 18 failed, with the results in the following table.
+
+=========================  ===========================================  ===============================
+Views                      Result                                       Largest difference
+=========================  ===========================================  ===============================
+LEF, both levels           identical, antenna figures included          none
+Top Liberty, slow          pins and arcs identical; 77 values (func)    67.5 ps, clock to
+                           and 79 (shift) over 10 ps, on 23 ports       ``image_data[45]``, later
+Top Liberty, typ           32 values over 10 ps in each mode            37.2 ps, ``image_data[45]``
+Top Liberty, fast          14 values over 10 ps in each mode            22.4 ps, ``image_data[44]``
+Top Liberty, capacitance   within 8 fF                                  6.1 fF on ``scan_en``
+Top SDC, both modes        one line differs: the register named as      mean arrivals 2 ps (core_clk)
+                           ``core_clk_reference``                       and 3 ps (reg_clk) later
+Partition, every view      identical                                    none
+=========================  ===========================================  ===============================
+
+The ports over the tolerance at slow are ``image_valid``, 16 bits of
+``image_data``, ``gyro_data[2]``, ``gyro_data[7]``, ``reg_rdata[15]``,
+``core_rst_n``, ``scan_in[9]`` and ``scan_out[1]``, so the ECO's repair and
+rerouting reached the readout's output paths and a few others. The minimum
+periods did not change by more than 0.2 ps. The hand-off SDC and netlist
+still meet every port budget at both corners (section 8), but a chip
+analysis on release 1.0's timing views is not valid for release 1.1 at these
+ports. The register nearest the mean ``core_clk`` arrival is now
+``u_pose.snap_gain_rot[6]`` in place of ``u_bank14.return_out[21]``, because
+the mean moved by 2 ps in the ECO.
+
+11. Estimates and limits of the views
 =====================================
 
 The following figures and views rest on estimates or leave something out.
 
 - No view of the block carries power. The IR drop of section 3.1 counts each
   partition with its own sign-off run's power.
-- The hand-off SPEF gives hold at the fast corner up to 21 ps better than
-  sign-off's own extraction, so a chip analysis on it must keep that margin.
 - The timing model's port slack differs from the netlist's by up to 0.10 ns
   at slow, optimistic at outputs and pessimistic at inputs, since the model
   carries one clock tree arc for all registers of a clock and no derate on
   the clock nets. Port paths with less margin must be timed on the netlist.
-- The mean arrivals and the reference registers are measured on the layout
-  flow's parasitics, 0.11 ns (slow) below the 3.88 ns that sign-off measures
-  on its own extraction (run 11).
+- The typical views are read for their arcs only, and the typical SPEF only
+  by the sessions that write them. No typical slack is compared.

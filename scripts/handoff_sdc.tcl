@@ -5,7 +5,7 @@
 set level   $::env(LEVEL)
 set mode    $::env(MODE)
 set netlist $::env(NETLIST)
-set spef    $::env(SPEF)
+set spefs   [dict create slow $::env(SLOW_SPEF) fast $::env(FAST_SPEF)]
 set output  $::env(OUTPUT)
 set corners {slow fast}
 
@@ -33,7 +33,7 @@ read_verilog $netlist
 link_design $design_name
 
 foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [dict get $spefs $corner]
 }
 
 # ================================================================
@@ -121,7 +121,9 @@ if {!$clocks_done} {
 set banner_end [lsearch -regexp [lrange $text 1 end] {^# -+$}]
 set text [linsert $text [expr {$banner_end + 2}] "" \
               "# Written by scripts/handoff_sdc.tcl from $constraints" \
-              "# on the routed netlist and parasitics. It sources nothing."]
+              "# on the routed netlist. It sources nothing." \
+              "# Parasitics: [file tail [dict get $spefs slow]] and [file tail [dict get $spefs fast]]," \
+              "# $::env(EXTRACTION)."]
 
 set handoff [open $output w]
 puts $handoff [join $text "\n"]

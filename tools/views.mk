@@ -2,24 +2,37 @@
 # views.mk  Hand-off views of both levels and their read-back
 # ------------------------------------------------------------------
 
-# Inputs default to each level's final files; point VIEWS_TOP and
-# VIEWS_LANE elsewhere to build views of another layout.
-VIEWS_DIR     ?= build/views
-VIEWS_TOP     ?= build/vigor
-VIEWS_LANE    ?= build/vigor_lane
-VIEWS_CPUS    ?= 5,6
-VIEWS_SECONDS ?= 1800
+# Release 1.1 by default. Release 1.0's views are built with
+# VIEWS_TOP=build/vigor VIEWS_DIR=build/views-1.0 VIEWS_TOP_SIGNOFF=signoff/vigor.toml.
+VIEWS_DIR          ?= build/views
+VIEWS_TOP          ?= build/vigor_eco
+VIEWS_LANE         ?= build/vigor_lane
+VIEWS_TOP_SIGNOFF  ?= signoff/vigor_eco.toml
+# The ECO's last step writes eco_5_finish.odb, where a whole layout
+# writes 5_final.odb.
+VIEWS_TOP_ODB      ?= $(firstword $(wildcard $(VIEWS_TOP)/5_final.odb) $(VIEWS_TOP)/eco_5_finish.odb)
+VIEWS_LANE_SIGNOFF ?= signoff/vigor_lane.toml
+VIEWS_CPUS         ?= 3-6
+VIEWS_THREADS      ?= 4
+VIEWS_SECONDS      ?= 1800
 
 VIEWS_PNR     ?= laypnr -exit
 VIEWS_LAYOUT  ?= openroad -no_init -exit
 VIEWS_TIMER   ?= sta -no_init -exit
 VIEWS_STREAM  ?= klayout -b
+VIEWS_PYTHON  ?= python3
 
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
+VIEWS_LEVELS  := vigor vigor_lane
 VT            := $(VIEWS_DIR)/vigor
 VL            := $(VIEWS_DIR)/vigor_lane
 VC            := $(VIEWS_DIR)/check
+
+# Sign-off's names of the corners
+VIEWS_EXTRACTION_slow := slow_1p08V_125C
+VIEWS_EXTRACTION_typ  := typ_1p20V_25C
+VIEWS_EXTRACTION_fast := fast_1p32V_m40C
 
 VIEWS_PIN      = taskset -c $(VIEWS_CPUS) timeout $(VIEWS_SECONDS)
 
@@ -29,76 +42,180 @@ VIEWS_RUN      = $(VIEWS_PIN) $(1) > $(2) 2>&1 \
                  || { tail -n 20 $(2); echo "see $(2)"; exit 1; }
 
 # ================================================================
+# Layouts
+# ================================================================
+# The layouts are taken as they were built. Their own rules stay out of
+# the prerequisites here, because a flow script newer than a layout
+# would otherwise send make back through that whole layout: a stamp of
+# their content decides what is redone.
+VIEWS_INPUTS_vigor      = $(VIEWS_TOP_ODB) $(addprefix $(VIEWS_TOP)/,vigor.def vigor.v vigor.gds) $(VIEWS_TOP_SIGNOFF)
+VIEWS_INPUTS_vigor_lane = $(addprefix $(VIEWS_LANE)/,5_final.odb vigor_lane.def vigor_lane.v vigor_lane.gds vigor_lane.lef) \
+                          $(VIEWS_LANE_SIGNOFF)
+VIEWS_STAMP             = $(VIEWS_DIR)/inputs/$(1).sum
+
+$(VIEWS_DIR)/inputs/%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(VIEWS_INPUTS_$*) > $@.new && { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+
+# ================================================================
+# Sign-off's extraction
+# ================================================================
+# Every view that holds parasitics takes them from the sign-off
+# command's own extraction of its level, one SPEF a corner. The run
+# empties its output folder first, so that folder holds nothing else,
+# and the configuration names its own DEF, which must be the layout
+# whose views these are.
+VIEWS_SOURCE_vigor      = $(VIEWS_TOP)/vigor.def by $(VIEWS_TOP_SIGNOFF)
+VIEWS_SOURCE_vigor_lane = $(VIEWS_LANE)/vigor_lane.def by $(VIEWS_LANE_SIGNOFF)
+
+# Header note of a view: level, corner
+VIEWS_NOTE = $(1)_$(2).spef, sign-off's own extraction of $(VIEWS_SOURCE_$(1)) at $(VIEWS_EXTRACTION_$(2))
+
+define extraction_rule
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) &: $(call VIEWS_STAMP,$(1))
+	mkdir -p $(VIEWS_DIR)/$(1)
+	$$(call VIEWS_RUN,$(SIGNOFF) run $(3) --only parasitics -j $(VIEWS_THREADS) --out $(VIEWS_DIR)/$(1)/extraction,$(VIEWS_DIR)/$(1)/extraction.log)
+	grep "^PASS  parasitics" $(VIEWS_DIR)/$(1)/extraction.log
+	grep -q '"$(2)/$(1).def"' $(VIEWS_DIR)/$(1)/extraction/report.json \
+	    || { echo "$(3) does not extract $(2)/$(1).def"; exit 1; }
+	$(foreach corner,$(VIEWS_CORNERS),\
+	    sed -e "1a // $(1)_$(corner).spef  Parasitics of $(1) at $(VIEWS_EXTRACTION_$(corner))" \
+	        -e "1a // Sign-off's own extraction of $(VIEWS_SOURCE_$(1))" \
+	        $(VIEWS_DIR)/$(1)/extraction/parasitics/$(VIEWS_EXTRACTION_$(corner)).spef \
+	        > $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef.new && \
+	    mv $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef.new $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef &&) true
+endef
+
+$(eval $(call extraction_rule,vigor,$(VIEWS_TOP),$(VIEWS_TOP_SIGNOFF)))
+$(eval $(call extraction_rule,vigor_lane,$(VIEWS_LANE),$(VIEWS_LANE_SIGNOFF)))
+
+# ================================================================
 # Copies of the final files
 # ================================================================
-$(VT)/vigor.gds $(VT)/vigor.v $(VT)/vigor.spef: $(VT)/%: $(VIEWS_TOP)/%
+$(VT)/vigor.gds $(VT)/vigor.v: $(VT)/%: $(call VIEWS_STAMP,vigor)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_TOP)/$* $@
 
-$(VL)/vigor_lane.gds $(VL)/vigor_lane.v $(VL)/vigor_lane.spef $(VL)/vigor_lane.lef: $(VL)/%: $(VIEWS_LANE)/%
+$(VL)/vigor_lane.gds $(VL)/vigor_lane.v $(VL)/vigor_lane.lef: $(VL)/%: $(call VIEWS_STAMP,vigor_lane)
 	mkdir -p $(@D)
-	cp $< $@
-
-# The functional views are those the top was built and signed off on.
-$(VL)/vigor_lane_func_%.lib: $(VIEWS_LANE)/vigor_lane_%.lib
-	mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_LANE)/$* $@
 
 # Top and partition modules in one file, as integration reads them
 $(VIEWS_DIR)/vigor_hierarchy.v: $(VT)/vigor.v $(VL)/vigor_lane.v
 	cat $^ > $@
 
-# ================================================================
-# Hand-off constraints
-# ================================================================
-$(VT)/vigor.%.sdc: $(VT)/vigor.v $(VT)/vigor.spef constraints/vigor.%.sdc scripts/handoff_sdc.tcl flow/vigor/setup.tcl
-	LEVEL=vigor MODE=$* NETLIST=$(VT)/vigor.v SPEF=$(VT)/vigor.spef LANE_VIEWS=$(VIEWS_LANE) OUTPUT=$@ \
-	    $(call VIEWS_RUN,$(VIEWS_LAYOUT) scripts/handoff_sdc.tcl,$(VT)/handoff_sdc_$*.log)
+# The top's sessions read the partition's hand-off views of their mode,
+# named as the top's setup expects.
+$(VL)/func/vigor_lane_%.lib: $(VL)/vigor_lane_func_%.lib
+	mkdir -p $(@D)
+	cp $< $@
 
-$(VL)/vigor_lane.%.sdc: $(VL)/vigor_lane.v $(VL)/vigor_lane.spef constraints/vigor_lane.%.sdc scripts/handoff_sdc.tcl \
-                        flow/vigor_lane/setup.tcl
-	LEVEL=vigor_lane MODE=$* NETLIST=$(VL)/vigor_lane.v SPEF=$(VL)/vigor_lane.spef OUTPUT=$@ \
-	    $(call VIEWS_RUN,$(VIEWS_LAYOUT) scripts/handoff_sdc.tcl,$(VL)/handoff_sdc_$*.log)
-
-# ================================================================
-# Timing views and abstracts
-# ================================================================
-# One session a corner and mode, each from the routed database. The
-# top reads the partition's views from VIEWS_LANE, as it was built.
-VIEWS_TOP_SESSION = VIEW_DIR=$(VT) TOP_ODB=$(VIEWS_TOP)/5_final.odb TOP_SPEF=$(VT)/vigor.spef THREADS=2
-
-$(VT)/vigor_func_%.lib: $(VT)/vigor.func.sdc $(VIEWS_TOP)/5_final.odb flow/vigor/views.tcl
-	VIEW_CORNER=$* VIEW_MODE=func HANDOFF_SDC=$< $(VIEWS_TOP_SESSION) LANE_VIEWS=$(VIEWS_LANE) \
-	    $(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor/views.tcl,$(VT)/views_func_$*.log)
-
-# In shift mode the partitions' lane pins are timed on core_clk, which
-# only their shift views know, so the top's shift views read those.
 $(VL)/shift/vigor_lane_%.lib: $(VL)/vigor_lane_shift_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VL)/shift/vigor_lane_$(corner).lib)
+$(VL)/%/vigor_lane.lef: $(VL)/vigor_lane.lef
+	mkdir -p $(@D)
+	cp $< $@
 
-$(VT)/vigor_shift_%.lib: $(VT)/vigor.shift.sdc $(VIEWS_TOP)/5_final.odb flow/vigor/views.tcl $(VL)/shift/vigor_lane_%.lib
-	VIEW_CORNER=$* VIEW_MODE=shift HANDOFF_SDC=$< $(VIEWS_TOP_SESSION) LANE_VIEWS=$(VL)/shift \
-	    $(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor/views.tcl,$(VT)/views_shift_$*.log)
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VL)/$(mode)/vigor_lane.lef \
+                $(foreach corner,$(VIEWS_CORNERS),$(VL)/$(mode)/vigor_lane_$(corner).lib))
+
+# ================================================================
+# Hand-off constraints
+# ================================================================
+# The mean clock arrivals are measured with slow and fast loaded
+# together, each on its own extraction.
+$(VT)/vigor.%.sdc: $(VT)/vigor.v $(VT)/vigor_slow.spef $(VT)/vigor_fast.spef $(VL)/%/vigor_lane.lef \
+                   $(VL)/%/vigor_lane_slow.lib $(VL)/%/vigor_lane_fast.lib constraints/vigor.%.sdc \
+                   scripts/handoff_sdc.tcl flow/vigor/setup.tcl
+	LEVEL=vigor MODE=$* NETLIST=$(VT)/vigor.v SLOW_SPEF=$(VT)/vigor_slow.spef FAST_SPEF=$(VT)/vigor_fast.spef \
+	    EXTRACTION="sign-off's own extraction of $(VIEWS_SOURCE_vigor)" LANE_VIEWS=$(VL)/$* OUTPUT=$@ \
+	    $(call VIEWS_RUN,$(VIEWS_LAYOUT) scripts/handoff_sdc.tcl,$(VT)/handoff_sdc_$*.log)
+
+$(VL)/vigor_lane.%.sdc: $(VL)/vigor_lane.v $(VL)/vigor_lane_slow.spef $(VL)/vigor_lane_fast.spef \
+                        constraints/vigor_lane.%.sdc scripts/handoff_sdc.tcl flow/vigor_lane/setup.tcl
+	LEVEL=vigor_lane MODE=$* NETLIST=$(VL)/vigor_lane.v SLOW_SPEF=$(VL)/vigor_lane_slow.spef \
+	    FAST_SPEF=$(VL)/vigor_lane_fast.spef EXTRACTION="sign-off's own extraction of $(VIEWS_SOURCE_vigor_lane)" \
+	    OUTPUT=$@ $(call VIEWS_RUN,$(VIEWS_LAYOUT) scripts/handoff_sdc.tcl,$(VL)/handoff_sdc_$*.log)
+
+# ================================================================
+# Timing views and abstracts
+# ================================================================
+# One session a corner and mode, each from the routed database and the
+# corner's own SPEF, written into a folder of sessions. The hand-off
+# copy gets a header line here that names its parasitics. The view
+# scripts are left as they are, because each level's layout rules cover
+# every script of its flow, and an edit would redo that layout.
+VIEWS_SESSIONS := $(VIEWS_DIR)/sessions
+comma          := ,
+VIEWS_LIB_NOTE  = sed -e "1a /* Parasitics: $(1) */" $(2) > $(3).new && mv $(3).new $(3)
+
+# The top reads the partition's hand-off views of the same mode.
+VIEWS_TOP_SESSION = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_SESSIONS)/vigor HANDOFF_SDC=$(VT)/vigor.$(1).sdc \
+                    TOP_ODB=$(VIEWS_TOP_ODB) TOP_SPEF=$(VT)/vigor_$(2).spef LANE_VIEWS=$(VL)/$(1) THREADS=2 \
+                    $(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor/views.tcl,$(VIEWS_SESSIONS)/vigor/views_$(1)_$(2).log)
+VIEWS_TOP_NOTE    = $(call VIEWS_LIB_NOTE,$(call VIEWS_NOTE,vigor,$(2))$(comma) partitions as vigor_lane_$(1)_$(2).lib,\
+                        $(VIEWS_SESSIONS)/vigor/vigor_$(1)_$(2).lib,$(VT)/vigor_$(1)_$(2).lib)
+
+$(VT)/vigor_func_%.lib: $(VT)/vigor.func.sdc $(VT)/vigor_%.spef $(VL)/func/vigor_lane_%.lib $(call VIEWS_STAMP,vigor) \
+                        flow/vigor/views.tcl
+	mkdir -p $(VIEWS_SESSIONS)/vigor
+	$(call VIEWS_TOP_SESSION,func,$*)
+	$(call VIEWS_TOP_NOTE,func,$*)
 
 # The abstract comes from the session of the functional slow view.
-$(VT)/vigor_func_slow.lib $(VT)/vigor.lef &: $(VT)/vigor.func.sdc $(VIEWS_TOP)/5_final.odb flow/vigor/views.tcl
-	VIEW_CORNER=slow VIEW_MODE=func HANDOFF_SDC=$< VIEW_LEF=$(VT)/vigor.lef $(VIEWS_TOP_SESSION) LANE_VIEWS=$(VIEWS_LANE) \
-	    $(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor/views.tcl,$(VT)/views_func_slow.log)
+$(VT)/vigor_func_slow.lib $(VT)/vigor.lef &: $(VT)/vigor.func.sdc $(VT)/vigor_slow.spef $(VL)/func/vigor_lane_slow.lib \
+                                             $(call VIEWS_STAMP,vigor) flow/vigor/views.tcl
+	mkdir -p $(VIEWS_SESSIONS)/vigor
+	VIEW_LEF=$(VT)/vigor.lef $(call VIEWS_TOP_SESSION,func,slow)
+	$(call VIEWS_TOP_NOTE,func,slow)
 
-$(VL)/vigor_lane_shift_%.lib: $(VL)/vigor_lane.shift.sdc $(VIEWS_LANE)/5_final.odb flow/vigor_lane/handoff.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(VL) HANDOFF_SDC=$< LANE_ODB=$(VIEWS_LANE)/5_final.odb LANE_SPEF=$(VL)/vigor_lane.spef THREADS=2 \
-	    $(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor_lane/handoff.tcl,$(VL)/views_shift_$*.log)
+# In shift mode the partitions' lane pins are timed on core_clk, which
+# only their shift views know, so the top's shift views read those.
+$(VT)/vigor_shift_%.lib: $(VT)/vigor.shift.sdc $(VT)/vigor_%.spef $(VL)/shift/vigor_lane_%.lib $(call VIEWS_STAMP,vigor) \
+                         flow/vigor/views.tcl
+	mkdir -p $(VIEWS_SESSIONS)/vigor
+	$(call VIEWS_TOP_SESSION,shift,$*)
+	$(call VIEWS_TOP_NOTE,shift,$*)
+
+# The partition's hand-off script writes its shift views, and its
+# functional views too, from the functional hand-off SDC with scan_en
+# left free, as in the views that the top was built on, so that they
+# keep the arcs of the scan pins. The script names every view as a
+# shift view, so the file and library names are set here.
+$(VIEWS_SESSIONS)/vigor_lane_shift/vigor_lane.shift.sdc: $(VL)/vigor_lane.shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_SESSIONS)/vigor_lane_func/vigor_lane.func.sdc: $(VL)/vigor_lane.func.sdc
+	mkdir -p $(@D)
+	grep -q "^set_case_analysis 0 \[get_ports scan_en\]$$" $<
+	sed "/^set_case_analysis 0 \[get_ports scan_en\]$$/d" $< > $@
+
+define lane_view_rule
+$(VL)/vigor_lane_$(1)_$(2).lib: $(VIEWS_SESSIONS)/vigor_lane_$(1)/vigor_lane.$(1).sdc $(VL)/vigor_lane_$(2).spef \
+                                $(call VIEWS_STAMP,vigor_lane) flow/vigor_lane/handoff.tcl
+	VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_SESSIONS)/vigor_lane_$(1) HANDOFF_SDC=$$< LANE_ODB=$(VIEWS_LANE)/5_final.odb \
+	    LANE_SPEF=$(VL)/vigor_lane_$(2).spef THREADS=2 \
+	    $$(call VIEWS_RUN,$(VIEWS_PNR) flow/vigor_lane/handoff.tcl,$(VIEWS_SESSIONS)/vigor_lane_$(1)/views_$(2).log)
+	sed -e "1a /* Parasitics: $(call VIEWS_NOTE,vigor_lane,$(2)) */" \
+	    -e "s/^library (vigor_lane_shift_$(2))/library (vigor_lane_$(1)_$(2))/" \
+	    $(VIEWS_SESSIONS)/vigor_lane_$(1)/vigor_lane_shift_$(2).lib > $$@.new
+	grep -q "^library (vigor_lane_$(1)_$(2)) {" $$@.new
+	mv $$@.new $$@
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call lane_view_rule,$(mode),$(corner)))))
 
 # ================================================================
 # All views
 # ================================================================
-VIEWS_TOP_FILES  := $(addprefix $(VT)/,vigor.gds vigor.lef vigor.v vigor.spef vigor.func.sdc vigor.shift.sdc) \
+VIEWS_TOP_FILES  := $(addprefix $(VT)/,vigor.gds vigor.lef vigor.v vigor.func.sdc vigor.shift.sdc) \
+                    $(foreach corner,$(VIEWS_CORNERS),$(VT)/vigor_$(corner).spef) \
                     $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VT)/vigor_$(mode)_$(corner).lib))
-VIEWS_LANE_FILES := $(addprefix $(VL)/,vigor_lane.gds vigor_lane.lef vigor_lane.v vigor_lane.spef \
-                    vigor_lane.func.sdc vigor_lane.shift.sdc) \
+VIEWS_LANE_FILES := $(addprefix $(VL)/,vigor_lane.gds vigor_lane.lef vigor_lane.v vigor_lane.func.sdc vigor_lane.shift.sdc) \
+                    $(foreach corner,$(VIEWS_CORNERS),$(VL)/vigor_lane_$(corner).spef) \
                     $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VL)/vigor_lane_$(mode)_$(corner).lib))
 
 views: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES) $(VIEWS_DIR)/vigor_hierarchy.v
@@ -119,12 +236,14 @@ VIEWS_TOLERANCE ?= 0.15
 # A log is kept only once its check passes, so a failed check is redone.
 VIEWS_CHECK     = $(call VIEWS_RUN,$(1),$@.run) && mv $@.run $@
 
-# Hand-off SDC on the netlist and parasitics, one level, mode and corner a session
+# Hand-off SDC on the netlist and the corner's parasitics, one level,
+# mode and corner a session
 define timer_check_rule
 $(VC)/timing_$(1)_$(2)_$(3).log $(VC)/probes_$(1)_$(2)_$(3).txt &: $(VIEWS_DIR)/$(1)/$(1).$(2).sdc $(VIEWS_DIR)/$(1)/$(1).v \
-        $(VIEWS_DIR)/$(1)/$(1).spef $(foreach corner,$(VIEWS_CORNERS),$(VL)/vigor_lane_$(2)_$(corner).lib) scripts/check_views.tcl
+        $(VIEWS_DIR)/$(1)/$(1)_$(3).spef $(foreach corner,$(VIEWS_CORNERS),$(VL)/vigor_lane_$(2)_$(corner).lib) \
+        scripts/check_views.tcl
 	mkdir -p $(VC)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1).spef \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(3).spef \
 	    SDC=$(VIEWS_DIR)/$(1)/$(1).$(2).sdc LANE_LIBS=$(VL) PROBES="$(VIEWS_PROBES_$(1)_$(2))" \
 	    PROBE_FILE=$(VC)/probes_$(1)_$(2)_$(3).txt $$(call VIEWS_CHECK,$(VIEWS_TIMER) scripts/check_views.tcl)
 
@@ -155,7 +274,6 @@ $(VC)/stream_$(1).log: $(VIEWS_DIR)/$(1)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).lef scr
 	$$(call VIEWS_CHECK,$(VIEWS_STREAM) -r scripts/check_gds.py -rd gds=$$< -rd lef=$(VIEWS_DIR)/$(1)/$(1).lef -rd top=$(1))
 endef
 
-VIEWS_LEVELS := vigor vigor_lane
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),\
     $(eval $(call timer_check_rule,$(level),$(mode),$(corner))))))
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call typical_model_rule,$(level),$(mode)))))
@@ -170,19 +288,45 @@ views-check: $(VIEWS_CHECK_LOGS)
 	@grep -h "^VIEWS \|^probe .*view\|CHECK PASS\|^pins with a label\|^signal pins" $^
 
 # ================================================================
+# Comparison of the releases
+# ================================================================
+# Release 1.0's views are built from its own top and compared with
+# these. Release 1.1 adds logic behind the register port and in the
+# deskew only, so pins and arcs must match. A value may move by what a
+# new sink on a core_clk leaf or a rerouted net gives: one flop with
+# 30 um of wire adds about 8 fF, or 10 ps behind a buf_4 leaf at slow.
+VIEWS_BASE_DIR       ?= build/views-1.0
+VIEWS_BASE_TOP       ?= build/vigor
+VIEWS_BASE_SIGNOFF   ?= signoff/vigor.toml
+VIEWS_TIME_TOLERANCE ?= 0.010
+VIEWS_CAP_TOLERANCE  ?= 0.008
+VIEWS_COMPARE         = $(VIEWS_PYTHON) scripts/compare_views.py --time-tolerance $(VIEWS_TIME_TOLERANCE) \
+                        --cap-tolerance $(VIEWS_CAP_TOLERANCE) --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CORNERS)"
+
+views-compare: views
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_BASE_DIR) VIEWS_TOP=$(VIEWS_BASE_TOP) \
+	    VIEWS_TOP_SIGNOFF=$(VIEWS_BASE_SIGNOFF)
+	$(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_BASE_DIR) $(VIEWS_DIR) > $(VIEWS_DIR)/compare.log 2>&1; \
+	    status=$$?; cat $(VIEWS_DIR)/compare.log; exit $$status
+
+# ================================================================
 # Bad views
 # ================================================================
-# Each read-back must reject a view with one known fault.
-VIEWS_FAULTS := $(VIEWS_DIR)/faults
+# Each read-back and the comparison must reject a view with one known
+# fault.
+VIEWS_FAULTS   := $(VIEWS_DIR)/faults
+VIEWS_COMPARED := $(foreach level,$(VIEWS_LEVELS),$(level)/$(level).lef \
+                  $(foreach mode,$(VIEWS_MODES),$(level)/$(level).$(mode).sdc \
+                  $(foreach corner,$(VIEWS_CORNERS),$(level)/$(level)_$(mode)_$(corner).lib)))
 
-views-check-faults: $(VL)/vigor_lane.func.sdc $(VL)/vigor_lane.v $(VL)/vigor_lane.spef $(VT)/vigor.lef $(VT)/vigor.gds \
-                    $(VT)/vigor.v $(VT)/vigor_func_slow.lib $(VL)/vigor_lane_func_slow.lib
+views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
+	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)
 	sed -f tests/cases/views/bad_sdc.sed $(VL)/vigor_lane.func.sdc > $(VIEWS_FAULTS)/vigor_lane.func.sdc
 	sed -f tests/cases/views/bad_lef.sed $(VT)/vigor.lef > $(VIEWS_FAULTS)/vigor.lef
 	! cmp -s $(VL)/vigor_lane.func.sdc $(VIEWS_FAULTS)/vigor_lane.func.sdc
 	! cmp -s $(VT)/vigor.lef $(VIEWS_FAULTS)/vigor.lef
-	if LEVEL=vigor_lane MODE=func CORNER=slow NETLIST=$(VL)/vigor_lane.v SPEF=$(VL)/vigor_lane.spef \
+	if LEVEL=vigor_lane MODE=func CORNER=slow NETLIST=$(VL)/vigor_lane.v SPEF=$(VL)/vigor_lane_slow.spef \
 	        SDC=$(VIEWS_FAULTS)/vigor_lane.func.sdc LANE_LIBS=$(VL) PROBES= \
 	        $(VIEWS_PIN) $(VIEWS_TIMER) scripts/check_views.tcl > $(VIEWS_FAULTS)/timing.log 2>&1; then \
 	    echo "timer check passed an SDC with a misspelt port"; exit 1; fi
@@ -195,6 +339,24 @@ views-check-faults: $(VL)/vigor_lane.func.sdc $(VL)/vigor_lane.v $(VL)/vigor_lan
 	        > $(VIEWS_FAULTS)/stream.log 2>&1; then \
 	    echo "stream check passed an abstract without gyro_ready"; exit 1; fi
 	grep "label gyro_ready in the stream is no pin" $(VIEWS_FAULTS)/stream.log
+# The comparison, on a copy of these views with one pin moved, one
+# setup arc late and one SDC line changed
+	mkdir -p $(VIEWS_FAULTS)/compare/vigor $(VIEWS_FAULTS)/compare/vigor_lane
+	for view in $(VIEWS_COMPARED); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_FAULTS)/compare/$$view; done
+	rm $(VIEWS_FAULTS)/compare/vigor/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib \
+	    $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
+	awk -f tests/cases/views/moved_pin.awk $(VT)/vigor.lef > $(VIEWS_FAULTS)/compare/vigor/vigor.lef
+	awk -f tests/cases/views/late_setup.awk $(VT)/vigor_func_slow.lib > $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
+	cp $(VIEWS_FAULTS)/vigor_lane.func.sdc $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
+	! cmp -s $(VT)/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor.lef
+	! cmp -s $(VT)/vigor_func_slow.lib $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
+	if $(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_DIR) $(VIEWS_FAULTS)/compare > $(VIEWS_FAULTS)/compare.log 2>&1; then \
+	    echo "comparison passed a moved pin, a late arc and a changed SDC line"; exit 1; fi
+	grep "^FAIL  vigor.lef: pin gyro_ready has other shapes" $(VIEWS_FAULTS)/compare.log
+	grep "^FAIL  vigor.lef: south edge order differs" $(VIEWS_FAULTS)/compare.log
+	grep "^FAIL  vigor_func_slow.lib: gyro_data\[0\] setup_rising from core_clk .* over the tolerance" \
+	    $(VIEWS_FAULTS)/compare.log
+	grep "^FAIL  vigor_lane.func.sdc: line .* differs" $(VIEWS_FAULTS)/compare.log
 	@echo "views-check-faults: every bad view rejected"
 
-.PHONY: views views-check views-check-faults
+.PHONY: views views-check views-check-faults views-compare
