@@ -104,7 +104,8 @@ routed: lane top eco
 # Whole runs keep sign-off's own folders, where the top's level check
 # finds the partition's verdict.
 signoff: lane top eco lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
-         equiv equiv-eco floorplan-check power-sources netlist-run views-check views-compare
+         equiv equiv-eco floorplan-check power-sources netlist-run views-check
+	$(call listed,views-compare)
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor_eco.toml
 

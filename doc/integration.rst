@@ -413,32 +413,31 @@ a clock pin is the worst path between the block's own registers, which the
 ECO may change, so it is held to the clock's period instead. Release 1.1's
 tables are read at release 1.0's breakpoints where the two differ.
 
-The comparison of run 18 failed, with the results in the following table.
+The comparison of run 18, on the final ECO, failed, with the results in the
+following table.
 
 =========================  ===========================================  ===============================
 Views                      Result                                       Largest difference
 =========================  ===========================================  ===============================
 LEF, both levels           identical, antenna figures included          none
-Top Liberty, slow          pins and arcs identical; 77 values (func)    67.5 ps, clock to
-                           and 79 (shift) over 10 ps, on 23 ports       ``image_data[45]``, later
-Top Liberty, typ           32 values over 10 ps in each mode            37.2 ps, ``image_data[45]``
-Top Liberty, fast          14 values over 10 ps in each mode            22.4 ps, ``image_data[44]``
-Top Liberty, capacitance   within 8 fF                                  6.1 fF on ``scan_en``
-Top SDC, both modes        one line differs: the register named as      mean arrivals 2 ps (core_clk)
-                           ``core_clk_reference``                       and 3 ps (reg_clk) later
+Top Liberty, slow          pins and arcs identical; values over 10 ps   16.2 ps, clock to
+                           on 9 ports, in both modes                    ``image_data[10]``
+Top Liberty, typ           values over 10 ps on a few of those ports    14.8 ps, ``image_data[1]``
+Top Liberty, fast          values over 10 ps on a few of those ports    18.0 ps, ``image_data[33]``
+Top SDC, both modes        one line differs: the register named as      mean arrivals within 3 ps
+                           ``core_clk_reference``
 Partition, every view      identical                                    none
 =========================  ===========================================  ===============================
 
-The ports over the tolerance at slow are ``image_valid``, 16 bits of
-``image_data``, ``gyro_data[2]``, ``gyro_data[7]``, ``reg_rdata[15]``,
-``core_rst_n``, ``scan_in[9]`` and ``scan_out[1]``, so the ECO's repair and
-rerouting reached the readout's output paths and a few others. The minimum
-periods did not change by more than 0.2 ps. The hand-off SDC and netlist
-still meet every port budget at both corners (section 8), but a chip
-analysis on release 1.0's timing views is not valid for release 1.1 at these
-ports. The register nearest the mean ``core_clk`` arrival is now
-``u_pose.snap_gain_rot[6]`` in place of ``u_bank14.return_out[21]``, because
-the mean moved by 2 ps in the ECO.
+The ports over the tolerance are seven bits of ``image_data`` and
+``gyro_data[2]`` and ``gyro_data[7]``, whose port registers sit on
+``core_clk`` leaves that the ECO's new flip-flops joined or whose nets the
+router changed. The pins, the abstract and the port budgets are unchanged,
+and the hand-off SDC and netlist of release 1.1 meet every port budget at
+both corners (section 8), but a chip analysis on release 1.0's timing views
+is up to 18 ps off for release 1.1 at these ports, so release 1.1's views
+must be used. The miss is listed in ``signoff/pending`` under
+``views-compare``.
 
 11. Estimates and limits of the views
 =====================================

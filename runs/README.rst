@@ -13,7 +13,8 @@ unless noted. ``signoff.csv`` holds the figures that the last recorded
 sign-off run gave, for sign-off's own record check. Runs 11 to 16 are of the
 layouts of release 1.0, commit e00d4e2, whose rebuild on a clean clone in
 run 16 gave the same DEF files byte for byte. Row 16 gives the worst setup
-and hold slack of the two levels.
+and hold slack of the two levels. Run 17 is release 1.1, the ECO on release
+1.0's routed top.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -35,4 +36,6 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 14    both         hand-off views, read back   +0.544     0       +0.048   --         --     --           14_views
 15    both         netlist run, 12 frames      --         --      --       --         --     --           15_netlist_run
 16    both         release 1.0, clean clone    +0.541     0       +0.042   0          0      7.31 (die)   16_release
+17    vigor        release 1.1 ECO, PASS       +0.541     0       +0.061   0          0      7.31 (die)   17_eco
+18    both         views from sign-off RC      +0.541     0       +0.042   --         --     --           18_views_1.1
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
