@@ -124,3 +124,23 @@ run is in section 5.
 
 The picture of the changed area is made by ``flow/vigor/eco_picture.tcl``
 from the start and the ECO's DEF.
+
+5. Sign-off
+===========
+
+``signoff run signoff/vigor_eco.toml --record`` on the ECO's files took
+13 min 4 s on the 15 cores of the machine that ran it, wrote the ECO's row
+of ``runs/signoff.csv`` and passed every other check::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 111 changes
+            note: clock_tree: frozen.except allows 22 changes
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS vigor_eco: 31 passed; not applicable: rebuilt, faults, record
+
+A run before it had failed only on that missing row. The partition's own run
+(14 min on three cores) gave SIGNOFF PASS, and release 1.0's top
+configuration, run on release 1.0's files, still gave SIGNOFF PASS
+(31 checks). The kit's extra DRC rules were not run on the ECO's GDS, and no
+clean-clone ``make signoff`` of release 1.1 was run.
