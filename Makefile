@@ -53,13 +53,14 @@ TOP_PLACED_DEF ?= build/vigor/2_place.def
 
 $(LANE_DIR)/2_place.def: $(LANE_DIR)/2_place.odb
 
-# Sources alone: the locked limits, the design files and every bench run
-bench:
+# Sources alone: the locked limits, the design files and every bench run,
+# release 1.1's from the patched copy
+bench: eco-sources
 	$(SIGNOFF) run signoff/vigor.toml --only lock,design,bench --out $(OUT)/vigor-bench
 	$(SIGNOFF) run signoff/vigor_lane.toml --only lock,design,bench --out $(OUT)/vigor_lane-bench
 	$(SIGNOFF) run signoff/vigor_eco.toml --only lock,design,bench --out $(OUT)/vigor_eco-bench
 
-mutants:
+mutants: eco-sources
 	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage --out $(OUT)/vigor-mutants
 	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage --out $(OUT)/vigor_lane-mutants
 	$(SIGNOFF) run signoff/vigor_eco_mutants.toml --only mutants --out $(OUT)/vigor_eco-mutants
