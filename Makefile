@@ -128,7 +128,15 @@ doc/images/$(1).png: build/$(1)/$(1).def flow/lib/picture.tcl
 endef
 $(foreach level,vigor_lane vigor,$(eval $(call picture_rule,$(level))))
 
-pictures: doc/images/vigor_lane.png doc/images/vigor.png
+# The ECO's changed area, new cells highlighted, for its run record
+runs/images/vigor_eco_area.png: build/vigor/vigor.def build/vigor_eco/vigor.def flow/vigor/eco_picture.tcl
+	mkdir -p $(@D)
+	START=build/vigor/vigor.def DEF=build/vigor_eco/vigor.def PNG=build/vigor_eco/eco_area.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_settings -gui -exit flow/vigor/eco_picture.tcl > build/vigor_eco/picture.log 2>&1
+	grep "^ECO PICTURE " build/vigor_eco/picture.log
+	convert build/vigor_eco/eco_area.png -colors 64 $@
+
+pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_eco_area.png
 
 # ==================================================================
 # Continuous integration

@@ -122,8 +122,15 @@ and 5 frames matched, the gyro run 16 s) and equivalence of the ECO netlist
 with the patched RTL (EQUIVALENT, exit 0). The result of the whole sign-off
 run is in section 5.
 
-The picture of the changed area is made by ``flow/vigor/eco_picture.tcl``
-from the start and the ECO's DEF.
+The following picture shows the changed area, the middle 80% of the new
+cells in each axis (1297 to 1819 um across, 691 to 818 um up), with the 234
+new cells highlighted over release 1.0's cells, routing and supplies hidden.
+``make runs/images/vigor_eco_area.png`` makes it from the start and the
+ECO's DEF with ``flow/vigor/eco_picture.tcl``. The partitions' north edges
+run along the bottom. The 24 buffers that drive the new logic's far loads
+lie outside it, by the ports and the partitions.
+
+.. image:: images/vigor_eco_area.png
 
 5. Sign-off
 ===========

@@ -2,8 +2,8 @@
 # eco_picture.tcl  Picture of the ECO's changed area
 # ------------------------------------------------------------------
 
-# START and DEF name the start and the ECO's final DEF, PNG the picture;
-# run in openroad.
+# START and DEF name the start and the ECO's final DEF, PNG the picture.
+# Highlighting needs openroad's GUI mode (-gui, offscreen is enough).
 source flow/vigor/setup.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -36,7 +36,7 @@ set block [ord::get_db_block]
 set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_cells $name] || [string match "FILLER*" $name]} {
+    if {[dict exists $start_cells $name] || [string match "*FILLER*" $name]} {
         continue
     }
     lappend new_cells $inst
@@ -46,17 +46,23 @@ if {[llength $new_cells] == 0} {
     exit 1
 }
 
-set x_min 1e12
-set y_min 1e12
-set x_max -1e12
-set y_max -1e12
+# The picture frames the middle 80% of the new cells in each axis, since
+# a few buffers sit at the far ports and would shrink the cells to dots.
+set xs {}
+set ys {}
 foreach inst $new_cells {
     set box [$inst getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
 }
+set xs    [lsort -integer $xs]
+set ys    [lsort -integer $ys]
+set low   [expr {[llength $xs] / 10}]
+set high  [expr {[llength $xs] - 1 - $low}]
+set x_min [lindex $xs $low]
+set x_max [lindex $xs $high]
+set y_min [lindex $ys $low]
+set y_max [lindex $ys $high]
 set units  [$block getDbUnitsPerMicron]
 set margin [expr {20 * $units}]
 set area   [list [expr {($x_min - $margin) / double($units)}] [expr {($y_min - $margin) / double($units)}] \
@@ -74,16 +80,10 @@ foreach net [$block getNets] {
         }
     }
 }
-# The new cells are highlighted in batches of exact-name patterns.
-set patterns {}
+# The new cells are highlighted one by one, by exact name.
 foreach inst $new_cells {
-    lappend patterns "^[regsub -all {[][\\.()*+?^$|{}]} [$inst getName] {\\&}]\$"
-    if {[llength $patterns] == 50} {
-        select -type Inst -name [join $patterns |] -highlight 1
-        set patterns {}
-    }
+    select -type Inst -name [$inst getName] -highlight 0
 }
-if {[llength $patterns] > 0} {
-    select -type Inst -name [join $patterns |] -highlight 1
-}
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
 save_image -area $area -width 1000 $::env(PNG)
