@@ -127,8 +127,9 @@ cells in each axis (1297 to 1819 um across, 691 to 818 um up), with the 234
 new cells highlighted over release 1.0's cells, routing and supplies hidden.
 ``make runs/images/vigor_eco_area.png`` makes it from the start and the
 ECO's DEF with ``flow/vigor/eco_picture.tcl``. The partitions' north edges
-run along the bottom. The 24 buffers that drive the new logic's far loads
-lie outside it, by the ports and the partitions.
+run along the bottom. Most of the 24 ``eco_far`` buffers lie outside the
+frame, up to 1,000 um away (near x = 410 and 2,420 um at the partitions'
+north edges, at the south edge, and near the north edge).
 
 .. image:: images/vigor_eco_area.png
 
