@@ -34,3 +34,21 @@ later. The check therefore fails, and the miss is listed in
 ``signoff/pending``. The integration notes, section 10, give the tolerances
 and what the difference means for the chip. The views took 6 min 24 s with
 the comparison, on three cores of the machine that ran them.
+
+The cause was read from the two releases' fast-corner extractions. The
+cells and wires on the path to ``image_data[33]`` (its register, the two
+buffers, the port buffer and the whole ``core_clk`` branch above them) are
+the same in both DEFs. Only the capacitance of the port buffer's input net
+changed, from 174.0 to 188.5 fF, because the new net ``eco_far_1_net`` runs
+beside it through the bus corridor with 16.7 fF of coupling. That net
+carries an address decode of the register bridge, by the south edge, up to
+the new register's clear logic in the middle of the die. The other eight
+ports move for the same kind of reason: couplings of 2 to 7 fF to other new
+nets (``eco_far_2_net``, ``eco_far_15_net``, ``eco_far_23_net``, two new
+gate outputs and three new registers' outputs) and to release nets that
+the router moved aside. A new net that crosses the corridor can therefore
+not leave the port views exactly as they were. A non-default rule with
+double spacing on the ECO's long nets, or release wiring held as special
+nets, would reduce these couplings. Neither was tried, and the miss stays
+listed.
+
