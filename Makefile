@@ -95,9 +95,15 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lan
 # and slack, whose failures must be listed in signoff/pending
 ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
 
-routed: lane top eco
+routed: routed-lane routed-top routed-eco
+
+routed-lane: lane
 	$(SIGNOFF) run signoff/vigor_lane.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor_lane-routed
+
+routed-top: top
 	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
+
+routed-eco: eco
 	$(SIGNOFF) run signoff/vigor_eco.toml --only $(ROUTED_CHECKS),frozen --out $(OUT)/vigor_eco-routed
 
 # Release 1.0's two levels from RTL, then the ECO of release 1.1, and
@@ -152,13 +158,21 @@ tools-check:
 listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-ci: bench mutants lane top eco early routed floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults \
-    top-scan top-scan-faults reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-eco equiv-faults \
-    power-sources power-sources-faults netlist-run netlist-run-faults
+# The bench and mutant runs go beside the flow, and the three routed
+# layouts are judged side by side; the checks after them run in turn.
+CI_CHECKS := floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults top-scan top-scan-faults \
+             reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-eco equiv-faults \
+             power-sources power-sources-faults netlist-run netlist-run-faults
+
+ci:
+	$(MAKE) --no-print-directory -j3 bench mutants lane top eco
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory -j3 routed
+	$(MAKE) --no-print-directory $(CI_CHECKS)
 	$(call listed,lane-check)
 	$(call listed,reset-xcheck-netlist)
 	$(call listed,reset-domains)
 	$(call listed,clock-check)
 	$(call listed,flat-timing)
 
-.PHONY: routed pictures all bench mutants early floorplan-check signoff tools-check ci FORCE
+.PHONY: routed routed-lane routed-top routed-eco pictures all bench mutants early floorplan-check signoff tools-check ci FORCE
