@@ -96,7 +96,7 @@ setup WNS, TNS             +0.541 ns, 0    +0.541 ns, 0    --
 hold WNS                   +0.061 ns       +0.061 ns       --
 shift setup, hold          +3.441, +0.061  +3.436, +0.061  --
 router and DRC markers     0               0               --
-IR drop, VDD and VSS       0.27%, 0.26%    see section 4   2.0%
+IR drop, VDD and VSS       0.27%, 0.26%    0.27%, 0.26%    2.0%
 flat setup, hold           +0.544, +0.048  +0.544, +0.048  --
 =========================  ==============  ==============  =========
 
