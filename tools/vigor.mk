@@ -30,11 +30,11 @@ LANE_VIEWS  := build/vigor_lane/vigor_lane.lef build/vigor_lane/vigor_lane_slow.
 # ================================================================
 # Synthesis
 # ================================================================
-$(TOP_DIR)/synth/sources.f: $(TOP_DESIGN)
+$(TOP_DIR)/synth/sources.f: $(call content,top-design,$(TOP_DESIGN))
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $@
 
-$(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/sources.f $(TOP_RTL) constraints/vigor.func.sdc tools/synth.tcl \
+$(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/sources.f $(call content,top-synth,$(TOP_RTL) constraints/vigor.func.sdc tools/synth.tcl) \
                           build/vigor_lane/vigor_lane_slow.lib
 	$(TOP_PIN) $(SYNTH) tools/synth.tcl vigor $< constraints/vigor.func.sdc $(TOP_DIR)/synth $(TOP_THREADS) $(TOP_MACRO) \
 	    build/vigor_lane/vigor_lane_slow.lib > $(TOP_DIR)/synth/synth.log 2>&1 \
@@ -43,7 +43,7 @@ $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/sources.f $(TOP_RTL) constraints/vigo
 # ================================================================
 # Layout
 # ================================================================
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/synth.v $(TOP_FLOW) $(LANE_VIEWS)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/synth.v $(call content,top-flow,$(TOP_FLOW)) $(LANE_VIEWS)
 	$(call TOP_STAGE,floorplan)
 
 $(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb
@@ -61,7 +61,7 @@ $(TOP_DIR)/4_route.odb: $(TOP_DIR)/3_shift.odb
 $(TOP_DIR)/5_final.odb $(TOP_DIR)/vigor.def $(TOP_DIR)/vigor.v $(TOP_DIR)/vigor.spef &: $(TOP_DIR)/4_route.odb
 	$(call TOP_STAGE,finish)
 
-$(TOP_DIR)/vigor.gds: $(TOP_DIR)/vigor.def flow/lib/stream_gds.py build/vigor_lane/vigor_lane.gds
+$(TOP_DIR)/vigor.gds: $(TOP_DIR)/vigor.def $(call content,top-stream,flow/lib/stream_gds.py) build/vigor_lane/vigor_lane.gds
 	$(TOP_PIN) $(STREAM) -b -r flow/lib/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=vigor \
 	    -rd lefs="$(TOP_CELLS)/lef/sg13g2_tech.lef $(TOP_CELLS)/lef/sg13g2_stdcell.lef $(TOP_SRAM)/lef/$(TOP_MACRO).lef build/vigor_lane/vigor_lane.lef" \
 	    -rd layouts="$(TOP_CELLS)/gds/sg13g2_stdcell.gds $(TOP_SRAM)/gds/$(TOP_MACRO).gds build/vigor_lane/vigor_lane.gds"

@@ -60,7 +60,7 @@ $(LANE_DIR)/vigor_lane_%.lib: $(LANE_DIR)/5_final.odb
 
 $(LANE_DIR)/vigor_lane.lef: $(LANE_DIR)/vigor_lane_slow.lib
 
-$(LANE_DIR)/vigor_lane.gds: $(LANE_DIR)/vigor_lane.def flow/lib/stream_gds.py
+$(LANE_DIR)/vigor_lane.gds: $(LANE_DIR)/vigor_lane.def $(call content,lane-stream,flow/lib/stream_gds.py)
 	$(STREAM) -b -r flow/lib/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=vigor_lane \
 	    -rd lefs="$(LANE_CELLS)/lef/sg13g2_tech.lef $(LANE_CELLS)/lef/sg13g2_stdcell.lef $(LANE_SRAM)/lef/$(LANE_MACRO).lef" \
 	    -rd layouts="$(LANE_CELLS)/gds/sg13g2_stdcell.gds $(LANE_SRAM)/gds/$(LANE_MACRO).gds"
