@@ -160,15 +160,14 @@ listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending
 
 # The bench and mutant runs go beside the flow, and the three routed
 # layouts are judged side by side; the checks after them run in turn.
-# The ECO starts only once release 1.0's top is built, since its targets
-# never build release 1.0 themselves.
+# Within the flow the ECO starts only once release 1.0's top is built,
+# since its targets never build release 1.0 themselves.
 CI_CHECKS := floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults top-scan top-scan-faults \
              reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-eco equiv-faults \
              power-sources power-sources-faults netlist-run netlist-run-faults
 
 ci:
-	$(MAKE) --no-print-directory -j3 bench mutants lane top
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j3 bench mutants ci-flow
 	$(MAKE) --no-print-directory -j3 early routed
 	$(MAKE) --no-print-directory $(CI_CHECKS)
 	$(call listed,lane-check)
@@ -177,4 +176,8 @@ ci:
 	$(call listed,clock-check)
 	$(call listed,flat-timing)
 
-.PHONY: routed routed-lane routed-top routed-eco pictures all bench mutants early floorplan-check signoff tools-check ci FORCE
+ci-flow: eco-sources
+	$(MAKE) --no-print-directory lane top
+	$(MAKE) --no-print-directory eco
+
+.PHONY: routed routed-lane routed-top routed-eco pictures all bench mutants early floorplan-check signoff tools-check ci ci-flow FORCE
