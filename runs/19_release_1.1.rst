@@ -37,22 +37,22 @@ as listed in the following table, except the comparison of the two
 releases' timing views, which failed with the same 403 findings as in run
 18 and stays listed in ``signoff/pending``.
 
-==================================  =============================================
-Own check                           Result on the clean clone
-==================================  =============================================
-Flat timing, both modes and corners  FLAT TIMING PASS in all four runs
-Clocks                              CLOCK CHECK PASS (slow)
-Gray pointers (partition)           worst spread 0.359 ns, longest 1.625 ns
-Floorplan                           PASS for both levels and the final top
-Scan shift, all ten chains          PASS (10 chains)
-Reset domains                       PASS
-Four-state reset, RTL and netlists  PASS in all eight runs
-Equivalence, both levels and ECO    EQUIVALENT (exit 0) in all three
-Supply feed points                  MATCH
-Netlist run                         4, 4, 4 and 5 frames matched
-Views read back                     VIEWS CHECK PASS for 8 views
-Views compared with release 1.0     FAIL, 403 findings (listed)
-==================================  =============================================
+====================================  =============================================
+Own check                             Result on the clean clone
+====================================  =============================================
+Flat timing, both modes and corners   FLAT TIMING PASS in all four runs
+Clocks                                CLOCK CHECK PASS (slow)
+Gray pointers (partition)             worst spread 0.359 ns, longest 1.625 ns
+Floorplan                             PASS for both levels and the final top
+Scan shift, all ten chains            PASS (10 chains)
+Reset domains                         PASS
+Four-state reset, RTL and netlists    PASS in all eight runs
+Equivalence, both levels and ECO      EQUIVALENT (exit 0) in all three
+Supply feed points                    MATCH
+Netlist run                           4, 4, 4 and 5 frames matched
+Views read back                       VIEWS CHECK PASS for 8 views
+Views compared with release 1.0       FAIL, 403 findings (listed)
+====================================  =============================================
 
 2. Continuous integration
 =========================
@@ -71,9 +71,26 @@ judges the early and routed layouts side by side. A first try that started
 the ECO with the flow failed at once, because the ECO's synthesis read the
 partition's timing view before the partition had written it; the ECO's
 targets never build release 1.0 themselves, so the ECO now follows in its
-own step.
+own step, run one after the other inside a target beside the bench and
+mutant runs.
 
-CI_RESULT
+With that, ``.ci/run`` on a clean clone of commit 6e7703d, with an empty
+``HOME`` and nothing else running, passed in 26 min 42 s on the 15 cores of
+the machine that ran it. The following table gives its parts.
+
+====================================================  ============  ======
+Part                                                  Time          Result
+====================================================  ============  ======
+bench and mutants of three configurations, beside     8 min 14 s    pass
+release 1.0's flow and the ECO to GDS
+early sign-off of each layout, and the routed         6 min 5 s     pass
+checks of the three levels side by side
+own checks and their bad inputs, in turn              12 min 23 s   pass
+====================================================  ============  ======
+
+The three DEF files came out identical to those of section 1. The own checks
+now take the longest part; they run in turn because most of them are pinned
+to the same three cores.
 
 3. Extra rules and antennas on the ECO's GDS
 ============================================
