@@ -107,4 +107,16 @@ protection diodes left out of the count, ran on the same merged GDS in
 957 s and wrote a report with no marker in any of its 32 rules. The
 configuration copy, the deck copy and their reports were not committed.
 
-RELEASE_RESULT
+4. Release bars
+===============
+
+``signoff run --release`` ran on the working tree's builds, whose DEF files
+are those of section 1, first for the partition and then for the ECO top, in
+3 min 30 s and 15 min on the 15 cores of the machine that ran them. Both
+passed, with the lock compared::
+
+    SIGNOFF PASS vigor_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 276 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vigor_eco: 32 passed; not applicable: rebuilt, faults
