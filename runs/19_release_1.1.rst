@@ -88,7 +88,10 @@ checks of the three levels side by side
 own checks and their bad inputs, in turn              12 min 23 s   pass
 ====================================================  ============  ======
 
-The three DEF files came out identical to those of section 1. The own checks
+That commit also makes the top's synthesis, floorplan and GDS stream, and
+the partition's stream, depend on the content of their sources rather than
+on their dates, as the partition's other stages already did. The three DEF
+files came out identical to those of section 1. The own checks
 now take the longest part; they run in turn because most of them are pinned
 to the same three cores.
 
