@@ -404,9 +404,10 @@ The tolerance follows from what the ECO can change at a port. It adds 22
 flops on ``core_clk`` leaves, in the register file and the deskew, and
 reroutes the nets around its new cells. One flop with about 30 um of wire
 adds some 8 fF to a leaf net, which a ``sg13g2_buf_4``, the tree's usual leaf
-driver, turns into about 10 ps at slow. The tolerance of 10 ps therefore admits one such sink on the leaf of
-a port register, or a short detour of a port net, and an arc that moves
-further shows a port path that the ECO has reached. A pin capacitance moves
+driver, turns into about 10 ps at slow. The tolerance of 10 ps therefore
+admits one such sink on the leaf of a port register, or a short detour of a
+port net, and an arc that moves further shows a port path that the ECO has
+reached, by its cells, its wires or their neighbours. A pin capacitance moves
 the chip's input delay through the stated driver (``sg13g2_buf_4``, about
 1.3 ps per fF at slow), so 8 fF matches the same 10 ps. The minimum period of
 a clock pin is the worst path between the block's own registers, which the
@@ -430,9 +431,13 @@ Partition, every view      identical                                    none
 =========================  ===========================================  ===============================
 
 The ports over the tolerance are seven bits of ``image_data`` and
-``gyro_data[2]`` and ``gyro_data[7]``, whose port registers sit on
-``core_clk`` leaves that the ECO's new flip-flops joined or whose nets the
-router changed. The pins, the abstract and the port budgets are unchanged,
+``gyro_data[2]`` and ``gyro_data[7]``. Their cells and wires are release
+1.0's. For ``image_data[33]`` this holds for the port register, the buffers
+after it and the whole ``core_clk`` branch above it, and only the coupling
+of the port buffer's input net changed (174.0 to 188.5 fF at fast), because
+a new net of the ECO now runs beside it through the bus corridor. The other
+ports gained 2 to 7 fF of coupling to new nets and to release nets that the
+router moved aside. The pins, the abstract and the port budgets are unchanged,
 and the hand-off SDC and netlist of release 1.1 meet every port budget at
 both corners (section 8), but a chip analysis on release 1.0's timing views
 is up to 18 ps off for release 1.1 at these ports, so release 1.1's views
