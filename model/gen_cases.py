@@ -13,12 +13,12 @@ import vigor_model as model
 from vigor_model import (CTRL, FRAMES, STATUS, GAIN_ROT, GAIN_TX, GAIN_TY, THETA_OFFSET,
                          TX_OFFSET, TY_OFFSET, POSE_ANGLE, POSE_TX, POSE_TY, FRAME_COUNT,
                          IMAGES, FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD,
-                         TAPS_OFF, LANE0_ERRORS, ID, CTRL_ENABLE, CTRL_GYRO_EN,
+                         TAPS_OFF, DROP_CAUSES, LANE0_ERRORS, ID, CTRL_ENABLE, CTRL_GYRO_EN,
                          CTRL_READOUT, CTRL_RESTART, STATUS_CLEARING, STATUS_POSE_VALID,
                          STATUS_PENDING, STATUS_LANE_OPEN, WIDTH, HEIGHT, LANES,
                          FAULT_CORRUPT_SOF, FAULT_FALSE_SOF, FAULT_BAD_CRC, FAULT_SILENT,
                          FAULT_LANE_RESET, FAULT_EARLY_END, FAULT_SYMBOL, FAULT_BURST,
-                         PIXEL_MAX, Outcome)
+                         PIXEL_MAX, ALL_LANES, Outcome)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -92,8 +92,9 @@ class Case:
 
     # Lanes and timing
 
-    def timing(self, period=FRAME_PERIOD, backpressure=0):
-        self.stim.append(word(OP_TIMING, (backpressure << 16) | period))
+    def timing(self, period=FRAME_PERIOD, backpressure=0, stretch=0):
+        assert stretch < max(backpressure, 1)
+        self.stim.append(word(OP_TIMING, (stretch << 24) | (backpressure << 16) | period))
 
     def lane(self, lane, skew, ppm):
         self.stim.append(word(OP_LANE, (lane << 32) | ((ppm & 0xFFFF) << 16) | skew))
@@ -114,11 +115,11 @@ class Case:
             self.check(LANE0_ERRORS + lane, mask)
 
     def check_counters(self):
-        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF):
+        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF, DROP_CAUSES):
             self.check(address)
 
     def clear_counters(self):
-        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF):
+        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF, DROP_CAUSES):
             self.write(address, 0)
 
     def check_pose(self):
@@ -137,7 +138,7 @@ class Case:
             self.frames.append(list(rows))
         return self.frame_index[key]
 
-    def frame(self, rows, fault=0, lane=0, row=0, outcome=None, modeled=True):
+    def frame(self, rows, fault=0, lane=0, row=0, outcome=None, modeled=True, clearing=False):
         if outcome is None:
             outcome = model.frame_outcome(fault, lane, row)
         rows = list(rows)
@@ -152,7 +153,7 @@ class Case:
         if not modeled:
             self.outcomes["lost"] += 1
             return
-        result = self.model.frame(rows, outcome)
+        result = self.model.frame(rows, outcome, clearing=clearing)
         self.outcomes[result] += 1
         self.outcomes["dropped"] += outcome.extra_drops
 
@@ -230,8 +231,8 @@ class Case:
     # Common start
 
     def setup(self, lanes, ctrl=CTRL_ENABLE, frames=0, theta=0, tx=0, ty=0,
-              gains=(0, 0, 0), backpressure=0):
-        self.timing(FRAME_PERIOD, backpressure)
+              gains=(0, 0, 0), backpressure=0, stretch=0):
+        self.timing(FRAME_PERIOD, backpressure, stretch)
         for lane, (skew, ppm) in enumerate(lanes):
             self.lane(lane, skew, ppm)
         self.check(ID)
@@ -715,7 +716,7 @@ def sof():
 
     # Lane 3 held in reset while its SOF passes
     case.drain()
-    case.frame(sparse(), outcome=Outcome.dropped())
+    case.frame(sparse(), outcome=Outcome.dropped(ALL_LANES & ~(1 << 3)))
     case.reset(lane_reset_mask(3), 6000)
     case.frame(sparse())
     case.drain()
@@ -1010,6 +1011,139 @@ def lanes():
     return case
 
 
+def drops():
+    # Each cause of a dropped frame alone and in pairs, on sparse frames whose
+    # photons would show in a later image if a dropped frame were integrated
+    case = Case("drops", 1111)
+    lanes = [(0, 0), (2, 100), (4, -100), (1, 0)]
+    case.setup(lanes, ctrl=CTRL_ENABLE | CTRL_GYRO_EN, tx=8)
+    case.check(DROP_CAUSES)
+
+    def sparse():
+        return random_frame(case.rng, 0.02)
+
+    def dropped(rows=None, **options):
+        case.frame(sparse() if rows is None else rows, **options)
+        case.drain()
+        case.check(DROP_CAUSES)
+        case.check(FRAMES_DROPPED)
+
+    # One lane eighteen rows late: the other lanes' window ends first, then the
+    # late lane opens one of its own, which also ends alone. The read falls
+    # about 2,100 ns after the FRAME command, between the ends of the two
+    # windows near 1,200 ns and 4,400 ns.
+    def late_lane(late, **options):
+        case.lane(late, 18 * ROW_SYMBOLS, lanes[late][1])
+        case.frame(sparse(), outcome=Outcome.dropped(ALL_LANES & ~(1 << late)), **options)
+        case.wait(250)
+        case.check(DROP_CAUSES)
+        case.model.window_drop(1 << late)
+        case.outcomes["dropped"] += 1
+        case.drain()
+        case.check(DROP_CAUSES)
+        case.lane(late, *lanes[late])
+
+    # No sample yet with GYRO_EN set, then ENABLE clear as well
+    dropped()
+    case.write(DROP_CAUSES, 0xFFFF)
+    case.check(DROP_CAUSES)
+    case.write(CTRL, CTRL_GYRO_EN)
+    dropped()
+
+    # A frame that starts sets nothing
+    case.write(DROP_CAUSES, 0)
+    case.gyro(1000, 0, 0, 0)
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
+    case.frame(sparse())
+    case.drain()
+    case.check_counters()
+
+    # ENABLE clear alone
+    case.write(CTRL, CTRL_GYRO_EN)
+    dropped()
+
+    # Readout running, alone and then with ENABLE clear. The second frame
+    # arrives some 26 us into a readout of about 64 us.
+    case.write(DROP_CAUSES, 0x0055)
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
+    case.readout_command()
+    dropped()
+    case.write(DROP_CAUSES, 0)
+    case.write(CTRL, CTRL_GYRO_EN)
+    dropped()
+    case.image()
+
+    # Readout requested by FRAMES at the end of a frame with dense last rows,
+    # so that the next frame, sent right behind it, finds it pending or running
+    case.write(DROP_CAUSES, 0)
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
+    case.write(FRAMES, 1)
+    case.frame(profile_frame(case.rng, lambda row: 0.30 if row >= 96 else 0.02))
+    dropped()
+    case.image()
+    case.check_counters()
+    case.write(FRAMES, 0)
+
+    # A silent lane in turn: FIRST_SEEN follows the last window, and a drop of
+    # another cause keeps it
+    case.clear_counters()
+    for lane in (0, 2):
+        dropped(fault=FAULT_SILENT, lane=lane)
+    case.write(CTRL, CTRL_GYRO_EN)
+    dropped()
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
+    for lane in (1, 3):
+        dropped(fault=FAULT_SILENT, lane=lane)
+
+    # A late lane
+    case.write(DROP_CAUSES, 0)
+    late_lane(1)
+    case.check(FRAMES_DROPPED)
+
+    # A lane reset at row 2 or 3 empties a buffer whose first row the window
+    # has already seen, and the lane still counts in FIRST_SEEN. The two rows
+    # put the reset 23 cycles apart against the window's end.
+    for lane in range(LANES):
+        for row in (2, 3):
+            case.write(DROP_CAUSES, 0)
+            late_lane((lane + 2) % LANES, fault=FAULT_LANE_RESET, lane=lane, row=row)
+    case.check(FRAMES_DROPPED)
+    case.check_lane_errors()
+
+    # Register port reset alone keeps the causes, core reset alone clears them
+    case.reset(RESET_REG, REG_RESET_NS)
+    case.check(DROP_CAUSES)
+    case.check(CTRL)
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    case.check(DROP_CAUSES)
+
+    # Frames right after a core reset meet the bank clear, alone, with ENABLE
+    # clear and with no sample since the reset. The 512 cycles of the clear
+    # leave room for two register accesses before each frame.
+    case.write(CTRL, CTRL_ENABLE)
+    dropped(clearing=True)
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    dropped(clearing=True)
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
+    dropped(clearing=True)
+
+    # A clean image once the clear is over
+    case.wait(CLEAR_WAIT)
+    case.check(ID)
+    case.write(TX_OFFSET, 8)
+    case.gyro(2000, 0, 0, 0)
+    case.frame(random_frame(case.rng, 0.05))
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check(IMAGES)
+    case.check_lane_errors()
+    case.end()
+    return case
+
+
 # ------------------------------------------------------------------
 # Netlist runs
 # ------------------------------------------------------------------
@@ -1060,8 +1194,57 @@ def netlist_mixed():
                         ((0, 2, 0, 1), (2, 1, 0, 2), (1, 0, 2, 1), (2, 0, 1, 0)), 1103)
 
 
+def netlist_gyro():
+    # The pose follows gyro samples sent between frames and during them, the
+    # last before each frame with zero rates so that no extrapolation enters.
+    # The image port holds image_ready low in stretches of 23 cycles in 37. The
+    # first frame comes before any sample and is dropped for want of a pose.
+    ppm = (300, -300, -300, 300)
+    skews = ((1, 0, 2, 0), (0, 2, 1, 2), (2, 1, 0, 2), (0, 1, 2, 0))
+    case = Case(os.path.join("netlist", "gyro"), 1104)
+    case.setup([(0, offset) for offset in ppm], ctrl=CTRL_ENABLE | CTRL_GYRO_EN, frames=1,
+               theta=1500, tx=-12, ty=20, gains=(30000, 6000, -5000), backpressure=37, stretch=23)
+
+    case.frame(random_frame(case.rng, 0.15))
+    case.drain()
+    case.check_counters()
+    case.check(STATUS, STATUS_POSE_VALID)
+
+    timestamp = 3000
+    between = [(18000, 900, 400), (-7000, -700, 1200)]
+    during = [(12000, 300, -800), (-15000, 1000, 600)]
+    for index, rows in enumerate(skews):
+        assert sorted(set(rows)) == [0, 1, 2]
+        assert any(abs(rows[lane] - rows[lane + 1]) == 2 for lane in range(LANES - 1))
+        for rates in between:
+            case.gyro(timestamp, *rates)
+            timestamp += 5000 + 1500 * index
+        case.gyro(timestamp, 0, 0, 0)
+        timestamp += 500
+
+        for lane in range(LANES):
+            case.lane(lane, rows[lane] * ROW_SYMBOLS, ppm[lane])
+        case.frame(random_frame(case.rng, 0.15))
+        case.wait(400)
+        for rates in during:
+            case.gyro(timestamp, *rates)
+            timestamp += 7000
+        case.image()
+        case.check_counters()
+        case.check(FRAME_COUNT)
+        case.check(IMAGES)
+        case.check_pose()
+        case.check_lane_errors()
+
+        # Other rates for the next frame
+        between = [(-rate_z // 2, -rate_x, rate_y) for rate_z, rate_y, rate_x in between]
+
+    case.end()
+    return case
+
+
 CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes,
-                 netlist_fast, netlist_slow, netlist_mixed)
+                 drops, netlist_fast, netlist_slow, netlist_mixed, netlist_gyro)
 
 
 def main():

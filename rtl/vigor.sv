@@ -256,6 +256,8 @@ module vigor
   logic        count_dropped;
   logic        count_truncated;
   logic [2:0]  count_bad_rows;
+  logic [4:0]  drop_causes;
+  logic [3:0]  drop_first_seen;
   logic [5:0]  count_taps_off;
   logic        count_images;
   logic        clear_accumulators;
@@ -320,6 +322,8 @@ module vigor
     .count_truncated   (count_truncated),
     .count_bad_rows    (count_bad_rows),
     .count_taps_off    (count_taps_off),
+    .drop_causes       (drop_causes),
+    .drop_first_seen   (drop_first_seen),
     .lane_code_errors0 (lane_code_errors[0]),
     .lane_code_errors1 (lane_code_errors[1]),
     .lane_code_errors2 (lane_code_errors[2]),
@@ -376,12 +380,16 @@ module vigor
     .pose_valid      (pose_valid),
     .ctrl_enable     (ctrl_enable),
     .frame_block     (frame_block),
+    .readout_busy    (readout_pending | readout_active),
+    .clearing        (status_clearing),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
     .count_done      (count_done),
     .count_dropped   (count_dropped),
     .count_truncated (count_truncated),
     .count_bad_rows  (count_bad_rows),
+    .drop_causes     (drop_causes),
+    .drop_first_seen (drop_first_seen),
     .running         (running)
   );
 

@@ -20,6 +20,8 @@ module vigor_deskew (
 
   input  logic       ctrl_enable,
   input  logic       frame_block,
+  input  logic       readout_busy,
+  input  logic       clearing,
 
   output logic       frame_start,
   output logic       frame_end,
@@ -27,6 +29,8 @@ module vigor_deskew (
   output logic       count_dropped,
   output logic       count_truncated,
   output logic [2:0] count_bad_rows,
+  output logic [4:0] drop_causes,
+  output logic [3:0] drop_first_seen,
   output logic       running
 );
 
@@ -136,6 +140,22 @@ module vigor_deskew (
   assign partial        = |presents && !all_present;
   assign lanes_settled  = ~|(issued | quiet_1 | quiet_2);
 
+  // Drop causes, in the order of DROP_CAUSES
+  logic [4:0] blocked_causes;
+
+  assign blocked_causes = {1'b0, !pose_valid, clearing, readout_busy, !ctrl_enable};
+
+  // Partitions seen with a first row in the open window
+  logic [3:0] first_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_seen <= '0;
+    end else if (!running) begin
+      first_seen <= (window_open ? first_seen : 4'b0) | first_presents;
+    end
+  end
+
   logic [2:0] bad_count;
 
   always_comb begin
@@ -163,6 +183,8 @@ module vigor_deskew (
       count_dropped   <= 1'b0;
       count_truncated <= 1'b0;
       count_bad_rows  <= '0;
+      drop_causes     <= '0;
+      drop_first_seen <= '0;
     end else begin
       row_release     <= '0;
       row_discard     <= '0;
@@ -173,6 +195,7 @@ module vigor_deskew (
       count_dropped   <= 1'b0;
       count_truncated <= 1'b0;
       count_bad_rows  <= '0;
+      drop_causes     <= '0;
 
       if (pose_done) begin
         pose_ready <= 1'b1;
@@ -194,6 +217,7 @@ module vigor_deskew (
           if (frame_blocked) begin
             row_discard   <= 4'b1111;
             count_dropped <= 1'b1;
+            drop_causes   <= blocked_causes;
           end else begin
             running      <= 1'b1;
             frame_start  <= 1'b1;
@@ -201,9 +225,11 @@ module vigor_deskew (
             silent_count <= '0;
           end
         end else if (window_count == 7'd0) begin
-          window_open   <= 1'b0;
-          row_discard   <= presents;
-          count_dropped <= 1'b1;
+          window_open     <= 1'b0;
+          row_discard     <= presents;
+          count_dropped   <= 1'b1;
+          drop_causes     <= 5'b10000;
+          drop_first_seen <= first_seen | first_presents;
         end else begin
           window_count <= window_count - 7'd1;
         end

@@ -44,6 +44,8 @@ module vigor_regs (
   input  logic        count_truncated,
   input  logic [2:0]  count_bad_rows,
   input  logic [5:0]  count_taps_off,
+  input  logic [4:0]  drop_causes,
+  input  logic [3:0]  drop_first_seen,
 
   input  logic [7:0]  lane_code_errors0,
   input  logic [7:0]  lane_code_errors1,
@@ -79,12 +81,13 @@ module vigor_regs (
   localparam logic [7:0] ADDR_FRAMES_TRUNCATED = 8'h13;
   localparam logic [7:0] ADDR_ROWS_BAD         = 8'h14;
   localparam logic [7:0] ADDR_TAPS_OFF         = 8'h15;
+  localparam logic [7:0] ADDR_DROP_CAUSES      = 8'h16;
   localparam logic [7:0] ADDR_LANE0_ERRORS     = 8'h18;
   localparam logic [7:0] ADDR_LANE1_ERRORS     = 8'h19;
   localparam logic [7:0] ADDR_LANE2_ERRORS     = 8'h1A;
   localparam logic [7:0] ADDR_LANE3_ERRORS     = 8'h1B;
 
-  localparam logic [15:0] ID_VALUE = 16'h5A01;
+  localparam logic [15:0] ID_VALUE = 16'h5A02;
 
   logic write_strobe;
 
@@ -208,6 +211,32 @@ module vigor_regs (
   end
 
   // ----------------------------------------------------------------
+  // Drop causes
+  // ----------------------------------------------------------------
+
+  // A drop in the cycle of the clearing write is kept, so that no drop
+  // goes unseen.
+  logic [4:0] causes_seen;
+  logic [3:0] first_seen_last;
+  logic       causes_clear;
+
+  assign causes_clear = write_strobe && access_addr == ADDR_DROP_CAUSES;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      causes_seen     <= '0;
+      first_seen_last <= '0;
+    end else begin
+      causes_seen <= (causes_clear ? 5'b0 : causes_seen) | drop_causes;
+      if (drop_causes[4]) begin
+        first_seen_last <= drop_first_seen;
+      end else if (causes_clear) begin
+        first_seen_last <= '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Read data
   // ----------------------------------------------------------------
 
@@ -235,6 +264,7 @@ module vigor_regs (
       ADDR_FRAMES_TRUNCATED: read_value = frames_truncated;
       ADDR_ROWS_BAD:         read_value = rows_bad;
       ADDR_TAPS_OFF:         read_value = taps_off;
+      ADDR_DROP_CAUSES:      read_value = {4'b0, first_seen_last, 3'b0, causes_seen};
       ADDR_LANE0_ERRORS:     read_value = {lane_overflows0, lane_code_errors0};
       ADDR_LANE1_ERRORS:     read_value = {lane_overflows1, lane_code_errors1};
       ADDR_LANE2_ERRORS:     read_value = {lane_overflows2, lane_code_errors2};
