@@ -2,13 +2,10 @@
 # netlist_run.mk  Testbench on the routed netlists of both levels
 # ------------------------------------------------------------------
 
-# Release 1.1: the ECO's top over release 1.0's partition, with the bench
-# and cases of the release 1.1 sources
-NETLIST_TOP      ?= build/vigor_eco/vigor.v
+NETLIST_TOP      ?= build/vigor/vigor.v
 NETLIST_LANE     ?= build/vigor_lane/vigor_lane.v
-NETLIST_SRC      := build/eco/src
-NETLIST_CASES    := $(NETLIST_SRC)/tests/cases
-NETLIST_DESIGN   := designs/vigor_eco.json
+NETLIST_CASES    := tests/cases
+NETLIST_DESIGN   := designs/vigor.json
 NETLIST_DIR      ?= build/netlist
 NETLIST_CPUS     ?= 3-6
 NETLIST_SECONDS  ?= 900
@@ -42,7 +39,7 @@ NETLIST_BENCH   = $(shell python3 -c \
 
 # Every u_lane instance takes the partition's netlist, since the top's
 # netlist holds no module of that name
-$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v $(NETLIST_SRC)/applied FORCE
+$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v FORCE
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_LANE) $(NETLIST_BENCH) > $@
 
 # ================================================================
@@ -86,7 +83,7 @@ netlist-run: $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log
 # fail, the second exactly at the changed beat.
 NETLIST_BAD := $(NETLIST_DIR)/bad
 
-netlist-run-faults: $(NETLIST_DIR)/cells.v $(NETLIST_SRC)/applied FORCE
+netlist-run-faults: $(NETLIST_DIR)/cells.v FORCE
 	rm -rf $(NETLIST_BAD) && mkdir -p $(NETLIST_BAD)/cases/netlist
 	sed -f $(NETLIST_CASES)/equiv/one_gate.sed $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
 	! cmp -s $(NETLIST_LANE) $(NETLIST_BAD)/vigor_lane.v

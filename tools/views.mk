@@ -2,13 +2,11 @@
 # views.mk  Hand-off views of both levels and their read-back
 # ------------------------------------------------------------------
 
-# Release 1.1 by default. Release 1.0's views are built with
-# VIEWS_TOP=build/vigor VIEWS_DIR=build/views-1.0 VIEWS_TOP_SIGNOFF=signoff/vigor.toml.
 VIEWS_DIR          ?= build/views
-VIEWS_TOP          ?= build/vigor_eco
+VIEWS_TOP          ?= build/vigor
 VIEWS_LANE         ?= build/vigor_lane
-VIEWS_TOP_SIGNOFF  ?= signoff/vigor_eco.toml
-# The ECO's last step writes eco_5_finish.odb, where a whole layout
+VIEWS_TOP_SIGNOFF  ?= signoff/vigor.toml
+# An ECO's last step writes eco_5_finish.odb, where a whole layout
 # writes 5_final.odb.
 VIEWS_TOP_ODB      ?= $(firstword $(wildcard $(VIEWS_TOP)/5_final.odb) $(VIEWS_TOP)/eco_5_finish.odb)
 VIEWS_LANE_SIGNOFF ?= signoff/vigor_lane.toml
@@ -288,36 +286,10 @@ views-check: $(VIEWS_CHECK_LOGS)
 	@grep -h "^VIEWS \|^probe .*view\|CHECK PASS\|^pins with a label\|^signal pins" $^
 
 # ================================================================
-# Comparison of the releases
-# ================================================================
-# Release 1.0's views are built from its own top and compared with
-# these. Release 1.1 adds logic behind the register port and in the
-# deskew only, so pins and arcs must match. A value may move by what a
-# new sink on a core_clk leaf or a rerouted net gives: one flop with
-# 30 um of wire adds about 8 fF, or 10 ps behind a buf_4 leaf at slow.
-VIEWS_BASE_DIR       ?= build/views-1.0
-VIEWS_BASE_TOP       ?= build/vigor
-VIEWS_BASE_SIGNOFF   ?= signoff/vigor.toml
-VIEWS_TIME_TOLERANCE ?= 0.010
-VIEWS_CAP_TOLERANCE  ?= 0.008
-VIEWS_COMPARE         = $(VIEWS_PYTHON) scripts/compare_views.py --time-tolerance $(VIEWS_TIME_TOLERANCE) \
-                        --cap-tolerance $(VIEWS_CAP_TOLERANCE) --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CORNERS)"
-
-views-compare: views
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_BASE_DIR) VIEWS_TOP=$(VIEWS_BASE_TOP) \
-	    VIEWS_TOP_SIGNOFF=$(VIEWS_BASE_SIGNOFF)
-	$(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_BASE_DIR) $(VIEWS_DIR) > $(VIEWS_DIR)/compare.log 2>&1; \
-	    status=$$?; cat $(VIEWS_DIR)/compare.log; exit $$status
-
-# ================================================================
 # Bad views
 # ================================================================
-# Each read-back and the comparison must reject a view with one known
-# fault.
+# Each read-back must reject a view with one known fault.
 VIEWS_FAULTS   := $(VIEWS_DIR)/faults
-VIEWS_COMPARED := $(foreach level,$(VIEWS_LEVELS),$(level)/$(level).lef \
-                  $(foreach mode,$(VIEWS_MODES),$(level)/$(level).$(mode).sdc \
-                  $(foreach corner,$(VIEWS_CORNERS),$(level)/$(level)_$(mode)_$(corner).lib)))
 
 views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
 	rm -rf $(VIEWS_FAULTS)
@@ -339,24 +311,6 @@ views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
 	        > $(VIEWS_FAULTS)/stream.log 2>&1; then \
 	    echo "stream check passed an abstract without gyro_ready"; exit 1; fi
 	grep "label gyro_ready in the stream is no pin" $(VIEWS_FAULTS)/stream.log
-# The comparison, on a copy of these views with one pin moved, one
-# setup arc late and one SDC line changed
-	mkdir -p $(VIEWS_FAULTS)/compare/vigor $(VIEWS_FAULTS)/compare/vigor_lane
-	for view in $(VIEWS_COMPARED); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_FAULTS)/compare/$$view; done
-	rm $(VIEWS_FAULTS)/compare/vigor/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib \
-	    $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
-	awk -f tests/cases/views/moved_pin.awk $(VT)/vigor.lef > $(VIEWS_FAULTS)/compare/vigor/vigor.lef
-	awk -f tests/cases/views/late_setup.awk $(VT)/vigor_func_slow.lib > $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
-	cp $(VIEWS_FAULTS)/vigor_lane.func.sdc $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
-	! cmp -s $(VT)/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor.lef
-	! cmp -s $(VT)/vigor_func_slow.lib $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
-	if $(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_DIR) $(VIEWS_FAULTS)/compare > $(VIEWS_FAULTS)/compare.log 2>&1; then \
-	    echo "comparison passed a moved pin, a late arc and a changed SDC line"; exit 1; fi
-	grep "^FAIL  vigor.lef: pin gyro_ready has other shapes" $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor.lef: south edge order differs" $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor_func_slow.lib: gyro_data\[0\] setup_rising from core_clk .* over the tolerance" \
-	    $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor_lane.func.sdc: line .* differs" $(VIEWS_FAULTS)/compare.log
 	@echo "views-check-faults: every bad view rejected"
 
-.PHONY: views views-check views-check-faults views-compare
+.PHONY: views views-check views-check-faults
