@@ -23,8 +23,10 @@ Every finding is listed in the following table with the test or run that
 covers it. R12 was found after the review, during verification. R13 to R18
 come from a second review of the plan and the requirements, in which cases
 were worked through on paper and nothing was run. Each of them was then given
-a directed test or check and run on the design as it stood. A testbench test
-is named by its run (``+test=NAME``).
+a directed test or check and run on the design as it stood. R19 to R26 come
+from the review of the power plan of release 1.2 (specification, section 14),
+given to a reviewer with the requirements and the plan alone before its RTL
+was written. A testbench test is named by its run (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,79 @@ is named by its run (``+test=NAME``).
      - ``weights``, ``gyro``, ``registers``: pans that miss the image,
        overlaps near its limits, saturation at 384 pixels
      - fixed: failed before the change, passes after (run 08)
+   * - R19
+     - The plan gated the 64 read data capture flops of each bank. A gated
+       clock drives only flip-flops, so the bank and its capture flops no
+       longer share their last clock branch. With two buffer levels below
+       the gate, OCV on both branches and 0.28 ns of skew between them, the
+       read path's 0.43 ns margin falls to -0.01 ns in every bank.
+     - high
+     - The capture flops stay on the free clock, on the bank's own leaf
+       branch. The bank's other groups are gated.
+     - sign-off timing of the top, bank read paths
+     - fixed in the plan
+   * - R20
+     - A synchronous clear in a cycle where a gate's listed enable is 0
+       would be lost: the pose unit's accumulators on a restart while idle,
+       the decoder's write address in the lane half's handshake clear, and
+       the bank clear after a core reset if it ran through a gated stage.
+     - medium
+     - Rule 5: every synchronous clear or load is part of its gate's
+       enable. The bank clear writes through the free operation register.
+     - ``registers`` (restart while idle), ``resets`` (core and lane reset
+       alone in mid-row, readout after a core reset)
+     - fixed in the plan
+   * - R21
+     - If the beat buffer's enable took only return bus 0's arrival, a word
+       of a slot that arrived on another bus in another cycle would get no
+       clock edge, and four beats would carry the previous pixels.
+     - medium
+     - The plan states that all four buses deliver a slot's words in one
+       cycle, marked by the head of the arrival register, which is the
+       enable.
+     - ``readout``, ``workload``
+     - answered in the plan
+   * - R22
+     - The enable budget took 0.3 ns of gate delay, 0.3 ns of setup and one
+       buffer level for every gate. Up to 0.55 ns, 0.37 ns and two levels
+       for groups over 64 flops give 5.7 ns for the same domain and 1.8 ns
+       for ``gyro_valid``, not 6.4 and 2.5 ns. A gated net drives more than
+       the fanout limit of 8 unless its subtree's buffers are allowed.
+     - low
+     - Budgets recomputed per gate size, rule 8 allows the subtree's
+       buffers, section 14.4 records that ``photon_valid`` and ``pose_load``
+       end at enables.
+     - sign-off timing, clock-gating checks of both levels
+     - fixed in the plan
+   * - R23
+     - A spare group holds two flip-flops, one per domain, so it takes
+       about 227 um2, not 150. The partition's placed utilization rises to
+       63.7%, not by under half a point.
+     - low
+     - Figures corrected. The partition keeps 0.3 point of its band, so its
+       gated RTL must not add area.
+     - floorplan check of both levels
+     - fixed in the plan
+   * - R24
+     - About 650 spare cells with open outputs serve no function, against
+       the rule that every cell serves the function.
+     - low
+     - None in the design. Spare cells serve the next release's metal-only
+       ECO, and the plan states them as the one exception.
+     - spare cell list and picture of both levels
+     - recorded in the plan
+   * - R25
+     - Rule 4 claimed every enable is 0 in reset, but the pose unit's
+       snapshot enable is open in reset and ``gyro_valid`` may be anything.
+     - low
+     - Rule 4 names both exceptions. Both groups hold through release 1.1's
+       multiplexers and feed no control output.
+     - four-state reset check, RTL and netlists
+     - fixed in the plan
+   * - R26
+     - Section 14.5 counted one lane-domain gate where the table lists two,
+       and the register file has seven 16-bit settings, not six.
+     - low
+     - Counts corrected.
+     - none needed
+     - fixed in the plan

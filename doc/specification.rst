@@ -710,3 +710,246 @@ partition (runs 09, 10), and the outlines that the utilization rule gives are
 those of section 8.1: a partition of 624 x 672.84 um and a die of 2,835.84 x
 2,577.96 um. A later review asked for one statement per line, which split the
 lane mapper's case arms without changing its netlist.
+
+14. Power
+=========
+
+Release 1.2 recovers power by gating the clocks of registers that hold their
+value in most cycles. The function at the ports and registers stays that of
+release 1.1. This section gives the power of release 1.1, the gates and their
+enables, the enable budget, the clock trees and the spare cells that the
+layouts of release 1.2 carry.
+
+14.1 Power of release 1.1
+-------------------------
+
+The power of release 1.1 by level and group is measured in run 20 and given
+here once that run is complete.
+
+14.2 Gating rules
+-----------------
+
+Every gate is an instance of ``vigor_clock_gate``, which holds the kit's
+latch-based gate ``sg13g2_slgcp_1``. The latch is transparent while the clock
+is low and passes the enable or the test enable, so the gated clock has no
+glitch while the enable settles within the cycle. The rules below apply at
+both levels.
+
+1. A gate's enable is asserted in every cycle in which any of its registers
+   loads a value that is read later. Where the RTL of release 1.1 holds a
+   register under a condition, that condition stays in the RTL as the
+   register's hold multiplexer, and the enable may be any condition that
+   includes it. The gate then only removes edges in which the register held
+   its value, and the register's contents are those of release 1.1 in every
+   cycle. Where the enable is exactly the hold condition, the multiplexer is
+   left out.
+2. Where a register of release 1.1 loads in every cycle but its value is read
+   only in cycles that a valid flag marks, the gated register holds its value
+   in the other cycles. These registers are listed in section 14.3, and the
+   cycles in which they differ from release 1.1 are never read.
+3. An enable is a register or short logic of registers of the gate's own
+   domain. The exceptions are three inputs that a register drives at the
+   other side: ``photon_valid`` and ``pose_load`` between the levels, and
+   ``gyro_valid`` from the chip. Each is within the budget of section 14.4.
+   No other port, and no path from a bank's read data or an arbiter's grant,
+   reaches an enable.
+4. Every enable is known while its domain is in reset: it is built from
+   flip-flops with a reset, or it is forced to 0 by one of them. The latch
+   then holds 0 after the first low phase of the clock, and the gate is
+   closed when the reset is released. There are two exceptions. The pose
+   unit's snapshot gate is open in reset, because ``busy`` resets to 0, and
+   the sample gate follows ``gyro_valid``, which the chip may drive to any
+   value in reset. Both groups hold their value through a multiplexer of
+   release 1.1 and feed no control output.
+5. Every synchronous clear or load of a gated register is part of its
+   gate's enable: a restart, the end of a readout, and the clear of a
+   crossing's half in the ready and open handshake (section 6). The bank's
+   clear after a core reset writes through the bank's operation register,
+   which stays free, and needs no gate open.
+6. The test enable of every gate is ``scan_en``. In ``shift`` mode every gate
+   is open, so every gated register shifts at each edge of ``core_clk``. In
+   ``func`` mode ``scan_en`` is 0 and only the enable decides.
+7. A gate serves at least 16 flip-flops of one domain. Smaller groups keep
+   their hold multiplexer on the free clock, because the gate's own power
+   (the latch and its clock pin) is about that of two flip-flops' clock pins.
+8. No gate feeds another gate. A gated clock drives only flip-flops and the
+   buffers of its own subtree.
+
+The following registers stay on the free clock of their domain:
+
+* the synchronizers (``vigor_sync``, ``vigor_sync_no_reset``), including
+  every first stage of the Gray pointers' synchronizers and the
+  status synchronizers of the partition;
+* the Gray pointers and Gray counts themselves (``write_gray``,
+  ``freed_gray``, the decoder's error and overflow counts), which must reach
+  their synchronizers from one clock edge per bit;
+* the reset synchronizers (``vigor_reset_sync``);
+* the register bridge's toggles, held data and ready and open flags, which
+  make the handshake that a domain alone in reset must still see;
+* the ready and open flags of the buffer's two halves;
+* the lane capture registers and the decoder's symbol, disparity, CRC and
+  framing registers, which take a new symbol pair in every lane cycle that
+  the PHY delivers;
+* the pose unit's microsecond counter (``cycle_count``, ``now``), and the
+  deskew's row, window and silence counters, which count time while
+  everything else is idle;
+* the deskew, readout and crossbar control flags and counts under 16 bits,
+  which rule 7 leaves free;
+* the bank's read data capture flip-flops (``captured``), which must share
+  their last clock branch with the bank (section 4.2).
+
+14.3 Gates
+----------
+
+The gates of the top are listed in the following table. A bank has eight
+gates and the top 128 in its banks. Enables name the signals of the RTL.
+
+=========  ===========================================  ======  =======================================  =====  ====
+Unit       Registers                                    Flops   Enable                                   Gates  Rule
+=========  ===========================================  ======  =======================================  =====  ====
+bank       tap queue entry i (word, field, weight,      4 x 23  ``tap_valid & queue_tail == i``          4      1
+           shift)
+bank       read stage (clear, word, field, value)       28      ``issue_read``                           1      2
+bank       modify stage (clear, word, field, value)     28      ``read_valid``                           1      2
+bank       forwarded sum                                16      ``modify_valid``                         1      2
+bank       return bus register                          64      ``return_enable``, a register of the     1      2
+                                                                readout, set while a readout runs
+crossbar   spare entry of slot s (photon, shift)        12 x 58 ``photon_valid[s] & photon_ready[s]``    12     1
+crossbar   head entry of slot s (taps, shift)           12 x 83 ``spare_valid[s]``                       12     1
+crossbar   channel and round-robin mask of bank b       16 x 35 any ``head_mask[s][b]``                  16     1, 2
+readout    beat buffer slot s                           4 x 256 ``arrival[0] & arrival_slot[0] == s``    4      1
+readout    image data                                   64      ``readout_active``                       1      1
+pose       sample registers                             80      ``gyro_valid``                           1      1
+pose       previous sample                              80      ``store_first | int_end``                1      1
+pose       snapshot of gains and offsets                97      ``~busy``                                1      1
+pose       multiplier and sum pipeline                  about   ``job_active``                           1      1, 2
+                                                        300
+pose       CORDIC                                       about   ``active`` of the CORDIC, or its start   1      1, 2
+                                                        120
+pose       pose outputs (a, b, tx, ty, angle)           80      ``pose_load`` and its job step           1      1
+regs       each 16-bit setting                          16      its write strobe                         7      1
+regs       counts of frames, rows, taps and images      6 x 16  the count's increment or clear           6      1
+regs       frame start values (angle, tx, ty)           48      frame start                              1      1
+regs       read data of an access                       16      the access strobe                        1      1
+=========  ===========================================  ======  =======================================  =====  ====
+
+Rule 1 keeps the register's hold condition of release 1.1, rule 2 lets it
+hold where release 1.1 loaded a value that is never read. The four return
+buses of a readout deliver the words of one beat buffer slot in the same
+cycle, which the head of the arrival shift register marks, so one gate per
+slot clocks all four of its 64-bit words. The pose unit's accumulators
+(angle and the two shifts) are cleared by a restart and at the end of a
+readout, which their gate's enable includes. The pose unit's
+groups are counted from its RTL when it is written, and a group that rule 7
+leaves below 16 flip-flops stays free. In all about 8,000 of the top's
+10,145 flip-flops are gated, by about 195 gates.
+
+The gates of the partition are listed in the following table.
+
+=========  ===========================================  ======  =======================================  =====  ====
+Unit       Registers                                    Flops   Enable                                   Gates  Rule
+=========  ===========================================  ======  =======================================  =====  ====
+mapper     coefficients loaded from the top             64      ``pose_load``                            1      2
+mapper     current and waiting coefficient sets         140     ``load_pending`` or the first-row        1      1
+                                                                entry of a row
+mapper     pipeline stages of slot s (column,           about   the valid flag of the stage's input      about  1, 2
+           product, position, fraction, row)            300                                              6
+mapper     output record of slot s                      3 x 52  ``product`` or output valid of slot s    3      1
+mapper     skid record of slot s                        3 x 52  ``photon_valid[s]``                      3      1
+finder     row and assembly bits, captured words        about   the finder's capture and work valid      3      1
+                                                        160     flags
+buffer     row flags (first row, CRC good), lane        128     ``commit_valid`` of the decoder          1      1
+           domain
+decoder    buffer write address and data, lane domain   24      ``write_valid`` and the lane half's      1      1
+                                                                clear
+=========  ===========================================  ======  =======================================  =====  ====
+
+The mapper's and finder's exact groups follow their RTL, by the same rules.
+In all about 1,100 of the partition's 1,494 flip-flops are gated, by about
+19 gates, two of them in the lane domain.
+
+14.4 Enable budget
+------------------
+
+A gate sits upstream of its flip-flops in the clock tree, so its clock pin
+sees the edge earlier than the flip-flops that launch its enable. The
+difference is the gate's own delay and the tree below it. At the slow corner
+``sg13g2_slgcp_1`` driving up to eight buffers takes up to 0.55 ns, and each
+level of buffers below it 0.4 ns. A gate of up to 64 flip-flops needs one
+level and is 0.95 ns early, a larger one two levels and 1.35 ns. The kit's
+setup time of the enable is up to 0.37 ns at slews up to 0.5 ns. With 5% of
+OCV on the 1.5 ns of both clock paths below their common point, an enable
+launched from a flip-flop of the same domain has the following time for the
+flip-flop's clock-to-output, the logic and the wire at the slow corner.
+
+==================================  ==============================================  =======
+Enable                              Budget                                          Time
+==================================  ==============================================  =======
+same domain, up to 64 flip-flops    7.8125 - 0.234 - 0.37 - 0.95 - 0.15            6.1 ns
+same domain, larger gate            7.8125 - 0.234 - 0.37 - 1.35 - 0.15            5.7 ns
+``photon_valid``, ``pose_load``     as above, with OCV on 4.05 + 3.3 ns: 0.37       5.9 ns
+``gyro_valid`` (80 flip-flops)      7.8125 - 0.234 - 3.9 - 0.37 - 1.35 - 0.17       1.8 ns
+==================================  ==============================================  =======
+
+The enables of rule 3 stay within a few gate levels and need no more than
+2 ns. ``photon_valid`` and ``pose_load`` run between the levels, up to 1.4 mm
+(section 10.4), and now end at a gate's enable in place of a register's hold
+multiplexer. ``gyro_valid`` goes from its pin to a gate placed beside the
+sample registers in the corridor. The hold check of an enable gains the early
+gate clock, about 0.3 ns at the fast corner, against a hold time of at most
+0.03 ns. Both checks are the gate's setup and hold arcs in the kit's Liberty,
+which the sign-off timing checks like any other, in both modes and at both
+corners.
+
+14.5 Clock trees with gates
+---------------------------
+
+The clock scripts find every gate by its cell, place each one at the centre
+of its flip-flops before the tree is built, and build a tree below each gate
+as well as the tree of its domain, in which the gate's clock pin is a sink.
+Because a gate and its subtree add 0.95 to 1.35 ns below the gate's clock
+pin, the tree builder balances the gate's pin earlier than the free
+flip-flops by that amount, and skew is measured at the flip-flops' pins, not
+at the gates'. The partition's core tree then stays near 1.5 ns from its pin
+and the top's insertion near 4 ns, below the 5.1 ns of section 10.1, and the
+skew across both levels stays below 0.8 ns. The lane trees, which hold two
+gates, for the buffer's row flags and the decoder's write port, stay below
+4.6 ns and 0.5 ns. The project's
+own clock check reports insertion and skew of ``core_clk`` and each
+``lane_clk`` across both levels with the gates in the trees.
+
+A bank's capture flip-flops stay free and keep the branch that the top's
+clock script builds for them from the bank's own leaf buffer (section 4.2).
+
+14.6 Spare cells
+----------------
+
+Each level carries groups of spare cells for metal-only ECOs, spread evenly
+over its rows and named by their position on a grid. A group holds two
+inverters, two NAND2, two NOR2, one MUX2, one AOI, one buffer and one scan
+flip-flop of each clock domain's kind, with every input tied through the
+kit's tie cells and every output open. The spare cells serve no function of
+this release. They are the one exception to the rule that every cell serves
+the function, and make lists them for the ECO that uses them.
+
+The groups make up about 1% of each level's cells, about 11 groups in the
+partition and 48 in the top. With two flip-flops, a group and its tie cells
+take about 227 um2. Together with the gates at 30.8 um2 each, that is
+3,081 um2 of the partition's 407,917 um2 of rows and 16,747 um2 of the top's
+5.49 mm2, which raises placed utilization from 62.9% to about 63.7% in the
+partition and from 62.2% to about 62.5% in the top. Both stay inside the band
+of section 8.1, the partition with 0.3 point to spare, so the gated RTL must
+not add area there. Spare flip-flops are in no scan chain and on no clock
+tree.
+
+14.7 Memory enables
+-------------------
+
+The banks' ``A_MEN`` is asserted only in cycles with a read or a write, and
+the elastic buffer's ports only while a row is written or read. Whether an
+access can be saved is decided from the access counts of run 20.
+
+14.8 Expected saving
+--------------------
+
+The saving per unit is estimated from the power and load fractions of run 20.
