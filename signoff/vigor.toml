@@ -17,6 +17,15 @@ name = "shift"
 sdc  = ["constraints/vigor.shift.sdc"]
 
 # ==================================================================
+# Power goal of release 1.2
+# ==================================================================
+# Clock gating must take the workload's power 15% below release 1.1's
+# 200.8 mW (sign-off's power check of that release).
+[[goal]]
+figure = "power_mw"
+max = 170.0
+
+# ==================================================================
 # Macros
 # ==================================================================
 [[macro]]

@@ -15,6 +15,12 @@ sdc  = ["constraints/vigor_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vigor_lane.shift.sdc"]
 
+# Power goal of release 1.2: clock gating must take the workload's power
+# 15% below release 1.1's 11.15 mW (sign-off's power check of that release).
+[[goal]]
+figure = "power_mw"
+max = 9.5
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
