@@ -112,6 +112,13 @@ detailed_placement
 set_dont_touch $bank_clock_cells
 
 # ================================================================
+# Clock gates
+# ================================================================
+source flow/lib/clock_gates.tcl
+place_clock_gates
+detailed_placement
+
+# ================================================================
 # Trees
 # ================================================================
 # The partitions' clock pins carry their own tree's latency in their timing

@@ -11,8 +11,14 @@ source flow/vigor_lane/open.tcl
 # The lane domain gets its own tree behind the clock mux. Balanced
 # against core_clk it would lengthen the core tree by about a nanosecond,
 # and the two domains meet only at the crossings.
+# Every gated net gets a tree of its own below its gate, which sits at the
+# centre of its registers.
+source flow/lib/clock_gates.tcl
+place_clock_gates
+detailed_placement
+
 set mux_output [get_nets -of_objects [get_pins -of_objects [get_cells $lane_clock_mux] -filter "direction == output"]]
-set tree_nets  [list [get_nets core_clk] [get_nets lane_clk] $mux_output]
+set tree_nets  [list [get_nets core_clk] [get_nets lane_clk] $mux_output {*}[gated_clock_nets]]
 
 # The falling-edge lane capture registers hang behind an inverter,
 # which is split into copies of at most 8 loads each before the tree is
