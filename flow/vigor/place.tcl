@@ -42,6 +42,11 @@ set_dont_touch $port_buffers
 # ================================================================
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# ================================================================
+# Spare cells and legalization
+# ================================================================
+source flow/lib/spares.tcl
 detailed_placement
 check_placement
 

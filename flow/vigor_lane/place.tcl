@@ -24,6 +24,11 @@ buffer_ports
 # Later repairs must not take the port buffers away.
 set_dont_touch [get_cells {input* output*}]
 repair_design
+
+# ================================================================
+# Spare cells and legalization
+# ================================================================
+source flow/lib/spares.tcl
 detailed_placement
 check_placement
 

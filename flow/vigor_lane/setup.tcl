@@ -96,6 +96,20 @@ set hold_margin       0.10
 set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ================================================================
+# Spare cells
+# ================================================================
+# Groups of about 1% of the cells, each with one scan flop of every
+# clock's kind. A tie cell drives at most 8 inputs, the kit's fanout
+# limit.
+set spare_share       0.01
+set spare_cells       {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+                       sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_1}
+set spare_tie         sg13g2_tielo
+set spare_tie_loads   8
+set spare_rows        2
+set spare_report      build/vigor_lane/spares_placed.txt
+
+# ================================================================
 # Clock trees
 # ================================================================
 set lane_clock_mux    u_lane_clock_mux.u_mux
