@@ -98,9 +98,43 @@ routed-top: top
 # and the top. Whole runs keep sign-off's own folders, where the top's
 # level check finds the partition's verdict.
 signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
-         equiv floorplan-check power-sources netlist-run views-check
+         equiv floorplan-check power-sources netlist-run views-check spares
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+# Each level's spares as its final layout holds them, checked against
+# the groups that placement put in, and a picture that highlights them.
+define spares_rule
+build/$(1)/spares.txt: build/$(1)/$(1).def scripts/spares_list.tcl
+	BLOCK=$(1) DEF=$$< PLAN=build/$(1)/spares_placed.txt LIST=$$@ openroad -no_init -exit scripts/spares_list.tcl \
+	    > build/$(1)/spares.log 2>&1 || { grep "FAIL" build/$(1)/spares.log; exit 1; }
+	grep "^spares " build/$(1)/spares.log
+
+runs/images/$(1)_spares.png: build/$(1)/$(1).def flow/lib/spares_picture.tcl
+	BLOCK=$(1) DEF=$$< PNG=build/$(1)/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_settings -gui -exit flow/lib/spares_picture.tcl > build/$(1)/spares_picture.log 2>&1
+	grep "^SPARES PICTURE " build/$(1)/spares_picture.log
+	convert build/$(1)/spares.png -resize 600x -colors 64 $$@
+endef
+$(foreach level,vigor_lane vigor,$(eval $(call spares_rule,$(level))))
+
+spares: build/vigor_lane/spares.txt build/vigor/spares.txt
+
+# The list must fail on a partition with one spare taken away and
+# another resized.
+spares-faults: build/vigor_lane/vigor_lane.def scripts/spares_list.tcl
+	mkdir -p build/spares
+	sed -e 's/ spare_0_0_inv_0 / moved_0_0_inv_0 /' -e 's/\(- spare_0_0_nand2_0 \)sg13g2_nand2_1/\1sg13g2_nand2_2/' $< \
+	    > build/spares/vigor_lane_bad.def
+	if BLOCK=vigor_lane DEF=build/spares/vigor_lane_bad.def PLAN=build/vigor_lane/spares_placed.txt \
+	        LIST=build/spares/vigor_lane_bad.txt openroad -no_init -exit scripts/spares_list.tcl > build/spares/bad.log 2>&1; then \
+	    echo "spares_list.tcl passed a partition with a spare removed and one resized"; exit 1; \
+	fi
+	grep "^FAIL  spare_0_0_inv_0 (sg13g2_inv_1, group 0_0) is missing from the layout" build/spares/bad.log
+	grep "^FAIL  spare_0_0_nand2_0 is sg13g2_nand2_2, placed as sg13g2_nand2_1" build/spares/bad.log
 
 # ==================================================================
 # Pictures
@@ -115,7 +149,7 @@ doc/images/$(1).png: build/$(1)/$(1).def flow/lib/picture.tcl
 endef
 $(foreach level,vigor_lane vigor,$(eval $(call picture_rule,$(level))))
 
-pictures: doc/images/vigor_lane.png doc/images/vigor.png
+pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_spares.png runs/images/vigor_spares.png
 
 # ==================================================================
 # Continuous integration
@@ -135,7 +169,7 @@ listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending
 # layouts are judged side by side; the checks after them run in turn.
 CI_CHECKS := floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults top-scan top-scan-faults \
              reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults \
-             power-sources power-sources-faults netlist-run netlist-run-faults
+             power-sources power-sources-faults netlist-run netlist-run-faults spares spares-faults
 
 ci:
 	$(MAKE) --no-print-directory -j3 bench mutants ci-flow
@@ -150,4 +184,4 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory lane top
 
-.PHONY: routed routed-lane routed-top pictures all bench mutants early floorplan-check signoff tools-check ci ci-flow FORCE
+.PHONY: routed routed-lane routed-top pictures spares spares-faults all bench mutants early floorplan-check signoff tools-check ci ci-flow FORCE
