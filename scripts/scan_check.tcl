@@ -59,6 +59,86 @@ foreach chain $chains {
 }
 
 # ================================================================
+# Coverage
+# ================================================================
+# Every flop of the netlist must be in a chain, except the reset
+# synchronizer stages, which the flow leaves out, and the spare flops,
+# whose inputs are tied and which no chain may hold.
+source flow/$block_name/setup.tcl
+set flop_pattern  {^sg13g2_s?df}
+set spare_pattern {(^|\.)spare_\d+_\d+_}
+
+set modules [dict create]
+foreach netlist $netlists {
+    set source [open $netlist]
+    set module ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*module\s+\\?([^\s(;]+)} $line -> name]} {
+            set module $name
+            dict set modules $module {}
+        } elseif {[regexp {^\s*endmodule} $line]} {
+            set module ""
+        } elseif {$module ne "" && [regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master name]
+                  && $master ni {input output inout wire assign}} {
+            dict lappend modules $module [list $master [string trimleft $name \\]]
+        }
+    }
+    close $source
+}
+
+proc leaf_cells {modules module prefix} {
+    set leaves {}
+    foreach entry [dict get $modules $module] {
+        lassign $entry master name
+        if {[dict exists $modules $master]} {
+            lappend leaves {*}[leaf_cells $modules $master $prefix$name.]
+        } else {
+            lappend leaves [list $prefix$name $master]
+        }
+    }
+    return $leaves
+}
+
+set chained [dict create]
+foreach chain $chains {
+    foreach cell $cells($chain) {
+        dict set chained "[lindex $cell 2][lindex $cell 0]" $chain
+    }
+}
+
+set coverage_faults {}
+set covered  0
+set excluded 0
+set spares   {}
+if {[dict exists $modules $block_name]} {
+    foreach leaf [leaf_cells $modules $block_name ""] {
+        lassign $leaf name master
+        if {![regexp $flop_pattern $master]} {
+            continue
+        }
+        if {[regexp $spare_pattern $name]} {
+            if {[dict exists $chained $name]} {
+                lappend coverage_faults "spare flop $name is in chain [dict get $chained $name]"
+            }
+            lappend spares $name
+        } elseif {[dict exists $chained $name]} {
+            incr covered
+        } elseif {[regexp $scan_exclude $name]} {
+            incr excluded
+        } else {
+            lappend coverage_faults "flop $name ($master) is in no chain"
+        }
+        dict unset chained $name
+    }
+}
+dict for {name chain} $chained {
+    lappend coverage_faults "chain $chain lists $name, which is no flop of the netlist"
+}
+if {$covered == 0} {
+    lappend coverage_faults "no chained flop found in $netlists"
+}
+
+# ================================================================
 # Arrival times
 # ================================================================
 
@@ -308,8 +388,20 @@ foreach chain $chains {
     incr index
 }
 
-if {$status != 0 || $failures != 0} {
-    puts "scan check: FAIL ($failures of [llength $chains] chains, simulation log in $work_dir/sim.log)"
+puts ""
+puts "coverage  $covered flops in chains, $excluded reset synchronizer stages and [llength $spares] spare flops out of them"
+foreach fault $coverage_faults {
+    puts "FAIL  $fault"
+}
+puts "spare flops out of the chains, [llength $spares] by group:"
+set spares [lsort $spares]
+for {set first 0} {$first < [llength $spares]} {incr first 4} {
+    puts "  [join [lrange $spares $first [expr {$first + 3}]] {  }]"
+}
+
+if {$status != 0 || $failures != 0 || [llength $coverage_faults] != 0} {
+    puts "scan check: FAIL ($failures of [llength $chains] chains, [llength $coverage_faults] coverage faults,\
+          simulation log in $work_dir/sim.log)"
     exit 1
 }
-puts "scan check: PASS ([llength $chains] chains)"
+puts "scan check: PASS ([llength $chains] chains, [llength $spares] spare flops left out)"

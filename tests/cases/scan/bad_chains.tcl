@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # Takes BLOCK, NETLIST, CHAINS and PARTS as the scan check does, writes
-# two faulty copies of the first netlist and runs the check on each with
-# the other netlists unchanged. It exits 0 only if the check fails both.
+# faulty copies of the first netlist and runs the check on each with
+# the other netlists unchanged. It exits 0 only if the check fails
+# every one, and the coverage faults for their own reason.
 set block_name $::env(BLOCK)
 set netlists   $::env(NETLIST)
 set netlist    [lindex $netlists 0]
@@ -80,27 +81,63 @@ if {$one_first > $two_first} {
 }
 puts "swapped: chain $chain, $one and $two trade scan inputs"
 
+# Unchained: a spare flop renamed as a functional one stays out of
+# every chain.
+if {![regexp {[ \\](spare_\d+_\d+_flop_\S+) } $text -> spare]} {
+    error "no spare flop in $netlist"
+}
+set held [regsub {^spare_} $spare held_]
+set unchained [regsub " $spare " $text " $held "]
+set expected(unchained) "FAIL  flop $held \\(\\S+\\) is in no chain"
+puts "unchained: $spare renamed $held"
+
+# Chained spare: a chain member of the first chain takes a spare's name,
+# in the netlist and in the chain report alike.
+set chained_spare spare_99_99_flop_chained
+set start [string first "\\$one " $text]
+if {$start < 0} {
+    set start [string first " $one (" $text]
+}
+set in_chain [string replace $text $start [expr {$start + [string length $one] + 1}] " $chained_spare "]
+set report [open $chain_file]
+set lines {}
+foreach line [split [read $report] "\n"] {
+    if {[lindex $line 0] eq "cell" && [string map {\\ {}} [lindex $line 5]] eq $one} {
+        set line [lreplace $line 5 5 $chained_spare]
+    }
+    lappend lines $line
+}
+close $report
+set chains_in_chain $work_dir/in_chain.rpt
+set output [open $chains_in_chain w]
+puts -nonewline $output [join $lines "\n"]
+close $output
+set expected(in_chain) "FAIL  spare flop $chained_spare is in chain"
+puts "in_chain: $one renamed $chained_spare in chain [lindex $chains 0]"
+
 # ================================================================
 # Checks
 # ================================================================
+set faults {broken swapped unchained in_chain}
 set caught 0
-foreach fault {broken swapped} {
+foreach fault $faults {
     set output [open $work_dir/$fault.v w]
     puts -nonewline $output [set $fault]
     close $output
 
     set ::env(NETLIST)  [concat $work_dir/$fault.v [lrange $netlists 1 end]]
     set ::env(SCAN_DIR) $work_dir/$fault
+    set ::env(CHAINS)   [expr {$fault eq "in_chain" ? $chains_in_chain : $chain_file}]
     set status [catch {exec tclsh scripts/scan_check.tcl} result]
     regsub {\nchild process exited abnormally$} $result {} result
     puts $result
-    if {$status != 0} {
+    if {$status != 0 && (![info exists expected($fault)] || [regexp -line "^$expected($fault)" $result])} {
         incr caught
     }
 }
 
-if {$caught != 2} {
-    puts "bad chains: the scan check passed [expr {2 - $caught}] faulty netlists"
+if {$caught != [llength $faults]} {
+    puts "bad chains: the scan check passed [expr {[llength $faults] - $caught}] of [llength $faults] faulty netlists"
     exit 1
 }
-puts "bad chains: both faults rejected"
+puts "bad chains: all [llength $faults] faults rejected"
