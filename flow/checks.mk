@@ -95,8 +95,9 @@ flat-timing-faults: $(FLAT_DIR)/slow_release.spef
 	grep "^FAIL\|release" $(FLAT_DIR)/slow_release.log
 
 # The reset case is a gate netlist with a lane flip-flop cleared by
-# core_rst_n and a core reset released on the lane clock. It must give
-# these four faults and no others.
+# core_rst_n, a core reset released on the lane clock, a flip-flop with
+# a tied clock and a spare on a reset pin. It must give these six
+# faults and no others, and count the tied spare.
 RESET_CASE := tests/cases/reset_domains
 
 reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_reset_domains.tcl
@@ -109,7 +110,10 @@ reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_res
 	grep "^FAIL  u_lane0/link_reset_stage  *lane_clk0  *core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
 	grep "^FAIL  u_lane0/link_reset_sync  *lane_clk0  *core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
 	grep "^FAIL  u_lane0/core_open_reg  *core_clk  *through u_lane0/link_reset_sync (lane_clk0)$$" $(FLAT_DIR)/reset_domains_case.log
-	grep "^RESET DOMAINS FAIL  4 faults$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^FAIL  u_lane0/lane_dead_reg: no domain found at its clock pin (none)$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^FAIL  u_lane0/spare_0_1_flop_core_clk: spare flip-flop reset by core_rst_n$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^spare  *-  *2  *1  *1$$" $(FLAT_DIR)/reset_domains_case.log
+	grep "^RESET DOMAINS FAIL  6 faults$$" $(FLAT_DIR)/reset_domains_case.log
 
 .PHONY: flat-timing clock-check clock-check-faults flat-timing-faults
 .PHONY: reset-domains reset-domains-faults

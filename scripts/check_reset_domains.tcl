@@ -76,6 +76,7 @@ proc cell_kind {ref_name} {
 # Domains
 # ================================================================
 set own_reset [dict create core_clk core_rst_n reg_clk reg_rst_n]
+set spare_pattern {(^|/)spare_\d+_\d+_}
 foreach lane {0 1 2 3} {
     dict set own_reset lane_clk$lane lane_rst_n$lane
 }
@@ -142,7 +143,24 @@ foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
         continue
     }
 
+    # A spare flip-flop has every input tied, its clock pin too, and
+    # belongs to no domain until an ECO takes it.
     set clock [domain $instance]
+    if {$clock eq "none" && [regexp $spare_pattern $name]} {
+        set clock_pin [get_pins -quiet $name/[lindex $kind 0]]
+        lassign [sources $instance] ports registers
+        dict incr count(spare) flops
+        if {$clock_pin eq {} || [sta::pin_sim_logic_value $clock_pin] ni {0 1}} {
+            fail "$name: spare flip-flop with its clock pin not tied"
+            dict incr count(spare) faults
+        } elseif {$ports ne {} || $registers ne {}} {
+            fail "$name: spare flip-flop reset by [concat $ports [lmap register $registers {get_full_name $register}]]"
+            dict incr count(spare) faults
+        } else {
+            dict incr count(spare) tied
+        }
+        continue
+    }
     dict incr count($clock) flops
     if {![dict exists $own_reset $clock]} {
         fail "$name: no domain found at its clock pin ($clock)"

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// lane.v  Lane partition with two misplaced resets
+// lane.v  Lane partition with misplaced resets and spares
 // ------------------------------------------------------------------
 
 module vigor_lane (lane_clk, lane_rst_n, core_clk, core_rst_n, test_mode, status_open);
@@ -12,6 +12,7 @@ module vigor_lane (lane_clk, lane_rst_n, core_clk, core_rst_n, test_mode, status
 
   wire lane_clock;
   wire high;
+  wire low;
   wire lane_stage;
   wire lane_reset_n;
   wire either_reset_n;
@@ -41,6 +42,13 @@ module vigor_lane (lane_clk, lane_rst_n, core_clk, core_rst_n, test_mode, status
   sg13g2_dfrbpq_1 link_reset_stage (.CLK(lane_clock), .RESET_B(core_rst_n), .D(high), .Q(link_stage));
   sg13g2_dfrbpq_1 link_reset_sync (.CLK(lane_clock), .RESET_B(core_rst_n), .D(link_stage), .Q(link_reset_n));
   sg13g2_dfrbpq_1 core_open_reg (.CLK(core_clk), .RESET_B(link_reset_n), .D(lane_open), .Q(status_open));
+
+  // Spare flip-flops, one with every input tied and one reset by a
+  // pin, and a functional one whose clock pin is tied
+  sg13g2_tielo u_low (.L_LO(low));
+  sg13g2_dfrbpq_1 spare_0_0_flop_core_clk (.CLK(low), .RESET_B(low), .D(low), .Q());
+  sg13g2_dfrbpq_1 spare_0_1_flop_core_clk (.CLK(low), .RESET_B(core_rst_n), .D(low), .Q());
+  sg13g2_dfrbpq_1 lane_dead_reg (.CLK(low), .RESET_B(lane_reset_n), .D(lane_ready), .Q());
 
   // Own reset, and a tied one
   sg13g2_dfrbpq_1 lane_ready_reg (.CLK(lane_clock), .RESET_B(lane_reset_n), .D(core_reset_n), .Q(lane_ready));
