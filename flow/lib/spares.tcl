@@ -247,21 +247,25 @@ proc grid_sites {columns grid_rows} {
     return $sites
 }
 
-# Grids of square cells are tried from coarse to fine, and the one with
-# the fewest sites that still holds every group is kept. Macros and
-# partitions take some points of each grid.
+# Every grid of up to four points a group whose cells are within a
+# third of square is tried, and the one with the fewest sites that still
+# holds every group is kept. Macros and partitions take some points of
+# each grid.
 set sites {}
-set aspect [expr {($y_high - $y_low) / double($x_high - $x_low)}]
+set width  [expr {double($x_high - $x_low)}]
+set height [expr {double($y_high - $y_low)}]
 for {set columns 1} {$columns <= 4 * $groups_needed} {incr columns} {
-    set grid_rows [expr {max(1, int(round($columns * $aspect)))}]
-    if {$columns * $grid_rows > 4 * $groups_needed} {
-        break
-    }
-    set candidate [grid_sites $columns $grid_rows]
-    if {[llength $candidate] >= $groups_needed && ($sites eq {} || [llength $candidate] < [llength $sites])} {
-        set sites   $candidate
-        set pitch_x [expr {($x_high - $x_low) / double($columns)}]
-        set pitch_y [expr {($y_high - $y_low) / double($grid_rows)}]
+    for {set grid_rows 1} {$columns * $grid_rows <= 4 * $groups_needed} {incr grid_rows} {
+        set shape [expr {($width / $columns) / ($height / $grid_rows)}]
+        if {$shape < 0.75 || $shape > 4.0 / 3} {
+            continue
+        }
+        set candidate [grid_sites $columns $grid_rows]
+        if {[llength $candidate] >= $groups_needed && ($sites eq {} || [llength $candidate] < [llength $sites])} {
+            set sites   $candidate
+            set pitch_x [expr {$width / $columns}]
+            set pitch_y [expr {$height / $grid_rows}]
+        }
     }
 }
 if {[llength $sites] == 0} {
