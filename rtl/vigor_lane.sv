@@ -93,6 +93,7 @@ module vigor_lane
   vigor_lane_decode u_decode (
     .clk             (lane_clock),
     .rst_n           (lane_reset_n),
+    .test_enable     (scan_en),
     .lane_data       (lane_data),
     .open            (lane_open),
     .clear           (lane_clear),
@@ -125,6 +126,7 @@ module vigor_lane
   vigor_lane_buffer u_buffer (
     .lane_clk      (lane_clock),
     .lane_rst_n    (lane_reset_n),
+    .test_enable   (scan_en),
     .write_valid   (write_valid),
     .write_address (write_address),
     .write_data    (write_data),

@@ -6,6 +6,7 @@ module vigor_lane_buffer (
   // Lane side
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        test_enable,
   input  logic        write_valid,
   input  logic [7:0]  write_address,
   input  logic [15:0] write_data,
@@ -126,11 +127,21 @@ module vigor_lane_buffer (
   end
 
   // Flags need no reset: the core reads a slot only behind the write pointer
-  always_ff @(posedge lane_clk) begin
-    if (lane_open && commit_valid) begin
-      flag_first[write_row[5:0]] <= commit_first;
-      flag_good[write_row[5:0]]  <= commit_good;
-    end
+  logic flag_write;
+  logic flag_clock;
+
+  assign flag_write = lane_open && commit_valid;
+
+  vigor_clock_gate u_flag_gate (
+    .clk         (lane_clk),
+    .enable      (flag_write),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clock)
+  );
+
+  always_ff @(posedge flag_clock) begin
+    flag_first[write_row[5:0]] <= commit_first;
+    flag_good[write_row[5:0]]  <= commit_good;
   end
 
   // ----------------------------------------------------------------

@@ -5,6 +5,7 @@
 module vigor_lane_decode (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [19:0] lane_data,
   input  logic        open,
   input  logic        clear,
@@ -300,8 +301,8 @@ module vigor_lane_decode (
     row_bad_next         = row_bad;
     held_byte_next       = held_byte;
     write_valid_next     = 1'b0;
-    write_address_next   = write_address;
-    write_data_next      = write_data;
+    write_address_next   = 8'd0;
+    write_data_next      = 16'd0;
     commit_valid_next    = 1'b0;
     commit_first_next    = commit_first;
     commit_good_next     = commit_good;
@@ -435,12 +436,27 @@ module vigor_lane_decode (
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    crc           <= crc_next;
-    held_byte     <= held_byte_next;
+    crc          <= crc_next;
+    held_byte    <= held_byte_next;
+    commit_first <= commit_first_next;
+    commit_good  <= commit_good_next;
+  end
+
+  // Write port, clocked only by a write, so its next values need no hold.
+  // A closed port forces the strobe low, which keeps the gate shut
+  // through a lane reset.
+  logic write_clock;
+
+  vigor_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid_next),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_address <= write_address_next;
     write_data    <= write_data_next;
-    commit_first  <= commit_first_next;
-    commit_good   <= commit_good_next;
   end
 
 endmodule
