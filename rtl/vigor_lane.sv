@@ -170,6 +170,7 @@ module vigor_lane
   vigor_lane_finder u_finder (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .fetch_start    (fetch_start),
     .read_data      (read_data),
     .read_valid     (read_valid),

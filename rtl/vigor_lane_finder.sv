@@ -7,6 +7,7 @@ module vigor_lane_finder
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // Row fetch from the buffer
   input  logic                    fetch_start,
@@ -33,12 +34,21 @@ module vigor_lane_finder
   // ----------------------------------------------------------------
 
   // Read data settles 5.2 ns into the cycle at the slow corner, so the
-  // capture flops take the macro output with no logic in front
+  // capture flops take the macro output with no logic in front. Their
+  // clock runs only in the cycle after a read.
   logic [15:0] capture_data;
   logic        capture_valid;
   logic        capture_last;
+  logic        capture_clock;
 
-  always_ff @(posedge clk) begin
+  vigor_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     capture_data <= read_data;
   end
 
@@ -47,15 +57,21 @@ module vigor_lane_finder
   logic        assembly_valid;
   logic        assembly_first;
   logic [6:0]  assembly_row;
+  logic        assembly_clock;
   logic        fetch_pending;
   logic        take_row;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      assembly_bits    <= {capture_data, assembly_bits[63:16]};
-      assembly_nonzero <= {|capture_data, assembly_nonzero[3:1]};
-    end
-    if (capture_valid && capture_last) begin
+  vigor_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (test_enable),
+    .gated_clk   (assembly_clock)
+  );
+
+  always_ff @(posedge assembly_clock) begin
+    assembly_bits    <= {capture_data, assembly_bits[63:16]};
+    assembly_nonzero <= {|capture_data, assembly_nonzero[3:1]};
+    if (capture_last) begin
       assembly_first <= fetch_first;
       assembly_row   <= fetch_row;
     end
@@ -196,21 +212,43 @@ module vigor_lane_finder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Row and word registers
+  logic row_clock;
+  logic word_step;
+  logic word_clock;
+
+  assign word_step = take_row || (work_valid && advance);
+
+  vigor_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (take_row),
+    .test_enable (test_enable),
+    .gated_clk   (row_clock)
+  );
+
+  vigor_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_step),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_bits <= assembly_bits;
+    work_row <= assembly_row;
+  end
+
+  always_ff @(posedge word_clock) begin
     if (take_row) begin
-      row_bits     <= assembly_bits;
       word_bits    <= assembly_bits[16 * first_word +: 16];
       word_index   <= first_word;
       word_pending <= assembly_nonzero & ~(4'd1 << first_word);
-      work_row     <= assembly_row;
-    end else if (work_valid && advance) begin
-      if (word_done && (word_pending != 4'd0)) begin
-        word_bits    <= row_bits[16 * next_word +: 16];
-        word_index   <= next_word;
-        word_pending <= word_pending & ~(4'd1 << next_word);
-      end else begin
-        word_bits <= word_left;
-      end
+    end else if (word_done && (word_pending != 4'd0)) begin
+      word_bits    <= row_bits[16 * next_word +: 16];
+      word_index   <= next_word;
+      word_pending <= word_pending & ~(4'd1 << next_word);
+    end else begin
+      word_bits <= word_left;
     end
   end
 
@@ -228,12 +266,24 @@ module vigor_lane_finder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      column_row <= work_row;
-      for (int slot = 0; slot < S; slot++) begin
-        column[slot] <= {word_index, slot_bit[slot]};
-      end
+  // Columns are read only behind their valid flags, so they load only
+  // while a row is worked
+  logic column_load;
+  logic column_clock;
+
+  assign column_load = advance && work_valid;
+
+  vigor_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_load),
+    .test_enable (test_enable),
+    .gated_clk   (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    column_row <= work_row;
+    for (int slot = 0; slot < S; slot++) begin
+      column[slot] <= {word_index, slot_bit[slot]};
     end
   end
 
