@@ -189,6 +189,7 @@ module vigor_lane
   vigor_lane_mapper u_mapper (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .lane_index     (lane_index),
     .pose_load      (pose_load),
     .pose_a         (pose_a),

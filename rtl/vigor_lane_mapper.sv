@@ -7,6 +7,7 @@ module vigor_lane_mapper
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_enable,
   input  logic [1:0]                           lane_index,
 
   // Coefficients
@@ -41,6 +42,7 @@ module vigor_lane_mapper
   logic [15:0] load_b;
   logic [15:0] load_tx;
   logic [15:0] load_ty;
+  logic        load_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,7 +52,16 @@ module vigor_lane_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The coefficient inputs are read only in the cycle after pose_load,
+  // which comes from a register of the top
+  vigor_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (pose_load),
+    .test_enable (test_enable),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     load_a  <= pose_a;
     load_b  <= pose_b;
     load_tx <= pose_tx;
@@ -104,27 +115,49 @@ module vigor_lane_mapper
   logic signed [18:0] current_x;
   logic signed [18:0] current_y;
 
+  logic switch_set;
+  logic waiting_clock;
+  logic current_clock;
+
+  assign switch_set = advance && entering_first;
+
+  vigor_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (load_pending),
+    .test_enable (test_enable),
+    .gated_clk   (waiting_clock)
+  );
+
+  vigor_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (switch_set),
+    .test_enable (test_enable),
+    .gated_clk   (current_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_a <= load_a;
+    waiting_b <= load_b;
+    waiting_x <= base_x;
+    waiting_y <= base_y;
+  end
+
   // The current set always belongs to the beat in the column register, so it
   // switches as row 0 of a frame enters the multiply stage
-  always_ff @(posedge clk) begin
-    if (load_pending) begin
-      waiting_a <= load_a;
-      waiting_b <= load_b;
-      waiting_x <= base_x;
-      waiting_y <= base_y;
-    end
-    if (advance && entering_first) begin
-      current_a <= waiting_a;
-      current_b <= waiting_b;
-      current_x <= waiting_x;
-      current_y <= waiting_y;
-    end
+  always_ff @(posedge current_clock) begin
+    current_a <= waiting_a;
+    current_b <= waiting_b;
+    current_x <= waiting_x;
+    current_y <= waiting_y;
   end
 
   // ----------------------------------------------------------------
   // Stage 1: multiply
   // ----------------------------------------------------------------
 
+  // Each stage loads a slot only when a photon enters it, and the terms
+  // that the slots share when any does. A slot's registers are read only
+  // behind its valid flag.
   logic [S-1:0]       product_valid;
   logic signed [21:0] column_a [S];
   logic signed [21:0] column_b [S];
@@ -132,18 +165,46 @@ module vigor_lane_mapper
   logic signed [22:0] row_b;
   logic signed [18:0] product_x;
   logic signed [18:0] product_y;
+  logic [S-1:0]       product_load;
+  logic               shared_load;
+  logic               shared_clock;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int slot = 0; slot < S; slot++) begin
-        column_a[slot] <= current_a * signed'({1'b0, column[slot]});
-        column_b[slot] <= current_b * signed'({1'b0, column[slot]});
-      end
-      row_a     <= current_a * signed'({1'b0, column_row});
-      row_b     <= current_b * signed'({1'b0, column_row});
-      product_x <= current_x;
-      product_y <= current_y;
+  assign product_load = advance ? column_valid : '0;
+  assign shared_load  = (product_load != '0);
+
+  for (genvar slot = 0; slot < S; slot++) begin : g_product
+    logic               product_clock;
+    logic signed [21:0] slot_a;
+    logic signed [21:0] slot_b;
+
+    vigor_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (product_load[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+      slot_a <= current_a * signed'({1'b0, column[slot]});
+      slot_b <= current_b * signed'({1'b0, column[slot]});
     end
+
+    assign column_a[slot] = slot_a;
+    assign column_b[slot] = slot_b;
+  end
+
+  vigor_clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (shared_load),
+    .test_enable (test_enable),
+    .gated_clk   (shared_clock)
+  );
+
+  always_ff @(posedge shared_clock) begin
+    row_a     <= current_a * signed'({1'b0, column_row});
+    row_b     <= current_b * signed'({1'b0, column_row});
+    product_x <= current_x;
+    product_y <= current_y;
   end
 
   // ----------------------------------------------------------------
@@ -160,39 +221,58 @@ module vigor_lane_mapper
   logic signed [8:0]  position_y [S];
   logic [3:0]         fraction_x [S];
   logic [3:0]         fraction_y [S];
+  logic [S-1:0]       position_load;
+
+  assign position_load = advance ? product_valid : '0;
 
   // A position that misses the image is clamped to a footprint wholly
   // outside it. The compares see only the integer bits of the sum and
   // the fractions pass unchanged.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int slot = 0; slot < S; slot++) begin
-        logic signed [24:0] sum_x;
-        logic signed [24:0] sum_y;
-        logic signed [10:0] whole_x;
-        logic signed [10:0] whole_y;
-        sum_x   = {product_x, 6'd0} + 25'(column_a[slot]) - 25'(row_b);
-        sum_y   = {product_y, 6'd0} + 25'(column_b[slot]) + 25'(row_a);
-        whole_x = sum_x[24:14];
-        whole_y = sum_y[24:14];
-        if (whole_x < X_LOW) begin
-          position_x[slot] <= X_LOW[9:0];
-        end else if (whole_x > X_HIGH) begin
-          position_x[slot] <= X_HIGH[9:0];
-        end else begin
-          position_x[slot] <= whole_x[9:0];
-        end
-        if (whole_y < Y_LOW) begin
-          position_y[slot] <= Y_LOW[8:0];
-        end else if (whole_y > Y_HIGH) begin
-          position_y[slot] <= Y_HIGH[8:0];
-        end else begin
-          position_y[slot] <= whole_y[8:0];
-        end
-        fraction_x[slot] <= sum_x[13:10];
-        fraction_y[slot] <= sum_y[13:10];
+  for (genvar slot = 0; slot < S; slot++) begin : g_position
+    logic              position_clock;
+    logic signed [9:0] slot_x;
+    logic signed [8:0] slot_y;
+    logic [3:0]        slot_fraction_x;
+    logic [3:0]        slot_fraction_y;
+
+    vigor_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (position_load[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      logic signed [24:0] sum_x;
+      logic signed [24:0] sum_y;
+      logic signed [10:0] whole_x;
+      logic signed [10:0] whole_y;
+      sum_x   = {product_x, 6'd0} + 25'(column_a[slot]) - 25'(row_b);
+      sum_y   = {product_y, 6'd0} + 25'(column_b[slot]) + 25'(row_a);
+      whole_x = sum_x[24:14];
+      whole_y = sum_y[24:14];
+      if (whole_x < X_LOW) begin
+        slot_x <= X_LOW[9:0];
+      end else if (whole_x > X_HIGH) begin
+        slot_x <= X_HIGH[9:0];
+      end else begin
+        slot_x <= whole_x[9:0];
       end
+      if (whole_y < Y_LOW) begin
+        slot_y <= Y_LOW[8:0];
+      end else if (whole_y > Y_HIGH) begin
+        slot_y <= Y_HIGH[8:0];
+      end else begin
+        slot_y <= whole_y[8:0];
+      end
+      slot_fraction_x <= sum_x[13:10];
+      slot_fraction_y <= sum_y[13:10];
     end
+
+    assign position_x[slot] = slot_x;
+    assign position_y[slot] = slot_y;
+    assign fraction_x[slot] = slot_fraction_x;
+    assign fraction_y[slot] = slot_fraction_y;
   end
 
   // ----------------------------------------------------------------
@@ -211,7 +291,6 @@ module vigor_lane_mapper
 
   logic [S-1:0] skid_valid;
   queued_t      record [S];
-  queued_t      skid_record [S];
   queued_t      out_record [S];
 
   always_comb begin
@@ -233,9 +312,12 @@ module vigor_lane_mapper
     end
   end
 
+  logic [S-1:0] push;
+
   // The pipeline stops only on registered queue state, so photon_ready
   // reaches nothing but the queues
   assign advance = ((position_valid & photon_valid & skid_valid) == '0);
+  assign push    = advance ? position_valid : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,35 +331,64 @@ module vigor_lane_mapper
         position_valid <= product_valid;
       end
       for (int slot = 0; slot < S; slot++) begin
-        logic push;
-        push = advance && position_valid[slot];
         if (photon_valid[slot] && photon_ready[slot]) begin
-          photon_valid[slot] <= skid_valid[slot] || push;
-          skid_valid[slot]   <= skid_valid[slot] && push;
+          photon_valid[slot] <= skid_valid[slot] || push[slot];
+          skid_valid[slot]   <= skid_valid[slot] && push[slot];
         end else if (!photon_valid[slot]) begin
-          photon_valid[slot] <= push;
-        end else if (push) begin
+          photon_valid[slot] <= push[slot];
+        end else if (push[slot]) begin
           skid_valid[slot] <= 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < S; slot++) begin
-      logic push;
-      logic pop;
-      push = advance && position_valid[slot];
-      pop  = photon_valid[slot] && photon_ready[slot];
+  // photon_ready may not reach a gate, so the queue gates open in every
+  // cycle in which a record may move and keep the hold conditions inside
+  logic [S-1:0] out_step;
+  logic [S-1:0] skid_step;
+
+  assign out_step  = push | (photon_valid & skid_valid);
+  assign skid_step = push & photon_valid;
+
+  for (genvar slot = 0; slot < S; slot++) begin : g_queue
+    logic    pop;
+    logic    out_clock;
+    logic    skid_clock;
+    queued_t slot_out;
+    queued_t slot_skid;
+
+    assign pop = photon_valid[slot] && photon_ready[slot];
+
+    vigor_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_step[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (out_clock)
+    );
+
+    vigor_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_step[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clock)
+    );
+
+    always_ff @(posedge out_clock) begin
       if (pop && skid_valid[slot]) begin
-        out_record[slot] <= skid_record[slot];
-      end else if (push && (pop || !photon_valid[slot])) begin
-        out_record[slot] <= record[slot];
-      end
-      if (push && ((photon_valid[slot] && !pop) || (pop && skid_valid[slot]))) begin
-        skid_record[slot] <= record[slot];
+        slot_out <= slot_skid;
+      end else if (push[slot] && (pop || !photon_valid[slot])) begin
+        slot_out <= record[slot];
       end
     end
+
+    always_ff @(posedge skid_clock) begin
+      if (push[slot] && ((photon_valid[slot] && !pop) || (pop && skid_valid[slot]))) begin
+        slot_skid <= record[slot];
+      end
+    end
+
+    assign out_record[slot] = slot_out;
   end
 
   always_comb begin
