@@ -15,6 +15,13 @@ sdc  = ["constraints/vigor_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vigor_lane.shift.sdc"]
 
+# The partition alone: every photon record checked against the mapping,
+# with resets in mid-row and symbols of the wrong running disparity
+[[extra_bench]]
+top      = "vigor_tb_lane_gating"
+files    = ["tb/vigor_tb_lane_gating.sv"]
+plusargs = ["+test=flow", "+test=flow +lane=3", "+test=resets", "+test=resets +lane=2", "+test=disparity"]
+
 # Power goal of release 1.2: clock gating must take the workload's power
 # 15% below release 1.1's 11.15 mW (sign-off's power check of that release).
 [[goal]]
