@@ -18,7 +18,7 @@ place_clock_gates
 detailed_placement
 
 set mux_output [get_nets -of_objects [get_pins -of_objects [get_cells $lane_clock_mux] -filter "direction == output"]]
-set tree_nets  [list [get_nets core_clk] [get_nets lane_clk] $mux_output {*}[gated_clock_nets]]
+set tree_nets  [list [get_nets core_clk] [get_nets lane_clk] $mux_output]
 
 # The falling-edge lane capture registers hang behind an inverter,
 # which is split into copies of at most 8 loads each before the tree is
@@ -78,7 +78,16 @@ foreach pin [get_pins -of_objects $mux_output -filter "direction == input"] {
 detailed_placement
 
 # The kit's fanout limit of 8 binds clock nets too, so clusters hold
-# at most 8 sinks.
+# at most 8 sinks. The trees below the gates are built first: a gated net
+# that is left out of a list gets no tree, and one listed with its domain
+# is not balanced against it. The domain's tree then balances each gate's
+# pin against the time below it.
+set gated_nets [gated_clock_nets]
+if {[llength $gated_nets] > 0} {
+    clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+        -distance_between_buffers $buffer_distance {*}$tool_cts_options
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -distance_between_buffers $buffer_distance {*}$tool_cts_options
