@@ -5,6 +5,7 @@
 module vigor_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tap_valid,
   input  logic [8:0]  tap_word,
@@ -17,6 +18,7 @@ module vigor_bank (
   input  logic        op_read,
   input  logic [8:0]  op_word,
 
+  input  logic        return_enable,
   input  logic [63:0] return_in,
   output logic [63:0] return_out,
 
@@ -38,12 +40,22 @@ module vigor_bank (
   logic [2:0]  queue_count;
   logic        queue_pop;
 
-  always_ff @(posedge clk) begin
-    if (tap_valid) begin
-      queue_word[queue_tail]  <= tap_word;
-      queue_field[queue_tail] <= tap_field;
-      queue_weight[queue_tail] <= tap_weight;
-      queue_shift[queue_tail]  <= tap_shift;
+  // One gate per entry, open only for the tap written into it
+  logic [QUEUE_DEPTH-1:0] queue_clock;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    vigor_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tap_valid && queue_tail == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[i])
+    );
+
+    always_ff @(posedge queue_clock[i]) begin
+      queue_word[i]   <= tap_word;
+      queue_field[i]  <= tap_field;
+      queue_weight[i] <= tap_weight;
+      queue_shift[i]  <= tap_shift;
     end
   end
 
@@ -152,7 +164,20 @@ module vigor_bank (
       read_valid <= issue_read;
   end
 
-  always_ff @(posedge clk) begin
+  // The stages below load only with a tap or operation in them, and are
+  // read only while their valid flag is set
+  logic read_clock;
+  logic modify_clock;
+  logic forward_clock;
+
+  vigor_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_clear <= issue_op;
     read_word  <= issue_word;
     read_field <= queue_field[queue_head];
@@ -181,17 +206,37 @@ module vigor_bank (
       modify_valid <= read_valid;
   end
 
+  vigor_clock_gate u_modify_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (modify_clock)
+  );
+
+  always_ff @(posedge modify_clock) begin
+    modify_clear <= read_clear;
+    modify_word  <= read_word;
+    modify_field <= read_field;
+    modify_value <= read_value;
+  end
+
   // The tap read one edge after another on the same field sees the old
   // word, because the earlier write lands one edge later: it takes the
   // earlier sum instead
   always_ff @(posedge clk) begin
-    modify_clear   <= read_clear;
-    modify_word    <= read_word;
-    modify_field   <= read_field;
-    modify_value   <= read_value;
     modify_forward <= modify_valid & ~read_clear & (read_word == modify_word)
                     & (modify_clear | (read_field == modify_field));
-    forward_sum    <= modify_clear ? 16'd0 : sum;
+  end
+
+  vigor_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (modify_valid),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clock)
+  );
+
+  always_ff @(posedge forward_clock) begin
+    forward_sum <= modify_clear ? 16'd0 : sum;
   end
 
   assign base  = modify_forward ? forward_sum : captured[16*modify_field +: 16];
@@ -202,7 +247,18 @@ module vigor_bank (
   // Return bus and status
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk)
+  // The bus moves only while a readout runs, which covers every read and
+  // clear and its way to the readout
+  logic return_clock;
+
+  vigor_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock)
     return_out <= (modify_valid & modify_clear) ? captured : return_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
