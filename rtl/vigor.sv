@@ -408,6 +408,7 @@ module vigor
   vigor_crossbar u_crossbar (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .weight_shift   (weight_shift),
     .photon_valid   (photon_valid),
     .photon_ready   (photon_ready),

@@ -9,6 +9,7 @@ module vigor_crossbar
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [2:0]                    weight_shift,
 
   input  logic [SLOTS-1:0]              photon_valid,
@@ -120,11 +121,32 @@ module vigor_crossbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accept) begin
-        spare[s]       <= photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
-        spare_shift[s] <= weight_shift;
-      end
+    // The move waits for the grants, which must not reach a gate, so the
+    // head's gate opens for any photon in the spare and the move still
+    // selects the load
+    logic spare_clock;
+    logic head_clock;
+
+    vigor_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+      spare[s]       <= photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
+      spare_shift[s] <= weight_shift;
+    end
+
+    vigor_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (spare_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
       if (move[s]) begin
         head_shift[s] <= expanded[s].shift;
         head_tap[s]   <= expanded[s].tap;
@@ -164,15 +186,32 @@ module vigor_crossbar
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        priority_mask <= '0;
-        credit        <= 3'(QUEUE_DEPTH);
-        tap_valid[b]  <= 1'b0;
+        credit       <= 3'(QUEUE_DEPTH);
+        tap_valid[b] <= 1'b0;
       end else begin
-        if (granted)
-          priority_mask <= ~((grant[b] << 1) - 1'b1);
         credit       <= credit - 3'(granted) + 3'(tap_credit[b]);
         tap_valid[b] <= granted;
       end
+    end
+
+    // The channel and the round-robin mask change only with a request,
+    // and the channel is read only behind tap_valid. The gate stays open
+    // during the reset, so that a simulator clears the mask at a clock
+    // edge even when the reset is low from the start.
+    logic channel_clock;
+
+    vigor_clock_gate u_channel_gate (
+      .clk         (clk),
+      .enable      (request != '0 || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock or negedge rst_n) begin
+      if (!rst_n)
+        priority_mask <= '0;
+      else if (granted)
+        priority_mask <= ~((grant[b] << 1) - 1'b1);
     end
 
     // Channel register
@@ -185,7 +224,7 @@ module vigor_crossbar
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge channel_clock) begin
       tap_word[b]   <= selected.word;
       tap_field[b]  <= selected.field;
       tap_weight[b] <= selected.weight;
