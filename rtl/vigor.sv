@@ -752,6 +752,7 @@ module vigor
   vigor_readout u_readout (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .frame_start        (frame_start),
     .frame_end          (frame_end),
     .running            (running),

@@ -5,6 +5,7 @@
 module vigor_readout (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             frame_start,
   input  logic             frame_end,
@@ -216,10 +217,22 @@ module vigor_readout (
   assign beat_ready = readout_active & ~beat[13] & (slot_state[beat_slot] == SLOT_FULL);
   assign load       = beat_ready & (~image_valid | image_ready);
 
-  always_ff @(posedge clk) begin
-    if (arrival[0])
+  // The four buses deliver the words of one slot in the same cycle, so
+  // one gate per slot clocks all four
+  logic [3:0] buffer_clock;
+
+  for (genvar s = 0; s < 4; s++) begin : g_buffer
+    vigor_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrival[0] && arrival_slot[0] == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[s])
+    );
+
+    always_ff @(posedge buffer_clock[s]) begin
       for (int c = 0; c < 4; c++)
-        buffer[c][arrival_slot[0]] <= return_data[c];
+        buffer[c][s] <= return_data[c];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -241,7 +254,18 @@ module vigor_readout (
   // Image port
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // image_ready must not reach a gate, so the gate follows the readout
+  // and the load still selects
+  logic image_clock;
+
+  vigor_clock_gate u_image_gate (
+    .clk         (clk),
+    .enable      (readout_active),
+    .test_enable (scan_en),
+    .gated_clk   (image_clock)
+  );
+
+  always_ff @(posedge image_clock) begin
     if (load)
       for (int c = 0; c < 4; c++)
         image_data[16*c +: 16] <= buffer[c][beat_slot][16*beat_field +: 16];
