@@ -341,6 +341,7 @@ module vigor
   vigor_pose u_pose (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .gyro_data          (gyro_data),
     .gyro_valid         (gyro_valid),
     .gyro_ready         (gyro_ready),

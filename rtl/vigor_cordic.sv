@@ -5,6 +5,7 @@
 module vigor_cordic (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] theta,
   output logic        done,
@@ -55,11 +56,19 @@ module vigor_cordic (
   // Each iteration takes two cycles: the variable shift and the add
   // together are too deep for one cycle at the slow corner.
   logic               add_phase;
+  logic               rotation_clock;
   logic signed [17:0] x_shifted;
   logic signed [17:0] y_shifted;
   logic signed [19:0] step_angle;
 
-  always_ff @(posedge clk) begin
+  vigor_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (start || active),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clock)
+  );
+
+  always_ff @(posedge rotation_clock) begin
     if (active && !add_phase) begin
       x_shifted  <= x >>> iteration;
       y_shifted  <= y >>> iteration;
@@ -97,7 +106,7 @@ module vigor_cordic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotation_clock) begin
     if (start) begin
       x <= GAIN_START;
       y <= '0;

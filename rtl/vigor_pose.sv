@@ -5,6 +5,7 @@
 module vigor_pose (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] gyro_data,
   input  logic        gyro_valid,
@@ -74,7 +75,18 @@ module vigor_pose (
 
   assign gyro_accept = gyro_valid && gyro_ready;
 
-  always_ff @(posedge clk) begin
+  // The gate follows gyro_valid alone, which may be anything in reset, so
+  // the accept still selects the load
+  logic sample_clock;
+
+  vigor_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (gyro_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     if (gyro_accept) begin
       sample_ts     <= gyro_data[63:48];
       sample_rate_z <= gyro_data[47:32];
@@ -155,15 +167,10 @@ module vigor_pose (
       job_active       <= 1'b0;
       job_pose         <= 1'b0;
       job_step         <= '0;
-      frame_time       <= '0;
       clear_after_int  <= 1'b0;
       clear_after_pose <= 1'b0;
       gyro_ready       <= 1'b0;
     end else begin
-      if (pose_request) begin
-        frame_time <= now;
-      end
-
       if (start_pose) begin
         request_pending <= pose_request && request_pending;
       end else if (pose_request) begin
@@ -200,6 +207,25 @@ module vigor_pose (
     end
   end
 
+  // Gates of registers with a reset stay open during the reset. A reset
+  // that is low from the start has no falling edge, and a simulator then
+  // clears these registers only at a clock edge.
+  logic frame_time_clock;
+
+  vigor_clock_gate u_frame_time_gate (
+    .clk         (clk),
+    .enable      (pose_request || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_time_clock)
+  );
+
+  always_ff @(posedge frame_time_clock or negedge rst_n) begin
+    if (!rst_n)
+      frame_time <= '0;
+    else
+      frame_time <= now;
+  end
+
   // ----------------------------------------------------------------
   // Previous sample
   // ----------------------------------------------------------------
@@ -210,7 +236,20 @@ module vigor_pose (
   logic [15:0] previous_rate_x;
   logic [15:0] previous_stamp;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gyro_valid is kept off this gate, whose clock pin sees the edge
+  // earlier than the pin's input budget allows. Until the first sample
+  // the gate stays open, in reset too, and the first sample still selects
+  // the load.
+  logic previous_clock;
+
+  vigor_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (!has_previous || int_end),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
     if (!rst_n) begin
       previous_ts     <= '0;
       previous_rate_z <= '0;
@@ -245,8 +284,16 @@ module vigor_pose (
   logic [15:0] snap_tx_offset;
   logic [15:0] snap_ty_offset;
   logic        snap_gyro_enable;
+  logic        snap_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  vigor_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (!busy),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clock)
+  );
+
+  always_ff @(posedge snap_clock or negedge rst_n) begin
     if (!rst_n) begin
       snap_gain_rot     <= '0;
       snap_gain_tx      <= '0;
@@ -255,7 +302,7 @@ module vigor_pose (
       snap_tx_offset    <= '0;
       snap_ty_offset    <= '0;
       snap_gyro_enable  <= 1'b0;
-    end else if (!busy) begin
+    end else begin
       snap_gain_rot     <= gain_rot;
       snap_gain_tx      <= gain_tx;
       snap_gain_ty      <= gain_ty;
@@ -340,7 +387,19 @@ module vigor_pose (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The multiplier, the sum and the accumulators are clocked only while a
+  // job runs or the accumulators are cleared. Values loaded between jobs
+  // are never read, because every job fills the pipeline before it uses it.
+  logic job_clock;
+
+  vigor_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_active || clear_accumulators || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
     product_high_delay[0] <= product[31:16];
     product_high_delay[1] <= product_high_delay[0];
     product_high_delay[2] <= product_high_delay[1];
@@ -360,13 +419,13 @@ module vigor_pose (
   logic signed [21:0] partial [4];
   logic signed [16:0] addend;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     operand_a <= operand_a_next;
     operand_b <= operand_b_next;
     operand_c <= operand_c_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     partial[0] <= operand_a * $signed({1'b0, operand_b[3:0]});
     partial[1] <= operand_a * $signed({1'b0, operand_b[7:4]});
     partial[2] <= operand_a * $signed({1'b0, operand_b[11:8]});
@@ -374,7 +433,7 @@ module vigor_pose (
     addend     <= operand_c;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     product <= 32'(partial[0])
              + (32'(partial[1]) <<< 4)
              + (32'(partial[2]) <<< 8)
@@ -428,7 +487,7 @@ module vigor_pose (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clock) begin
     sum <= sum_base + sum_term + sum_offset;
   end
 
@@ -466,7 +525,7 @@ module vigor_pose (
   assign write_x     = job_active && job_step == 4'd11;
   assign write_y     = job_active && job_step == 4'd12;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge job_clock or negedge rst_n) begin
     if (!rst_n) begin
       angle   <= '0;
       shift_x <= '0;
@@ -496,24 +555,43 @@ module vigor_pose (
   logic [15:0] sine;
 
   vigor_cordic u_cordic (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (job_pose && write_angle),
-    .theta  (sum[31:16]),
-    .done   (cordic_done),
-    .cosine (cosine),
-    .sine   (sine)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (job_pose && write_angle),
+    .theta   (sum[31:16]),
+    .done    (cordic_done),
+    .cosine  (cosine),
+    .sine    (sine)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pose_load  <= 1'b0;
+      pose_valid <= 1'b0;
+    end else begin
+      pose_load  <= pose_end;
+      pose_valid <= !gyro_enable || has_previous;
+    end
+  end
+
+  // Every load of the pose outputs falls inside a pose job
+  logic output_clock;
+
+  vigor_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((job_active && job_pose) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       pose_angle <= '0;
       pose_tx    <= '0;
       pose_ty    <= '0;
       pose_a     <= '0;
       pose_b     <= '0;
-      pose_load  <= 1'b0;
-      pose_valid <= 1'b0;
     end else begin
       if (job_pose && write_angle) begin
         pose_angle <= sum[31:16];
@@ -528,8 +606,6 @@ module vigor_pose (
         pose_a <= cosine;
         pose_b <= sine;
       end
-      pose_load  <= pose_end;
-      pose_valid <= !gyro_enable || has_previous;
     end
   end
 
