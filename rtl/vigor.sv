@@ -288,6 +288,7 @@ module vigor
   vigor_regs u_regs (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),

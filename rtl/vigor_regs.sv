@@ -5,6 +5,7 @@
 module vigor_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        access_valid,
   input  logic        access_write,
@@ -104,36 +105,60 @@ module vigor_regs (
       weight_shift    <= '0;
       readout_command <= 1'b0;
       restart         <= 1'b0;
-      frames          <= '0;
-      gain_rot        <= '0;
-      gain_tx         <= '0;
-      gain_ty         <= '0;
-      theta_offset    <= '0;
-      tx_offset       <= '0;
-      ty_offset       <= '0;
     end else begin
       readout_command <= write_strobe && access_addr == ADDR_CTRL && access_wdata[8];
       restart         <= write_strobe && access_addr == ADDR_CTRL && access_wdata[9];
-      if (write_strobe) begin
-        case (access_addr)
-          ADDR_CTRL: begin
-            ctrl_enable  <= access_wdata[0];
-            gyro_enable  <= access_wdata[1];
-            weight_shift <= access_wdata[6:4];
-          end
-          ADDR_FRAMES:       frames       <= access_wdata;
-          ADDR_GAIN_ROT:     gain_rot     <= access_wdata;
-          ADDR_GAIN_TX:      gain_tx      <= access_wdata;
-          ADDR_GAIN_TY:      gain_ty      <= access_wdata;
-          ADDR_THETA_OFFSET: theta_offset <= access_wdata;
-          ADDR_TX_OFFSET:    tx_offset    <= access_wdata;
-          ADDR_TY_OFFSET:    ty_offset    <= access_wdata;
-          default: begin
-          end
-        endcase
+      if (write_strobe && access_addr == ADDR_CTRL) begin
+        ctrl_enable  <= access_wdata[0];
+        gyro_enable  <= access_wdata[1];
+        weight_shift <= access_wdata[6:4];
       end
     end
   end
+
+  // Each 16-bit setting is clocked only by its own write. Gates of
+  // registers with a reset stay open during the reset: a reset that is
+  // low from the start has no falling edge, and a simulator then clears
+  // these registers only at a clock edge.
+  localparam int SETTINGS = 7;
+
+  localparam logic [SETTINGS-1:0][7:0] SETTING_ADDR = {
+    ADDR_TY_OFFSET,
+    ADDR_TX_OFFSET,
+    ADDR_THETA_OFFSET,
+    ADDR_GAIN_TY,
+    ADDR_GAIN_TX,
+    ADDR_GAIN_ROT,
+    ADDR_FRAMES
+  };
+
+  logic [SETTINGS-1:0][15:0] setting;
+
+  for (genvar i = 0; i < SETTINGS; i++) begin : g_setting
+    logic setting_clock;
+
+    vigor_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write_strobe && access_addr == SETTING_ADDR[i]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (setting_clock)
+    );
+
+    always_ff @(posedge setting_clock or negedge rst_n) begin
+      if (!rst_n)
+        setting[i] <= '0;
+      else
+        setting[i] <= access_wdata;
+    end
+  end
+
+  assign frames       = setting[0];
+  assign gain_rot     = setting[1];
+  assign gain_tx      = setting[2];
+  assign gain_ty      = setting[3];
+  assign theta_offset = setting[4];
+  assign tx_offset    = setting[5];
+  assign ty_offset    = setting[6];
 
   // ----------------------------------------------------------------
   // Pose of the last frame started
@@ -143,23 +168,34 @@ module vigor_regs (
   // is computed, and a dropped frame computes one too, so the values
   // are taken only when a frame starts to be released.
   logic        running_q;
+  logic        started_clock;
   logic [15:0] started_angle;
   logic [15:0] started_tx;
   logic [15:0] started_ty;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      running_q <= 1'b0;
+    else
+      running_q <= running;
+  end
+
+  vigor_clock_gate u_started_gate (
+    .clk         (clk),
+    .enable      ((running && !running_q) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (started_clock)
+  );
+
+  always_ff @(posedge started_clock or negedge rst_n) begin
     if (!rst_n) begin
-      running_q     <= 1'b0;
       started_angle <= '0;
       started_tx    <= '0;
       started_ty    <= '0;
     end else begin
-      running_q <= running;
-      if (running && !running_q) begin
-        started_angle <= pose_angle;
-        started_tx    <= pose_tx_reg;
-        started_ty    <= pose_ty_reg;
-      end
+      started_angle <= pose_angle;
+      started_tx    <= pose_tx_reg;
+      started_ty    <= pose_ty_reg;
     end
   end
 
@@ -180,35 +216,58 @@ module vigor_regs (
     return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      images           <= '0;
-      frames_done      <= '0;
-      frames_dropped   <= '0;
-      frames_truncated <= '0;
-      rows_bad         <= '0;
-      taps_off         <= '0;
-    end else begin
-      images           <= saturating_add(images, {5'b0, count_images});
-      frames_done      <= saturating_add(frames_done, {5'b0, count_done});
-      frames_dropped   <= saturating_add(frames_dropped, {5'b0, count_dropped});
-      frames_truncated <= saturating_add(frames_truncated, {5'b0, count_truncated});
-      rows_bad         <= saturating_add(rows_bad, {3'b0, count_bad_rows});
-      taps_off         <= saturating_add(taps_off, count_taps_off);
-      if (write_strobe) begin
-        case (access_addr)
-          ADDR_IMAGES:           images           <= '0;
-          ADDR_FRAMES_DONE:      frames_done      <= '0;
-          ADDR_FRAMES_DROPPED:   frames_dropped   <= '0;
-          ADDR_FRAMES_TRUNCATED: frames_truncated <= '0;
-          ADDR_ROWS_BAD:         rows_bad         <= '0;
-          ADDR_TAPS_OFF:         taps_off         <= '0;
-          default: begin
-          end
-        endcase
-      end
+  // A counter is clocked only by its increments and its clearing write.
+  // Every other edge would add 0.
+  localparam int COUNTERS = 6;
+
+  localparam logic [COUNTERS-1:0][7:0] COUNTER_ADDR = {
+    ADDR_TAPS_OFF,
+    ADDR_ROWS_BAD,
+    ADDR_FRAMES_TRUNCATED,
+    ADDR_FRAMES_DROPPED,
+    ADDR_FRAMES_DONE,
+    ADDR_IMAGES
+  };
+
+  logic [COUNTERS-1:0][5:0]  counter_step;
+  logic [COUNTERS-1:0][15:0] counter_value;
+
+  assign counter_step[0] = {5'b0, count_images};
+  assign counter_step[1] = {5'b0, count_done};
+  assign counter_step[2] = {5'b0, count_dropped};
+  assign counter_step[3] = {5'b0, count_truncated};
+  assign counter_step[4] = {3'b0, count_bad_rows};
+  assign counter_step[5] = count_taps_off;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clear;
+    logic counter_clock;
+
+    assign counter_clear = write_strobe && access_addr == COUNTER_ADDR[i];
+
+    vigor_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_step[i] != 6'd0 || counter_clear || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge rst_n) begin
+      if (!rst_n)
+        counter_value[i] <= '0;
+      else if (counter_clear)
+        counter_value[i] <= '0;
+      else
+        counter_value[i] <= saturating_add(counter_value[i], counter_step[i]);
     end
   end
+
+  assign images           = counter_value[0];
+  assign frames_done      = counter_value[1];
+  assign frames_dropped   = counter_value[2];
+  assign frames_truncated = counter_value[3];
+  assign rows_bad         = counter_value[4];
+  assign taps_off         = counter_value[5];
 
   // ----------------------------------------------------------------
   // Drop causes
@@ -273,16 +332,27 @@ module vigor_regs (
     endcase
   end
 
+  logic rdata_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_done  <= 1'b0;
-      access_rdata <= '0;
-    end else begin
+    if (!rst_n)
+      access_done <= 1'b0;
+    else
       access_done <= access_valid;
-      if (access_valid) begin
-        access_rdata <= access_write ? 16'h0000 : read_value;
-      end
-    end
+  end
+
+  vigor_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge rst_n) begin
+    if (!rst_n)
+      access_rdata <= '0;
+    else
+      access_rdata <= access_write ? 16'h0000 : read_value;
   end
 
 endmodule
