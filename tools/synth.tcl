@@ -78,4 +78,14 @@ report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
+
+# Enable of every clock gate, one line each, worst first
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+set enables [open $out/enables.rpt w]
+puts $enables "clock gates [llength $gates]"
+close $enables
+if {[llength $gates] > 0} {
+    set pins [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+    report_checks -path_count [llength $pins] -format end -to $pins >> $out/enables.rpt
+}
 write_netlist $out/synth.v
