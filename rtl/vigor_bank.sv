@@ -31,16 +31,18 @@ module vigor_bank (
   // Tap queue
   // ----------------------------------------------------------------
 
-  logic [8:0]  queue_word  [QUEUE_DEPTH];
-  logic [1:0]  queue_field [QUEUE_DEPTH];
-  logic [8:0]  queue_weight [QUEUE_DEPTH];
-  logic [2:0]  queue_shift [QUEUE_DEPTH];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic        queue_pop;
+  logic [QUEUE_DEPTH-1:0][8:0] queue_word;
+  logic [QUEUE_DEPTH-1:0][1:0] queue_field;
+  logic [QUEUE_DEPTH-1:0][8:0] queue_weight;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_shift;
+  logic [1:0]                  queue_head;
+  logic [1:0]                  queue_tail;
+  logic [2:0]                  queue_count;
+  logic                        queue_pop;
 
-  // One gate per entry, open only for the tap written into it
+  // One gate per entry, open only for the tap written into it. The entries
+  // are packed registers, because an unpacked array written on four clocks
+  // would be read as a memory with four write clocks.
   logic [QUEUE_DEPTH-1:0] queue_clock;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
