@@ -121,11 +121,12 @@ module vigor_crossbar
       end
     end
 
-    // The move waits for the grants, which must not reach a gate, so the
-    // head's gate opens for any photon in the spare and the move still
-    // selects the load
-    logic spare_clock;
-    logic head_clock;
+    // Each slot's spare is a register of its own block, so that no
+    // variable is written on two clocks
+    logic       spare_clock;
+    logic       head_clock;
+    photon_t    spare_photon;
+    logic [2:0] spare_photon_shift;
 
     vigor_clock_gate u_spare_gate (
       .clk         (clk),
@@ -135,10 +136,16 @@ module vigor_crossbar
     );
 
     always_ff @(posedge spare_clock) begin
-      spare[s]       <= photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
-      spare_shift[s] <= weight_shift;
+      spare_photon       <= photon_data[s*PHOTON_WIDTH +: PHOTON_WIDTH];
+      spare_photon_shift <= weight_shift;
     end
 
+    assign spare[s]       = spare_photon;
+    assign spare_shift[s] = spare_photon_shift;
+
+    // The move waits for the grants, which must not reach a gate, so the
+    // head's gate opens for any photon in the spare and the move still
+    // selects the load
     vigor_clock_gate u_head_gate (
       .clk         (clk),
       .enable      (spare_valid[s]),
