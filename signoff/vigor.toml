@@ -26,6 +26,16 @@ figure = "power_mw"
 max = 170.0
 
 # ==================================================================
+# Testbench runs of the gated registers
+# ==================================================================
+# Pose extrapolation over block time, from a random start whose resets
+# fall before the first clock edge
+[[extra_bench]]
+top      = "vigor_tb_gating"
+files    = ["tb/vigor_tb_lane.sv", "tb/vigor_tb_regs.sv", "tb/vigor_tb_gating.sv"]
+plusargs = ["+test=extrapolation +verilator+rand+reset+2"]
+
+# ==================================================================
 # Macros
 # ==================================================================
 [[macro]]
