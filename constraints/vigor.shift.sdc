@@ -25,6 +25,18 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ==================================================================
+# Partition outputs
+# ==================================================================
+
+# Bit 8 of the weights w10, w01 and w11 is tied low inside every
+# partition, because only w00 reaches 256. The crossbar's spare entries
+# take these bits behind a clock gate with no hold multiplexer, so
+# without the constant their flip-flops would have unclocked inputs.
+set_case_analysis 0 [get_pins {u_lane*/photon_data[36] u_lane*/photon_data[45] u_lane*/photon_data[54]
+                               u_lane*/photon_data[91] u_lane*/photon_data[100] u_lane*/photon_data[109]
+                               u_lane*/photon_data[146] u_lane*/photon_data[155] u_lane*/photon_data[164]}]
+
+# ==================================================================
 # Variation
 # ==================================================================
 
