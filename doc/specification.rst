@@ -536,9 +536,10 @@ core_clk    at most 5.1 ns            at most 0.8 ns across all levels
 lane_clkN   at most 4.6 ns from pin   at most 0.5 ns
 ==========  ========================  ===========================================
 
-The partition's own core tree from its ``core_clk`` pin is held to about
-1.5 ns, so the top must reach each partition's ``core_clk`` pin within about
-3.6 ns. The top balances its other sinks to the latency that the partition's
+The partition's own core tree from its ``core_clk`` pin is held to 1.6 ns,
+so the top must reach each partition's ``core_clk`` pin within about 3.5 ns.
+The share was 1.5 ns until release 1.2, whose clock gates took the
+partition's tree to 1.53 ns (run 21). The top balances its other sinks to the latency that the partition's
 timing views give. A lane clock tree stays inside its partition, which sits
 right behind its pins, so its budget is easy to meet.
 
@@ -804,34 +805,35 @@ The following registers stay on the free clock of their domain:
 The gates of the top are listed in the following table. A bank has eight
 gates and the top 128 in its banks. Enables name the signals of the RTL.
 
-=========  ===========================================  ======  =======================================  =====  ====
-Unit       Registers                                    Flops   Enable                                   Gates  Rule
-=========  ===========================================  ======  =======================================  =====  ====
-bank       tap queue entry i (word, field, weight,      4 x 23  ``tap_valid & queue_tail == i``          4      1
+=========  ===========================================  ======  =========================================  =====  ====
+Unit       Registers                                    Flops   Enable                                     Gates  Rule
+=========  ===========================================  ======  =========================================  =====  ====
+bank       tap queue entry i (word, field, weight,      4 x 23  ``tap_valid & queue_tail == i``            4      1
            shift)
-bank       read stage (clear, word, field, value)       28      ``issue_read``                           1      2
-bank       modify stage (clear, word, field, value)     28      ``read_valid``                           1      2
-bank       forwarded sum                                16      ``modify_valid``                         1      2
-bank       return bus register                          64      ``return_enable``, a register of the     1      2
-                                                                readout, set while a readout runs
-crossbar   spare entry of slot s (photon, shift)        12 x 58 ``photon_valid[s] & photon_ready[s]``    12     1
-crossbar   head entry of slot s (taps, shift)           12 x 83 ``spare_valid[s]``                       12     1
-crossbar   channel and round-robin mask of bank b       16 x 35 any ``head_mask[s][b]``                  16     1, 2
-readout    beat buffer slot s                           4 x 256 ``arrival[0] & arrival_slot[0] == s``    4      1
-readout    image data                                   64      ``readout_active``                       1      1
-pose       sample registers                             80      ``gyro_valid``                           1      1
-pose       previous sample                              80      ``store_first | int_end``                1      1
-pose       snapshot of gains and offsets                97      ``~busy``                                1      1
-pose       multiplier and sum pipeline                  about   ``job_active``                           1      1, 2
-                                                        300
-pose       CORDIC                                       about   ``active`` of the CORDIC, or its start   1      1, 2
-                                                        120
-pose       pose outputs (a, b, tx, ty, angle)           80      ``pose_load`` and its job step           1      1
-regs       each 16-bit setting                          16      its write strobe                         7      1
-regs       counts of frames, rows, taps and images      6 x 16  the count's increment or clear           6      1
-regs       frame start values (angle, tx, ty)           48      frame start                              1      1
-regs       read data of an access                       16      the access strobe                        1      1
-=========  ===========================================  ======  =======================================  =====  ====
+bank       read stage (clear, word, field, value)       28      ``issue_read``                             1      2
+bank       modify stage (clear, word, field, value)     28      ``read_valid``                             1      2
+bank       forwarded sum                                16      ``modify_valid``                           1      2
+bank       return bus register                          64      ``return_enable`` (the readout's           1      2
+                                                                ``readout_active``)
+crossbar   spare entry of slot s (photon, shift)        12 x 58 ``photon_valid[s] & photon_ready[s]``      12     1
+crossbar   head entry of slot s (taps, shift)           12 x 83 ``spare_valid[s]``                         12     1
+crossbar   channel and round-robin mask of bank b       16 x 35 any ``head_mask[s][b]``                    16     1, 2
+readout    beat buffer slot s                           4 x 256 ``arrival[0] & arrival_slot[0] == s``      4      1
+readout    image data                                   64      ``readout_active``                         1      1
+pose       sample registers                             80      ``gyro_valid``                             1      1
+pose       frame time                                   16      ``pose_request`` or reset                  1      1
+pose       previous sample                              80      ``~has_previous | int_end``                1      1
+pose       snapshot of gains and offsets                97      ``~busy``                                  1      1
+pose       multiplier, sum and accumulators             about   ``job_active``, an accumulator clear or    1      1, 2
+                                                        340     reset
+pose       pose outputs (a, b, tx, ty, angle)           80      ``job_active & job_pose`` or reset         1      1
+CORDIC     rotation registers                           about   ``start | active``                         1      1, 2
+                                                        110
+regs       each 16-bit setting                          16      its write strobe or reset                  7      1
+regs       counts of frames, rows, taps and images      6 x 16  the count's step or clear, or reset        6      1
+regs       frame start values (angle, tx, ty)           48      frame start or reset                       1      1
+regs       read data of an access                       16      ``access_valid`` or reset                  1      1
+=========  ===========================================  ======  =========================================  =====  ====
 
 Rule 1 keeps the register's hold condition of release 1.1, rule 2 lets it
 hold where release 1.1 loaded a value that is never read. The four return
@@ -839,34 +841,47 @@ buses of a readout deliver the words of one beat buffer slot in the same
 cycle, which the head of the arrival shift register marks, so one gate per
 slot clocks all four of its 64-bit words. The pose unit's accumulators
 (angle and the two shifts) are cleared by a restart and at the end of a
-readout, which their gate's enable includes. The pose unit's
-groups are counted from its RTL when it is written, and a group that rule 7
-leaves below 16 flip-flops stays free. In all about 8,000 of the top's
-10,145 flip-flops are gated, by about 195 gates.
+readout, which their gate's enable includes. Several enables also take the
+domain's synchronized reset, so that their registers see clock edges while
+the reset is asserted and every such gate opens from its first low clock
+phase, whatever its latch held at power-up. In all 8,077 of the top's 10,145
+flip-flops are gated, by 195 gates: 3,648 in the banks, 2,252 in the
+crossbar, 1,088 in the readout, 817 in the pose unit and its CORDIC and 272
+in the register file. The placed top holds 45,073 cells before its spares, against 53,409 without
+gates (both with the same flow), because every exact enable replaces a hold
+multiplexer.
 
-The gates of the partition are listed in the following table.
+The gates of the partition are listed in the following table. Two are in the
+lane domain and 21 in the core domain.
 
-=========  ===========================================  ======  =======================================  =====  ====
-Unit       Registers                                    Flops   Enable                                   Gates  Rule
-=========  ===========================================  ======  =======================================  =====  ====
-mapper     coefficients loaded from the top             64      ``pose_load``                            1      2
-mapper     current and waiting coefficient sets         140     ``load_pending`` or the first-row        1      1
-                                                                entry of a row
-mapper     pipeline stages of slot s (column,           about   the valid flag of the stage's input      about  1, 2
-           product, position, fraction, row)            300                                              6
-mapper     output record of slot s                      3 x 52  ``product`` or output valid of slot s    3      1
-mapper     skid record of slot s                        3 x 52  ``photon_valid[s]``                      3      1
-finder     row and assembly bits, captured words        about   the finder's capture and work valid      3      1
-                                                        160     flags
-buffer     row flags (first row, CRC good), lane        128     ``commit_valid`` of the decoder          1      1
-           domain
-decoder    buffer write address and data, lane domain   24      ``write_valid`` and the lane half's      1      1
-                                                                clear
-=========  ===========================================  ======  =======================================  =====  ====
+=========  ===========================================  ======  =========================================  =====  ====
+Unit       Registers                                    Flops   Enable                                     Gates  Rule
+=========  ===========================================  ======  =========================================  =====  ====
+decoder    buffer write address and data (lane)         24      the cycle's write strobe, low while the    1      1
+                                                                lane half is closed
+buffer     row flags, first row and CRC good (lane)     128     ``lane_open & commit_valid``               1      1
+finder     captured read word                           16      ``read_valid``                             1      2
+finder     assembly bits, non-zero flags, first, row    76      ``capture_valid``                          1      1
+finder     row bits and work row                        71      ``take_row``                               1      1
+finder     word bits, index and pending flags           22      ``take_row | (work_valid & advance)``      1      1
+finder     columns and column row                       25      ``advance & work_valid``                   1      1, 2
+mapper     coefficients loaded from the top             64      ``pose_load``                              1      2
+mapper     waiting coefficient set                      70      ``load_pending``                           1      1
+mapper     current coefficient set                      70      ``advance & entering_first``               1      1
+mapper     column products of slot s                    3 x 44  ``advance & column_valid[s]``              3      1, 2
+mapper     row terms and products                       84      ``advance`` and any ``column_valid``       1      1, 2
+mapper     position and fraction of slot s              3 x 27  ``advance & product_valid[s]``             3      1, 2
+mapper     output record of slot s                      3 x 52  ``push[s] | photon_valid[s] &              3      1
+                                                                skid_valid[s]``
+mapper     skid record of slot s                        3 x 52  ``push[s] & photon_valid[s]``              3      1
+=========  ===========================================  ======  =========================================  =====  ====
 
-The mapper's and finder's exact groups follow their RTL, by the same rules.
-In all about 1,100 of the partition's 1,494 flip-flops are gated, by about
-19 gates, two of them in the lane domain.
+In all 1,175 of the partition's 1,494 flip-flops are gated, by 23 gates.
+Every enable that is exactly release 1.1's hold condition has lost its
+multiplexer, which took the partition from 11,512 to 10,159 cells at
+synthesis. The decoder's write port has no synchronous clear, so rule 5 adds
+nothing to its enable. The enable is the write strobe of the cycle itself,
+because the registered ``write_valid`` comes one cycle late.
 
 14.4 Enable budget
 ------------------
@@ -904,19 +919,29 @@ corners.
 14.5 Clock trees with gates
 ---------------------------
 
-The clock scripts find every gate by its cell, place each one at the centre
-of its flip-flops before the tree is built, and build a tree below each gate
-as well as the tree of its domain, in which the gate's clock pin is a sink.
-Because a gate and its subtree add 0.95 to 1.35 ns below the gate's clock
-pin, the tree builder balances the gate's pin earlier than the free
-flip-flops by that amount, and skew is measured at the flip-flops' pins, not
-at the gates'. The partition's core tree then stays near 1.5 ns from its pin
-and the top's insertion near 4 ns, below the 5.1 ns of section 10.1, and the
-skew across both levels stays below 0.8 ns. The lane trees, which hold two
-gates, for the buffer's row flags and the decoder's write port, stay below
-4.6 ns and 0.5 ns. The project's
-own clock check reports insertion and skew of ``core_clk`` and each
-``lane_clk`` across both levels with the gates in the trees.
+The clock scripts find every gate by its cell and place each one at the
+centre of its flip-flops before the tree is built. In the partition the trees
+below the gates are built first, and the domains' trees then balance each
+gate's clock pin against the time below it. A gated net left out of the
+tree builder's list of nets gets no tree, and one listed together with its
+domain is not balanced against it, which gave 1.68 ns of spread among the
+partition's core registers in a first trial. The top's tree builder, which
+is given no list, builds and balances the trees below its gates in one call.
+Skew is measured at the flip-flops' pins, not at the gates'.
+
+The measured trees are listed in the following table (run 21, slow corner,
+flat across both levels).
+
+==========  ==============  ==============  ===============================
+Clock       Insertion       Skew            Without gates (same flow)
+==========  ==============  ==============  ===============================
+core_clk    4.67 ns         0.61 ns         3.80 ns, 0.37 ns
+lane_clkN   1.94 ns         0.29 ns         1.95 ns, 0.20 ns
+==========  ==============  ==============  ===============================
+
+The gated branches take the core tree about 0.9 ns deeper, which leaves
+0.43 ns of the 5.1 ns budget and 0.19 ns of the 0.8 ns skew. The partition's
+own core tree is 1.53 ns from its pin.
 
 A bank's capture flip-flops stay free and keep the branch that the top's
 clock script builds for them from the bank's own leaf buffer (section 4.2).

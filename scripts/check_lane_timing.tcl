@@ -19,7 +19,9 @@ proc fail {message} {
 # ================================================================
 set lane_insertion_max 4.6
 set lane_skew_max      0.5
-set core_insertion_max 1.5
+# The partition's share of the 5.1 ns core_clk budget, raised from 1.5 ns
+# when the clock gates went into its tree
+set core_insertion_max 1.6
 set gray_spread_max    1.0
 set gray_path_max      5.0
 set sync_pattern       {^(.*u_\w*sync)\.stage\[(\d+)\]}
