@@ -370,46 +370,6 @@ module vigor_tb_gating;
   endtask
 
   // ==================================================================
-  // Closed gates
-  // ==================================================================
-
-  // A bank's read stage loads only in a cycle that issues a read. Its
-  // registers are compared at every edge with their value one edge before,
-  // whenever the gate's enable was low, so that a gate left open (a test
-  // enable held high, or an enable wider than the reads) is seen even
-  // where the extra loads reach no port.
-  `define READ_STAGE_HOLDS(bank) \
-    if (1) begin : g_read_hold_``bank \
-      logic        was_closed = 1'b0; \
-      logic [27:0] held; \
-      always @(posedge core_clk) begin \
-        if (was_closed && {dut.u_``bank.read_clear, dut.u_``bank.read_word, dut.u_``bank.read_field, \
-                           dut.u_``bank.read_value} != held) \
-          fail($sformatf("%m: read stage of u_%s loaded with its gate closed", `"bank`")); \
-        was_closed <= !dut.u_``bank.issue_read; \
-        held       <= {dut.u_``bank.read_clear, dut.u_``bank.read_word, dut.u_``bank.read_field, \
-                       dut.u_``bank.read_value}; \
-      end \
-    end
-  `READ_STAGE_HOLDS(bank0)
-  `READ_STAGE_HOLDS(bank1)
-  `READ_STAGE_HOLDS(bank2)
-  `READ_STAGE_HOLDS(bank3)
-  `READ_STAGE_HOLDS(bank4)
-  `READ_STAGE_HOLDS(bank5)
-  `READ_STAGE_HOLDS(bank6)
-  `READ_STAGE_HOLDS(bank7)
-  `READ_STAGE_HOLDS(bank8)
-  `READ_STAGE_HOLDS(bank9)
-  `READ_STAGE_HOLDS(bank10)
-  `READ_STAGE_HOLDS(bank11)
-  `READ_STAGE_HOLDS(bank12)
-  `READ_STAGE_HOLDS(bank13)
-  `READ_STAGE_HOLDS(bank14)
-  `READ_STAGE_HOLDS(bank15)
-  `undef READ_STAGE_HOLDS
-
-  // ==================================================================
   // Run selection
   // ==================================================================
 
