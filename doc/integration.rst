@@ -11,7 +11,7 @@ Vigor-SAI integration notes
 
 Vigor-SAI is delivered as one hard block, ``vigor``, with all 289 signal pins
 on its south edge. The block contains four lane partitions and a top level,
-but the chip sees a single outline, 2,835.84 um by 2,577.96 um (Vigor-SAI
+but the chip sees a single outline, 2,798.40 um by 2,543.94 um (Vigor-SAI
 specification, section 8.1). The outline, pins and obstructions are those of
 the LEF abstract (section 8).
 
@@ -85,17 +85,17 @@ the block's edges comes on top of the figures below. Each partition is fed
 inside the block where the top's TopMetal2 straps drop vias onto its TopMetal1
 straps (143 points on ``VDD`` and 132 on ``VSS``), and its own drop adds to the
 top's. The drops of sign-off's static analysis at the workload's power are
-given in the following table (run 11).
+given in the following table (run 23).
 
 =======  =============  ===================  =====================  =======
 Rail     Top, 2.0%      Partition, 1.0%      Sum, worst partition   Limit
 =======  =============  ===================  =====================  =======
-VDD      0.27%          0.049%               0.32%                  3%
-VSS      0.26%          0.048%               0.31%                  3%
+VDD      0.17%          0.027%               0.20%                  3%
+VSS      0.17%          0.027%               0.20%                  3%
 =======  =============  ===================  =====================  =======
 
 The top's analysis counts each partition with the power of its own sign-off
-run (11.15 mW), so the figures hold for the whole block. The feed points are
+run (4.29 mW), so the figures hold for the whole block. The feed points are
 generated from the final layouts by ``scripts/power_sources.tcl`` and
 compared with the sign-off configurations by ``make power-sources``.
 
@@ -121,25 +121,29 @@ clock, and the chip's clocks must carry no more jitter than these
 uncertainties allow.
 
 The insertion delays inside the block are given in the following table. The
-latest and skew figures are those of flat timing across both levels (run 11).
+latest and skew figures are those of flat timing across both levels, on the
+flow's extraction and, for ``core_clk``, also on sign-off's (runs 21 and 23).
 The mean arrival is the mean latency of the clock at the block's own
 registers, which the port budgets count from, measured on sign-off's own
-extraction of release 1.1 (run 18).
+extraction (run 23).
 
 ==============  ======================  ===========================
 Clock           Latest, skew (slow)     Mean arrival, slow and fast
 ==============  ======================  ===========================
-core_clk        4.05 ns, 0.28 ns        3.878 ns, 1.643 ns
-lane_clk0 to 3  2.07 ns, 0.18 ns        not used, timed at the pin
-reg_clk                                 0.805 ns, 0.335 ns
+core_clk        4.67 ns, 0.61 ns        4.877 ns, 1.982 ns
+lane_clk0 to 3  1.94 ns, 0.29 ns        not used, timed at the pin
+reg_clk                                 0.785 ns, 0.328 ns
 ==============  ======================  ===========================
 
 The ``gyro_*``, ``image_*`` and ``reg_*`` budgets are counted from the mean
 arrival, so they hold as stated when the chip's registers at the other end
 see their clock at the same time as the block's registers. The chip's clock
-tree must therefore reach the ``core_clk`` pin about 3.88 ns (slow) and
-1.64 ns (fast) before it reaches the sensor hub's and the ISP's registers,
-and likewise ``reg_clk`` 0.81 ns and 0.34 ns before the camera controller's.
+tree must therefore reach the ``core_clk`` pin about 4.88 ns (slow) and
+1.98 ns (fast) before it reaches the sensor hub's and the ISP's registers,
+and likewise ``reg_clk`` 0.79 ns and 0.33 ns before the camera controller's.
+With sign-off's extraction the latest ``core_clk`` register is reached
+5.30 ns after the pin, over the specification's 5.1 ns, which is listed as
+open.
 Any other balance moves the budgets by the difference, one for one: a
 ``core_clk`` pin that is reached later shortens the inputs' share outside the
 block and lengthens the outputs'. The lane budget is counted at the pins
@@ -184,7 +188,7 @@ pin. ``test_mode`` selects the clock muxes and is treated as static by the
 constraints, so it must be changed only while the block is held in reset.
 
 The flops form the ten scan chains listed in the following table, with their
-lengths as stitched (run 11). Chain *n* runs from ``scan_in[n]`` to
+lengths as stitched (run 23). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
 =======  =========  ======================  ============================
@@ -194,7 +198,7 @@ Chains   Level      Length (flops)          Pins
 2, 3     u_lane1    745, 745                in front of lane 1
 4, 5     u_lane2    745, 745                in front of lane 2
 6, 7     u_lane3    745, 745                in front of lane 3
-8, 9     top        5,071, 5,070            in the corridor, beside the
+8, 9     top        5,082, 5,081            in the corridor, beside the
                                             image bus
 =======  =========  ======================  ============================
 
@@ -239,7 +243,7 @@ to the pin.
 =================
 
 ``make views`` builds the views below under ``build/views`` from the final
-files of release 1.1's top and of the partition, and ``make views-check``
+files of the top and of the partition, and ``make views-check``
 reads every one of them back. None of them is committed. Until the block is
 signed off, they are built from the best routed database, and the README
 states whether the block is signed off. The views of ``vigor_lane`` are
@@ -295,49 +299,41 @@ because only those time the lane pins on ``core_clk``. The partition's
 functional views leave ``scan_en`` free, as the views that the top was built
 on do, so they keep the arcs of the scan pins.
 
-The views of release 1.1 were read back as follows (run 18). Release 1.0's
-views gave the same results (run 17).
+The views of release 1.2 were read back as follows (run 23).
 
 =======================  ============================================  =====================================
 View                     Read by                                       Result
 =======================  ============================================  =====================================
-GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 470 cells; every pin
-                         against the abstract                          label on its abstract pin (291, 294)
+GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 474 cells; every pin
+                         against the abstract                          label on its abstract pin (291 of 291)
 LEF                      the router, placed as a macro in a test die   289 signal pins on the south edge,
-                                                                       Metal2 and Metal4; supplies on
-                                                                       TopMetal2; obstructions on every layer
-Liberty                  the timer, in a wrapper of the netlist's      every pin has an arc but the test
-                         ports                                         controls, the lane and register
-                                                                       clocks in shift and the partition's
-                                                                       nine constant bits; port slack within
-                                                                       0.10 ns of the netlist's
+                                                                       supplies on TopMetal2, obstructions
+                                                                       on every layer
+Liberty                  the timer, in a wrapper of the netlist's      every pin has an arc but the known
+                         ports                                         ones; port slack within 0.114 ns of
+                                                                       the netlist's at slow
 Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatched object; no unconstrained
                          the SPEF of the corner                        endpoint beyond the known ones
 =======================  ============================================  =====================================
 
 The worst slack of each mode on the hand-off files is given in the following
-table, with release 1.0's sign-off run as the reference. Each pair gives
-setup at slow and hold at fast. On sign-off's own extraction, release 1.0's
-hand-off files give exactly sign-off's figures. The layout flow's single
-extraction, which the views held before, gave up to 21 ps more hold at fast
-and 72 ps more setup at slow (run 14). Release 1.1's figures were not compared
-with a sign-off run of release 1.1.
+table. Each pair gives setup at slow and hold at fast, on sign-off's own
+extraction. The top's functional figures equal its sign-off run's.
 
-==================  ==================  ==================  ==================  ==================
-Level, mode         Release 1.1         Release 1.0         Sign-off, 1.0       Flow's SPEF, 1.0
-                    (run 18)            (run 17)            (run 11)            (run 14)
-==================  ==================  ==================  ==================  ==================
-vigor, func         +0.540, +0.061 ns   +0.541, +0.061 ns   +0.541, +0.061 ns   +0.544, +0.082 ns
-vigor, shift        +2.188, +0.061 ns   +2.197, +0.061 ns   +3.441, +0.061 ns   +2.187, +0.082 ns
-vigor_lane, func    +0.881, +0.042 ns   +0.881, +0.042 ns   +0.881, +0.042 ns   +0.953, +0.048 ns
-vigor_lane, shift   +2.534, +0.042 ns   +2.534, +0.042 ns   +2.534, +0.042 ns   +2.530, +0.048 ns
-==================  ==================  ==================  ==================  ==================
+==================  ==================  ==================
+Level, mode         Release 1.2         Release 1.1
+                    (run 23)            (run 18)
+==================  ==================  ==================
+vigor, func         +0.126, +0.074 ns   +0.540, +0.061 ns
+vigor, shift        +1.615, +0.074 ns   +2.188, +0.061 ns
+vigor_lane, func    +0.956, +0.082 ns   +0.881, +0.042 ns
+vigor_lane, shift   +2.269, +0.082 ns   +2.534, +0.042 ns
+==================  ==================  ==================
 
-The top's shift setup is the one exception, because sign-off times the top in
-shift mode on the partitions' functional views, in which the 80 lane data pins
-of the partitions have no check. On the partitions' shift views the worst
-shift path is 2.188 ns in release 1.1, close to flat timing's 2.163 ns for
-release 1.0 (run 11).
+Sign-off times the top in shift mode on the partitions' functional views, in
+which the 80 lane data pins of the partitions have no check. The shift
+figures above are on the partitions' shift views, and flat timing across
+both levels times the same paths.
 
 9. Chip-level constraints
 =========================
@@ -366,83 +362,33 @@ The rules that the chip must keep are these.
 - The reset pins are asynchronous inputs and need only their minimum length
   and a clean edge.
 
-10. Release 1.1
+10. Release 1.2
 ===============
 
-Release 1.1 adds the register ``DROP_CAUSES`` at address 0x16, which tells
-why frames were dropped, and reads ``ID`` as 0x5A02 (Vigor-SAI interface
-specification, section 10.4). Release 1.0 reads ``ID`` as 0x5A01, and address
-0x16 reads 0 there. Release 1.1 is a functional ECO on release 1.0's routed
-top. It adds logic in the register file and the deskew only, and keeps the
-pins, the outline, the placement of release 1.0's cells, the clock trees and
-the partition. The chip places, supplies and clocks it as release 1.0. The
-abstract and the port budgets are unchanged, but some port arcs of the timing
-views have moved by more than the tolerance below.
+Release 1.2 gates the clocks of most registers at both levels and is a new
+layout of both, with release 1.1's function: the ports, the registers and
+``ID`` 0x5A02 are unchanged, and so are the pin order, the edges the pins
+sit on, the supply layers and the scan chains' ports. What changed for the
+chip is listed in the following table.
 
-``make views-compare`` builds release 1.0's views under ``build/views-1.0``
-from its own top, with release 1.0's sign-off configuration for the
-extraction, and compares them with release 1.1's by the rules in the
-following table.
+======================  ==========================================  ==========================================
+Item                    Release 1.1                                 Release 1.2
+======================  ==========================================  ==========================================
+Outline                 2,835.84 x 2,577.96 um                      2,798.40 x 2,543.94 um
+Pins                    south edge, order of section 2              same order, positions follow the outline
+core_clk mean arrival   3.878 ns slow, 1.643 ns fast                4.877 ns slow, 1.982 ns fast
+Power, workload         200.8 mW                                    133.3 mW
+IR drop, both levels    0.32% VDD                                   0.20% VDD
+Feed points             85 straps, both ends                        same straps, from the new layout
+Timing views            release 1.1's                               built again from release 1.2's layouts
+======================  ==========================================  ==========================================
 
-============================  ==============================================  ==================================
-View                          Compared                                        Rule
-============================  ==============================================  ==================================
-LEF, each level               outline; every pin's name, direction, layer     identical
-                              and shapes; pin order along each edge;
-                              obstructions
-LEF, each level               antenna figures of each pin                     reported, not judged
-Liberty, each level, mode     minimum period of each clock pin                at most the clock's period,
-and corner                                                                    change reported
-Liberty, each level, mode     pins and their directions; arcs by type,        pins and arcs identical; values
-and corner                    related pin and sense; every table value of     within 10 ps, capacitance within
-                              every arc and constraint; pin capacitance       8 fF
-SDC, each level and mode      every line after the header                     commands identical; figures in
-                                                                              comments within 10 ps
-============================  ==============================================  ==================================
-
-The tolerance follows from what the ECO can change at a port. It adds 22
-flops on ``core_clk`` leaves, in the register file and the deskew, and
-reroutes the nets around its new cells. One flop with about 30 um of wire
-adds some 8 fF to a leaf net, which a ``sg13g2_buf_4``, the tree's usual leaf
-driver, turns into about 10 ps at slow. The tolerance of 10 ps therefore
-admits one such sink on the leaf of a port register, or a short detour of a
-port net, and an arc that moves further shows a port path that the ECO has
-reached, by its cells, its wires or their neighbours. A pin capacitance moves
-the chip's input delay through the stated driver (``sg13g2_buf_4``, about
-1.3 ps per fF at slow), so 8 fF matches the same 10 ps. The minimum period of
-a clock pin is the worst path between the block's own registers, which the
-ECO may change, so it is held to the clock's period instead. Release 1.1's
-tables are read at release 1.0's breakpoints where the two differ.
-
-The comparison of run 18, on the final ECO, failed, with the results in the
-following table.
-
-=========================  ===========================================  ===============================
-Views                      Result                                       Largest difference
-=========================  ===========================================  ===============================
-LEF, both levels           identical, antenna figures included          none
-Top Liberty, slow          pins and arcs identical; values over 10 ps   16.2 ps, clock to
-                           on 9 ports, in both modes                    ``image_data[10]``
-Top Liberty, typ           values over 10 ps on a few of those ports    14.8 ps, ``image_data[1]``
-Top Liberty, fast          values over 10 ps on a few of those ports    18.0 ps, ``image_data[33]``
-Top SDC, both modes        one line differs: the register named as      mean arrivals within 3 ps
-                           ``core_clk_reference``
-Partition, every view      identical                                    none
-=========================  ===========================================  ===============================
-
-The ports over the tolerance are seven bits of ``image_data`` and
-``gyro_data[2]`` and ``gyro_data[7]``. Their cells and wires are release
-1.0's. For ``image_data[33]`` this holds for the port register, the buffers
-after it and the whole ``core_clk`` branch above it, and only the coupling
-of the port buffer's input net changed (174.0 to 188.5 fF at fast), because
-a new net of the ECO now runs beside it through the bus corridor. The other
-ports gained 2 to 7 fF of coupling to new nets and to release nets that the
-router moved aside. The pins, the abstract and the port budgets are unchanged,
-and the hand-off SDC and netlist of release 1.1 meet every port budget at
-both corners (section 8), but a chip analysis on release 1.0's timing views
-is up to 18 ps off for release 1.1 at these ports, so release 1.1's views
-must be used. The miss is listed in ``signoff/pending`` under
-``views-compare``.
+The chip must use release 1.2's abstract, timing views, netlist and SDC,
+and balance its clock tree to the new mean arrival, which is 1.0 ns later
+at slow than release 1.1's. The views were built and read back as in
+section 8 (run 23). The block holds spare cells for a later metal-only
+ECO (Vigor-SAI specification, section 14.6). They are tied off, on no clock
+tree and in no scan chain, and the chip needs nothing for them.
 
 11. Estimates and limits of the views
 =====================================

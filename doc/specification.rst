@@ -395,6 +395,24 @@ removed to reach a size. The sign-off size check allows 1.5 times the cell
 setting of each level (29,333 for the partition and 40,000 for the top), so
 its ceilings of 44,000 and 60,000 synthesized cells hold both levels.
 
+Release 1.2's clock gates took out the hold multiplexers of every register
+whose gate's enable is its old hold condition, 7% of the partition's and 8%
+of the top's standard-cell area at synthesis (section 14). The same rules,
+with the growth measured on release 1.2's placed layouts, give the outlines
+in the following table (run 23).
+
+============  ======  ========  ========  ========================  =============
+Level         Target  Placed    Final     Die                       Area goal
+============  ======  ========  ========  ========================  =============
+vigor_lane    63%     63.4%     67%       624 x 642.60 um           420,000 um2
+vigor         62%     62.6%     64.7%     2,798.40 x 2,543.94 um    7,325,000 um2
+============  ======  ========  ========  ========================  =============
+
+The partition is 168 rows tall (400,982 um2) and the die 7,118,962 um2, both
+inside their goals, and the die keeps its aspect of 1.1. The corridor and the
+channels are unchanged, and the floorplan was derived again from the data
+flow by the same scripts, not scaled.
+
 8.2 Die and partition row
 -------------------------
 
@@ -588,7 +606,8 @@ whole path is checked by flat timing across both levels.
 ===========
 
 The targets of the design are listed in the following table with the
-measured results and the run records that give them.
+measured results of release 1.2 and the run records that give them. The
+results of release 1.0 stand in run 11.
 
 .. list-table::
    :header-rows: 1
@@ -599,46 +618,47 @@ measured results and the run records that give them.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - +0.881 ns partition, +0.541 ns top; flat +0.544 ns (run 11)
+     - +0.956 ns partition, +0.126 ns top (run 23)
    * - Hold slack, slow and fast corners
      - not negative
-     - +0.042 ns partition, +0.061 ns top; flat +0.048 ns (run 11)
+     - +0.082 ns partition, +0.074 ns top (run 23)
    * - Utilization
      - 63% partition, 62% top
-     - 62.9% partition, 62.2% top, placed; 64.7% and 63.1% final (run 11)
+     - 63.4% partition, 62.6% top, placed (run 23)
    * - Die area at the outline of RTL freeze
      - 420,000 um2 partition, 7,325,000 um2 top
-     - 419,852 um2, 7,310,682 um2 (run 11)
+     - 400,982 um2, 7,118,962 um2 (run 23)
    * - Plain channels between partitions
      - at most 25 um
-     - 20.16 um (run 11)
+     - 20.16 um (run 23)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 4.05 ns, 0.28 ns, flat (run 11)
+     - 4.67 ns, 0.61 ns, flat on the flow's extraction; 5.30 ns and
+       0.55 ns on sign-off's, a miss (runs 21 and 23)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 2.07 ns, 0.18 ns, flat (run 11)
+     - 1.94 ns, 0.29 ns, flat (run 21)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - 0.36 ns, longest 1.63 ns (run 11)
+     - 0.37 ns, longest 1.66 ns (run 23)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
-     - 0.049% partition, 0.27% top, 0.32% together, fed at the
-       strap ends and the partitions' vias (run 11)
+     - 0.027% partition, 0.17% top, 0.20% together, fed at the
+       strap ends and the partitions' vias (run 23)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - 42,764 fps (run 11)
+     - 42,764 fps (run 23)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
-     - 12 of 12 frames match, lane clocks all fast, all slow and
-       mixed, on the routed netlists of both levels together (run 15)
+     - every frame matches, lane clocks all fast, all slow and mixed,
+       and with gyro samples, on the routed netlists of both levels
+       together (run 23)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - 11,512 partition, 45,640 top (run 11)
+     - 10,158 partition, 36,997 top (run 23)
    * - DRC and LVS
      - clean, with no waiver
-     - clean at both levels (run 11), the top's extra rules run apart
-       (run 13)
+     - clean at both levels (run 23)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
@@ -724,8 +744,28 @@ layouts of release 1.2 carry.
 14.1 Power of release 1.1
 -------------------------
 
-The power of release 1.1 by level and group is measured in run 20 and given
-here once that run is complete.
+The power of release 1.1 with the workload's activity, by sign-off's power
+check at the typical corner (1.2 V, 25 C) on the routed netlists with
+sign-off's extraction, is given by group in the following table (run 20).
+The SRAM figures rest on the kit's typical Liberty of each macro. The top
+counts each partition with its own run's power.
+
+=======================  =============  ===============
+Group                    Top            Partition
+=======================  =============  ===============
+Clock network            23.80 mW       3.64 mW
+Sequential               55.41 mW       6.67 mW
+Combinational            4.75 mW        0.56 mW
+Banks or buffer SRAM     72.29 mW       0.29 mW
+Partitions, 4 x 11.15    44.59 mW
+Total                    200.84 mW      11.15 mW
+=======================  =============  ===============
+
+The flip-flops and the clock network that feeds them take 79% of the top's
+own power outside the banks and 92% of the partition's. Most registers load
+new data in a small share of the cycles (run 20), so gating their clocks is
+where the power is. The banks' power follows their accesses and is left as
+it is.
 
 14.2 Gating rules
 -----------------
@@ -957,24 +997,53 @@ kit's tie cells and every output open. The spare cells serve no function of
 this release. They are the one exception to the rule that every cell serves
 the function, and make lists them for the ECO that uses them.
 
-The groups make up about 1% of each level's cells, about 11 groups in the
-partition and 48 in the top. With two flip-flops, a group and its tie cells
-take about 227 um2. Together with the gates at 30.8 um2 each, that is
-3,081 um2 of the partition's 407,917 um2 of rows and 16,747 um2 of the top's
-5.49 mm2, which raises placed utilization from 62.9% to about 63.7% in the
-partition and from 62.2% to about 62.5% in the top. Both stay inside the band
-of section 8.1, the partition with 0.3 point to spare, so the gated RTL must
-not add area there. Spare flip-flops are in no scan chain and on no clock
-tree.
+The groups make up about 1% of each level's cells. A group holds 15 cells:
+the eleven logic and flip-flop cells and four tie cells, laid over two rows.
+The script counts the level's cells after placement, divides 1% of them by
+the group's size and picks the coarsest even grid over the free rows that
+holds that many groups. The partition has 9 groups (135 cells) on a grid of
+205 by 212 um, the top 32 groups (480 cells) on 397 by 420 um (run 22).
+Each cell is named ``spare_COLUMN_ROW_ROLE``, so that an ECO finds the
+nearest group by the grid position in its name, and ``make spares`` lists
+them from the final layout with their positions.
+
+With the gates, which took out the hold multiplexers of exact enables, the
+placed utilization is 63.4% in the partition and 62.6% in the top, inside
+the band of section 8.1. The floorplan derives the outline from the
+synthesized area, so the partition is now 624 by 642.60 um (168 rows) and
+the die 2,798.40 by 2,543.94 um. Spare flip-flops are in no scan chain and
+on no clock tree: their clock, reset and scan pins are tied.
 
 14.7 Memory enables
 -------------------
 
 The banks' ``A_MEN`` is asserted only in cycles with a read or a write, and
-the elastic buffer's ports only while a row is written or read. Whether an
-access can be saved is decided from the access counts of run 20.
+the elastic buffer's ports only while a row is written or read, so no SRAM
+is enabled while idle. A read whose word the same-word forwarding supplies
+could be left out, but only a tap that follows another tap of the same word
+by one cycle takes the forwarded sum, and leaving its read out would put a
+comparison of the queue's head word on the address path of every bank. The
+bank pipeline is left as it is, because the banks' power is 72.29 mW for
+all accesses and the forwarded reads are a small share of them (run 20).
 
 14.8 Expected saving
 --------------------
 
-The saving per unit is estimated from the power and load fractions of run 20.
+The power of release 1.2, measured as in section 14.1, is given in the
+following table (run 23). The goals of this release are 170 mW at the top
+and 9.5 mW in the partition, 15% below release 1.1.
+
+=======================  ==========================  ==========================
+Group                    Top, 1.1 and 1.2            Partition, 1.1 and 1.2
+=======================  ==========================  ==========================
+Clock network            23.80, 17.37 mW             3.64, 1.74 mW
+Sequential               55.41, 21.83 mW             6.67, 1.86 mW
+Combinational            4.75, 4.63 mW               0.56, 0.40 mW
+Banks or buffer SRAM     72.29, 72.29 mW             0.29, 0.29 mW
+Partitions               44.59, 17.15 mW
+Total                    200.84, 133.27 mW (-34%)    11.15, 4.29 mW (-62%)
+=======================  ==========================  ==========================
+
+The saving comes from the registers' clock pins and the leaves of the
+trees, which no longer switch in the cycles in which their gates are
+closed.
