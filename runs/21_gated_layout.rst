@@ -98,8 +98,10 @@ moved to 1.6 ns, with the top's part at 3.5 ns (specification, section
 4. Sign-off of the first layouts
 ================================
 
-The partition gave every check but the record one, and with it the power
-goal of 9.5 mW::
+The flow's final reports gave the partition +0.966 ns of setup and
++0.092 ns of hold slack, and the top +0.255 ns and +0.048 ns. The partition
+gave every sign-off check but the record one, and with it the power goal of
+9.5 mW::
 
     PASS  power        4 of 4 items passed, 418 s
     fail power_mw: 4.2882, recorded as 11.148 (within 0.223)

@@ -14,7 +14,9 @@ sign-off run gave, for sign-off's own record check. Runs 11 to 16 are of the
 layouts of release 1.0, commit e00d4e2, whose rebuild on a clean clone in
 run 16 gave the same DEF files byte for byte. Row 16 gives the worst setup
 and hold slack of the two levels. Run 17 is release 1.1, the ECO on release
-1.0's routed top, and run 19 its rebuild on a clean clone.
+1.0's routed top, and run 19 its rebuild on a clean clone. Runs 20 to 23 are
+release 1.2, the gated layouts of both levels on release 1.1's function, and
+``signoff.csv`` holds its figures.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -39,4 +41,8 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 17    vigor        release 1.1 ECO, PASS       +0.541     0       +0.061   0          0      7.31 (die)   17_eco
 18    both         views from sign-off RC      +0.541     0       +0.042   --         --     --           18_views_1.1
 19    both         release 1.1, clean clone    +0.541     0       +0.042   0          0      7.31 (die)   19_release_1.1
+20    both         power of release 1.1        --         --      --       --         --     --           20_power_analysis
+21    both         plan review, first gated    +0.255     0       +0.048   0          0      7.12 (die)   21_gated_layout
+22    both         spare cells, no gates       +0.319     0       +0.045   0          0      7.31 (die)   22_spares
+23    both         release 1.2, clean clone    RELWNS     0       RELHOLD  0          0      7.12 (die)   23_release_1.2
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
