@@ -130,8 +130,8 @@ extraction (run 23).
 ==============  ======================  ===========================
 Clock           Latest, skew (slow)     Mean arrival, slow and fast
 ==============  ======================  ===========================
-core_clk        4.67 ns, 0.61 ns        4.877 ns, 1.982 ns
-lane_clk0 to 3  1.94 ns, 0.29 ns        not used, timed at the pin
+core_clk        5.09 ns, 0.56 ns        4.877 ns, 1.982 ns
+lane_clk0 to 3  1.93 ns, 0.29 ns        not used, timed at the pin
 reg_clk                                 0.785 ns, 0.328 ns
 ==============  ======================  ===========================
 

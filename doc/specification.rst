@@ -633,11 +633,11 @@ results of release 1.0 stand in run 11.
      - 20.16 um (run 23)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 4.67 ns, 0.61 ns, flat on the flow's extraction; 5.30 ns and
+     - 5.09 ns, 0.56 ns, flat on the flow's extraction; 5.30 ns and
        0.55 ns on sign-off's, a miss (runs 21 and 23)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 1.94 ns, 0.29 ns, flat (run 21)
+     - 1.93 ns, 0.29 ns, flat (run 23)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
      - 0.37 ns, longest 1.66 ns (run 23)
@@ -969,18 +969,20 @@ partition's core registers in a first trial. The top's tree builder, which
 is given no list, builds and balances the trees below its gates in one call.
 Skew is measured at the flip-flops' pins, not at the gates'.
 
-The measured trees are listed in the following table (run 21, slow corner,
-flat across both levels).
+The measured trees are listed in the following table (runs 21 and 23, slow
+corner, flat across both levels, on the flow's extraction).
 
 ==========  ==============  ==============  ===============================
 Clock       Insertion       Skew            Without gates (same flow)
 ==========  ==============  ==============  ===============================
-core_clk    4.67 ns         0.61 ns         3.80 ns, 0.37 ns
-lane_clkN   1.94 ns         0.29 ns         1.95 ns, 0.20 ns
+core_clk    5.09 ns         0.56 ns         3.80 ns, 0.37 ns
+lane_clkN   1.93 ns         0.29 ns         1.95 ns, 0.20 ns
 ==========  ==============  ==============  ===============================
 
-The gated branches take the core tree about 0.9 ns deeper, which leaves
-0.43 ns of the 5.1 ns budget and 0.19 ns of the 0.8 ns skew. The partition's
+The gated branches take the core tree about 1.3 ns deeper. The first gated
+layout (run 21) gave 4.67 ns. The final one, whose top was rebuilt with one
+more constraint, gives 5.09 ns, 11 ps inside the 5.1 ns budget, and on
+sign-off's own extraction 5.30 ns, which misses it and is listed as open. The partition's
 own core tree is 1.53 ns from its pin.
 
 A bank's capture flip-flops stay free and keep the branch that the top's
@@ -1046,4 +1048,15 @@ Total                    200.84, 133.27 mW (-34%)    11.15, 4.29 mW (-62%)
 
 The saving comes from the registers' clock pins and the leaves of the
 trees, which no longer switch in the cycles in which their gates are
-closed.
+closed. The idle power (clocks running, ``ENABLE`` clear, lanes sending
+idle symbols, no frames), from the project's own power run on the routed
+netlists with sign-off's extraction, fell as the following table gives
+(runs 20 and 23). It has no goal.
+
+=======================================  ============  ============
+Idle power                               Release 1.1   Release 1.2
+=======================================  ============  ============
+Top, own cells                           79.46 mW      25.21 mW
+Partition                                10.55 mW      2.21 mW
+Top with four partitions                 121.65 mW     34.06 mW
+=======================================  ============  ============
