@@ -17,7 +17,23 @@ measured the idle power.
 1. Sign-off
 ===========
 
-RELEASE_RESULT
+``make signoff`` on a clean clone of commit 8a6c593 rebuilt both levels from
+RTL to GDS, ran every own check and the hand-off views, and both sign-off
+runs. It took 76 min 14 s, with the CI run of section 5 and other runs
+beside it on the machine's 15 cores::
+
+    SIGNOFF PASS vigor_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN vigor (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed at both levels, so the clean clone reproduced the
+working tree's figures. The DEF files of both levels were identical to the
+working tree's byte for byte. The top's only open check is mutants, 25 of 30
+caught against the bar of 26, listed in ``signoff/pending``. Both power goals
+passed. The lock check was not applicable in the clone, and passed in the
+working tree's bench run.
 
 2. Own checks
 =============
@@ -28,7 +44,20 @@ the results in the following table.
 ====================================  =============================================
 Own check                             Result
 ====================================  =============================================
-OWN_TABLE
+Flat timing, both modes and corners   FLAT TIMING PASS in all four runs
+Clocks (flow's extraction)            CLOCK CHECK PASS: core_clk 5.089 ns, 0.555 ns;
+                                      lane_clk 1.934 ns, 0.290 ns
+Partition timing and Gray pointers    LANE TIMING PASS at slow and fast; worst spread
+                                      0.37 ns, longest 1.66 ns
+Floorplan                             PASS for both levels and the final top
+Scan shift, all ten chains            PASS (10 chains, 136 spare flops left out)
+Reset domains                         PASS
+Four-state reset, RTL and netlists    PASS in all eight runs
+Equivalence, both levels              EQUIVALENT (exit 0) in both
+Supply feed points                    MATCH
+Netlist run                           4, 4, 4 and 5 frames matched
+Spare cells                           9 groups (135 cells) and 32 (480), all open
+Views read back                       VIEWS CHECK PASS for all 8 views
 ====================================  =============================================
 
 The project's clock check passes on the flow's extraction, 11 ps inside the

@@ -44,5 +44,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 20    both         power of release 1.1        --         --      --       --         --     --           20_power_analysis
 21    both         plan review, first gated    +0.255     0       +0.048   0          0      7.12 (die)   21_gated_layout
 22    both         spare cells, no gates       +0.319     0       +0.045   0          0      7.31 (die)   22_spares
-23    both         release 1.2, clean clone    RELWNS     0       RELHOLD  0          0      7.12 (die)   23_release_1.2
+23    both         release 1.2, clean clone    +0.126     0       +0.074   0          0      7.12 (die)   23_release_1.2
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
