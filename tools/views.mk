@@ -286,6 +286,23 @@ views-check: $(VIEWS_CHECK_LOGS)
 	@grep -h "^VIEWS \|^probe .*view\|CHECK PASS\|^pins with a label\|^signal pins" $^
 
 # ================================================================
+# Clock targets on sign-off's extraction
+# ================================================================
+# The flat clock check of both levels again, on the parasitics of the
+# views, where the flow's own extraction gave the check above.
+$(VC)/clocks_slow.log: $(VT)/vigor.v $(VT)/vigor_slow.spef $(VL)/vigor_lane.v $(VL)/vigor_lane_slow.spef \
+                       scripts/check_clocks.tcl scripts/flat_design.tcl flow/vigor/setup.tcl flow/vigor_lane/setup.tcl \
+                       constraints/vigor.func.sdc
+	mkdir -p $(@D)
+	CORNER=slow TOP_NETLIST=$(VT)/vigor.v TOP_SPEF=$(VT)/vigor_slow.spef \
+	    LANE_NETLIST=$(VL)/vigor_lane.v LANE_SPEF=$(VL)/vigor_lane_slow.spef \
+	    $(VIEWS_PIN) $(VIEWS_TIMER) scripts/check_clocks.tcl > $@.run 2>&1 || { grep -h "FAIL" $@.run; echo "see $@.run"; exit 1; }
+	mv $@.run $@
+
+views-clock-check: $(VC)/clocks_slow.log
+	sed -n "/^Clock latency/,\$$p" $<
+
+# ================================================================
 # Bad views
 # ================================================================
 # Each read-back must reject a view with one known fault.
@@ -313,4 +330,4 @@ views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
 	grep "label gyro_ready in the stream is no pin" $(VIEWS_FAULTS)/stream.log
 	@echo "views-check-faults: every bad view rejected"
 
-.PHONY: views views-check views-check-faults
+.PHONY: views views-check views-check-faults views-clock-check
