@@ -98,7 +98,7 @@ routed-top: top
 # and the top. Whole runs keep sign-off's own folders, where the top's
 # level check finds the partition's verdict.
 signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
-         equiv floorplan-check power-sources netlist-run views-check spares
+         equiv floorplan-check power-sources netlist-run views-check views-clock-check spares
 	$(SIGNOFF) run signoff/vigor_lane.toml
 	$(SIGNOFF) run signoff/vigor.toml
 

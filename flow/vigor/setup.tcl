@@ -91,7 +91,10 @@ set port_buffer       sg13g2_buf_4
 set antenna_diode     sg13g2_antennanp
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set setup_margin      0.05
-set hold_margin       0.10
+# Routing took up to 95 ps from the hold margin on the banks' address
+# pins at the fast corner, where sign-off's extraction takes 0.88 of the
+# nominal capacitance, so the top repairs hold to 0.15 ns.
+set hold_margin       0.15
 set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ================================================================
@@ -133,4 +136,10 @@ set bank_group_buffer sg13g2_buf_8
 set group_size        8
 set cluster_size      8
 set cluster_diameter  80
-set buffer_distance   200
+
+# The tree builder puts a cell at least every buffer_distance along a
+# branch. At 200 um the trunk to the banks took 20 to 34 levels and the
+# tree balanced every sink to 4.8 ns. Eight hundred um of clock wire on
+# Metal3 to Metal5 adds about 30 ps behind a buf_16, so the longer reach
+# costs little on its own and takes the tree to about 2.6 ns.
+set buffer_distance   800
