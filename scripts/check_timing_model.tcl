@@ -134,6 +134,9 @@ if {[info exists ::env(PROBE_FILE)] && $::env(PROBE_FILE) ne ""} {
             # The view gives the block's insertion delay as clock tree
             # path arcs, which count only on a propagated clock.
             set_propagated_clock [get_clocks $clock]
+            # The hand-off constraints drive every input, the clock pins
+            # too, so the clock pin gets the same cell as on the netlist.
+            set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports $clock]
             lappend clocks_made $clock
         }
         if {$direction eq "in"} {
