@@ -1,18 +1,18 @@
 name,figure,value
 vigor,bench_frame_rate_fps,42764
-vigor,cell_area_um2,1.09758e+06
+vigor,cell_area_um2,1.06865e+06
 vigor,core_area_um2,7.00467e+06
 vigor,die_area_um2,7.11896e+06
 vigor,excepted_endpoints,232
 vigor,exceptions,18
-vigor,hold_slack_ns,0.073574
+vigor,hold_slack_ns,0.076258
 vigor,max_delays_ns,5
 vigor,period_ns,7.8125
-vigor,power_mw,133.267
-vigor,setup_slack_ns,0.126283
+vigor,power_mw,129.725
+vigor,setup_slack_ns,0.086172
 vigor,synth_cells,36997
 vigor,timed_endpoints,49508
-vigor,wire_length_um,4.91538e+06
+vigor,wire_length_um,4.87799e+06
 vigor_lane,bench_frame_rate_fps,42764
 vigor_lane,cell_area_um2,203572
 vigor_lane,core_area_um2,390169
