@@ -30,7 +30,7 @@ beside it on the machine's 15 cores::
 
 The record check passed at both levels, so the clean clone reproduced the
 working tree's figures. The DEF files of both levels were identical to the
-working tree's byte for byte. The top's only open check is mutants, 25 of 30
+working tree's byte for byte. The top's only open check is mutants, 23 of 30
 caught against the bar of 26, listed in ``signoff/pending``. Both power goals
 passed. The lock check was not applicable in the clone, and passed in the
 working tree's bench run.
@@ -132,7 +132,7 @@ lane_clk insertion, skew               2.07 ns, 0.18 ns         1.93 ns, 0.29 ns
 Setup slack, partition and top         +0.881, +0.541 ns        +0.956, +0.126 ns
 Hold slack, partition and top          +0.042, +0.061 ns        +0.082, +0.074 ns
 IR drop, VDD, top and partition        0.27%, 0.049%            0.17%, 0.027%
-Mutants caught, top and partition      26 and 28 of 30          25 and 28 of 30
+Mutants caught, top and partition      26 and 28 of 30          23 and 28 of 30
 =====================================  =======================  =======================
 
 The setup and hold slack include the clock-gating checks of every gate,
@@ -166,7 +166,7 @@ as it was::
   enable at 1. The mutant runs read the design flattened, where no reference
   into a bank's registers builds, so the whole mutant check stopped. The
   check was taken out again, and the survivor stays listed.
-- The top's mutants catch 25 of 30 drawn, under the bar of 26, which is
+- The top's mutants catch 23 of 30 drawn, under the bar of 26, which is
   listed in ``signoff/pending``.
 - The kit's extra DRC rules and the stricter antenna deck were not run on
   release 1.2's GDS.

@@ -15,8 +15,9 @@ layouts of release 1.0, commit e00d4e2, whose rebuild on a clean clone in
 run 16 gave the same DEF files byte for byte. Row 16 gives the worst setup
 and hold slack of the two levels. Run 17 is release 1.1, the ECO on release
 1.0's routed top, and run 19 its rebuild on a clean clone. Runs 20 to 23 are
-release 1.2, the gated layouts of both levels on release 1.1's function, and
-``signoff.csv`` holds its figures.
+release 1.2, the gated layouts of both levels on release 1.1's function.
+Run 24 rebuilt release 1.2's top with a new clock tree, and run 25 is that
+release's rebuild on a clean clone, whose figures ``signoff.csv`` holds.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -45,4 +46,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 21    both         plan review, first gated    +0.255     0       +0.048   0          0      7.12 (die)   21_gated_layout
 22    both         spare cells, no gates       +0.319     0       +0.045   0          0      7.31 (die)   22_spares
 23    both         release 1.2, clean clone    +0.126     0       +0.074   0          0      7.12 (die)   23_release_1.2
+24    vigor        clock tree, hold margin     +0.086     0       +0.076   0          0      7.12 (die)   24_top_tree
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
