@@ -85,7 +85,7 @@ the block's edges comes on top of the figures below. Each partition is fed
 inside the block where the top's TopMetal2 straps drop vias onto its TopMetal1
 straps (143 points on ``VDD`` and 132 on ``VSS``), and its own drop adds to the
 top's. The drops of sign-off's static analysis at the workload's power are
-given in the following table (run 23).
+given in the following table (run 25).
 
 =======  =============  ===================  =====================  =======
 Rail     Top, 2.0%      Partition, 1.0%      Sum, worst partition   Limit
@@ -122,28 +122,26 @@ uncertainties allow.
 
 The insertion delays inside the block are given in the following table. The
 latest and skew figures are those of flat timing across both levels, on the
-flow's extraction and, for ``core_clk``, also on sign-off's (runs 21 and 23).
-The mean arrival is the mean latency of the clock at the block's own
-registers, which the port budgets count from, measured on sign-off's own
-extraction (run 23).
+flow's extraction and, for ``core_clk``, also on sign-off's (run 25). The mean
+arrival is the mean latency of the clock at the block's own registers, which
+the port budgets count from, measured on sign-off's own extraction (run 25).
 
 ==============  ======================  ===========================
 Clock           Latest, skew (slow)     Mean arrival, slow and fast
 ==============  ======================  ===========================
-core_clk        5.09 ns, 0.56 ns        4.877 ns, 1.982 ns
+core_clk        2.60 ns, 0.54 ns        2.579 ns, 1.141 ns
 lane_clk0 to 3  1.93 ns, 0.29 ns        not used, timed at the pin
-reg_clk                                 0.785 ns, 0.328 ns
+reg_clk                                 0.834 ns, 0.345 ns
 ==============  ======================  ===========================
 
 The ``gyro_*``, ``image_*`` and ``reg_*`` budgets are counted from the mean
 arrival, so they hold as stated when the chip's registers at the other end
 see their clock at the same time as the block's registers. The chip's clock
-tree must therefore reach the ``core_clk`` pin about 4.88 ns (slow) and
-1.98 ns (fast) before it reaches the sensor hub's and the ISP's registers,
-and likewise ``reg_clk`` 0.79 ns and 0.33 ns before the camera controller's.
+tree must therefore reach the ``core_clk`` pin about 2.58 ns (slow) and
+1.14 ns (fast) before it reaches the sensor hub's and the ISP's registers,
+and likewise ``reg_clk`` 0.83 ns and 0.35 ns before the camera controller's.
 With sign-off's extraction the latest ``core_clk`` register is reached
-5.30 ns after the pin, over the specification's 5.1 ns, which is listed as
-open.
+2.86 ns after the pin, with 0.64 ns of skew.
 Any other balance moves the budgets by the difference, one for one: a
 ``core_clk`` pin that is reached later shortens the inputs' share outside the
 block and lengthens the outputs'. The lane budget is counted at the pins
@@ -188,7 +186,7 @@ pin. ``test_mode`` selects the clock muxes and is treated as static by the
 constraints, so it must be changed only while the block is held in reset.
 
 The flops form the ten scan chains listed in the following table, with their
-lengths as stitched (run 23). Chain *n* runs from ``scan_in[n]`` to
+lengths as stitched (run 25). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
 =======  =========  ======================  ============================
@@ -299,7 +297,7 @@ because only those time the lane pins on ``core_clk``. The partition's
 functional views leave ``scan_en`` free, as the views that the top was built
 on do, so they keep the arcs of the scan pins.
 
-The views of release 1.2 were read back as follows (run 23).
+The views of release 1.2 were read back as follows (run 25).
 
 =======================  ============================================  =====================================
 View                     Read by                                       Result
@@ -310,8 +308,8 @@ LEF                      the router, placed as a macro in a test die   289 signa
                                                                        supplies on TopMetal2, obstructions
                                                                        on every layer
 Liberty                  the timer, in a wrapper of the netlist's      every pin has an arc but the known
-                         ports                                         ones; port slack within 0.114 ns of
-                                                                       the netlist's at slow
+                         ports                                         ones; port slack within 0.026 ns of
+                                                                       the netlist's at slow and fast
 Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatched object; no unconstrained
                          the SPEF of the corner                        endpoint beyond the known ones
 =======================  ============================================  =====================================
@@ -322,10 +320,10 @@ extraction. The top's functional figures equal its sign-off run's.
 
 ==================  ==================  ==================
 Level, mode         Release 1.2         Release 1.1
-                    (run 23)            (run 18)
+                    (run 25)            (run 18)
 ==================  ==================  ==================
-vigor, func         +0.126, +0.074 ns   +0.540, +0.061 ns
-vigor, shift        +1.615, +0.074 ns   +2.188, +0.061 ns
+vigor, func         +0.086, +0.076 ns   +0.540, +0.061 ns
+vigor, shift        +1.859, +0.076 ns   +2.188, +0.061 ns
 vigor_lane, func    +0.956, +0.082 ns   +0.881, +0.042 ns
 vigor_lane, shift   +2.269, +0.082 ns   +2.534, +0.042 ns
 ==================  ==================  ==================
@@ -376,17 +374,18 @@ Item                    Release 1.1                                 Release 1.2
 ======================  ==========================================  ==========================================
 Outline                 2,835.84 x 2,577.96 um                      2,798.40 x 2,543.94 um
 Pins                    south edge, order of section 2              same order, positions follow the outline
-core_clk mean arrival   3.878 ns slow, 1.643 ns fast                4.877 ns slow, 1.982 ns fast
-Power, workload         200.8 mW                                    133.3 mW
+core_clk mean arrival   3.878 ns slow, 1.643 ns fast                2.579 ns slow, 1.141 ns fast
+Power, workload         200.8 mW                                    129.7 mW
 IR drop, both levels    0.32% VDD                                   0.20% VDD
 Feed points             85 straps, both ends                        same straps, from the new layout
 Timing views            release 1.1's                               built again from release 1.2's layouts
 ======================  ==========================================  ==========================================
 
 The chip must use release 1.2's abstract, timing views, netlist and SDC,
-and balance its clock tree to the new mean arrival, which is 1.0 ns later
-at slow than release 1.1's. The views were built and read back as in
-section 8 (run 23). The block holds spare cells for a later metal-only
+and balance its clock tree to the new mean arrival, which is 1.3 ns earlier
+at slow than release 1.1's. The ``core_clk`` pin now carries 94 fF, because
+the top's tree starts about 0.48 mm inside the die. The views were built and
+read back as in section 8 (run 25). The block holds spare cells for a later metal-only
 ECO (Vigor-SAI specification, section 14.6). They are tied off, on no clock
 tree and in no scan chain, and the chip needs nothing for them.
 

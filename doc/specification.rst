@@ -399,13 +399,13 @@ Release 1.2's clock gates took out the hold multiplexers of every register
 whose gate's enable is its old hold condition, 7% of the partition's and 8%
 of the top's standard-cell area at synthesis (section 14). The same rules,
 with the growth measured on release 1.2's placed layouts, give the outlines
-in the following table (run 23).
+in the following table (runs 23 and 25).
 
 ============  ======  ========  ========  ========================  =============
 Level         Target  Placed    Final     Die                       Area goal
 ============  ======  ========  ========  ========================  =============
 vigor_lane    63%     63.4%     67%       624 x 642.60 um           420,000 um2
-vigor         62%     62.6%     64.7%     2,798.40 x 2,543.94 um    7,325,000 um2
+vigor         62%     62.6%     64.3%     2,798.40 x 2,543.94 um    7,325,000 um2
 ============  ======  ========  ========  ========================  =============
 
 The partition is 168 rows tall (400,982 um2) and the die 7,118,962 um2, both
@@ -557,8 +557,10 @@ lane_clkN   at most 4.6 ns from pin   at most 0.5 ns
 The partition's own core tree from its ``core_clk`` pin is held to 1.6 ns,
 so the top must reach each partition's ``core_clk`` pin within about 3.5 ns.
 The share was 1.5 ns until release 1.2, whose clock gates took the
-partition's tree to 1.53 ns (run 21). The top balances its other sinks to the latency that the partition's
-timing views give. A lane clock tree stays inside its partition, which sits
+partition's tree to 1.53 ns (run 21). The top balances its other sinks to
+the latency that the partition's timing views give, and since run 24
+reaches the partitions' pins at about 1.0 ns by the tree builder's estimate
+(section 14.5). A lane clock tree stays inside its partition, which sits
 right behind its pins, so its budget is easy to meet.
 
 10.2 Crossings
@@ -618,47 +620,47 @@ results of release 1.0 stand in run 11.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - +0.956 ns partition, +0.126 ns top (run 23)
+     - +0.956 ns partition, +0.086 ns top (run 25)
    * - Hold slack, slow and fast corners
      - not negative
-     - +0.082 ns partition, +0.074 ns top (run 23)
+     - +0.082 ns partition, +0.076 ns top (run 25)
    * - Utilization
      - 63% partition, 62% top
-     - 63.4% partition, 62.6% top, placed (run 23)
+     - 63.4% partition, 62.6% top, placed (run 25)
    * - Die area at the outline of RTL freeze
      - 420,000 um2 partition, 7,325,000 um2 top
-     - 400,982 um2, 7,118,962 um2 (run 23)
+     - 400,982 um2, 7,118,962 um2 (run 25)
    * - Plain channels between partitions
      - at most 25 um
-     - 20.16 um (run 23)
+     - 20.16 um (run 25)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 5.09 ns, 0.56 ns, flat on the flow's extraction; 5.30 ns and
-       0.55 ns on sign-off's, a miss (runs 21 and 23)
+     - 2.60 ns, 0.54 ns, flat on the flow's extraction; 2.86 ns and
+       0.64 ns on sign-off's (runs 24 and 25)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 1.93 ns, 0.29 ns, flat (run 23)
+     - 1.93 ns, 0.29 ns, flat (run 25)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - 0.37 ns, longest 1.66 ns (run 23)
+     - 0.37 ns, longest 1.66 ns (run 25)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
      - 0.027% partition, 0.17% top, 0.20% together, fed at the
-       strap ends and the partitions' vias (run 23)
+       strap ends and the partitions' vias (run 25)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - 42,764 fps (run 23)
+     - 42,764 fps (run 25)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
      - every frame matches, lane clocks all fast, all slow and mixed,
        and with gyro samples, on the routed netlists of both levels
-       together (run 23)
+       together (run 25)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - 10,158 partition, 36,997 top (run 23)
+     - 10,158 partition, 36,997 top (run 25)
    * - DRC and LVS
      - clean, with no waiver
-     - clean at both levels (run 23)
+     - clean at both levels (run 25)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
@@ -969,21 +971,28 @@ partition's core registers in a first trial. The top's tree builder, which
 is given no list, builds and balances the trees below its gates in one call.
 Skew is measured at the flip-flops' pins, not at the gates'.
 
-The measured trees are listed in the following table (runs 21 and 23, slow
-corner, flat across both levels, on the flow's extraction).
+The tree builder puts a cell at least every buffer distance along a branch.
+The partition keeps 200 um, which its 0.64 mm outline never makes long. At
+the top, 200 um left the tree 22 to 34 cells deep (run 23). The readout's
+four 256-flop slot gates clock registers spread over about 1.1 by 1.2 mm of
+the die, and the trees below them took 2.2 ns, to which every other sink was
+then balanced, so that core_clk reached its latest register 5.09 ns after
+the pin. Eight hundred um of clock wire on Metal3 to Metal5 adds about 30 ps
+behind a ``sg13g2_buf_16``, so the top's builder now takes 800 um. Its tree
+is 4 to 15 cells deep and holds 2,291 buffers in place of 3,452 (run 24).
 
-==========  ==============  ==============  ===============================
-Clock       Insertion       Skew            Without gates (same flow)
-==========  ==============  ==============  ===============================
-core_clk    5.09 ns         0.56 ns         3.80 ns, 0.37 ns
-lane_clkN   1.93 ns         0.29 ns         1.95 ns, 0.20 ns
-==========  ==============  ==============  ===============================
+The measured trees are listed in the following table (run 24, slow corner,
+flat across both levels).
 
-The gated branches take the core tree about 1.3 ns deeper. The first gated
-layout (run 21) gave 4.67 ns. The final one, whose top was rebuilt with one
-more constraint, gives 5.09 ns, 11 ps inside the 5.1 ns budget, and on
-sign-off's own extraction 5.30 ns, which misses it and is listed as open. The partition's
-own core tree is 1.53 ns from its pin.
+==========  ==================  ==================  ===============================
+Clock       Flow's extraction   Sign-off's          Release 1.2 at 200 um (run 23)
+==========  ==================  ==================  ===============================
+core_clk    2.60 ns, 0.54 ns    2.86 ns, 0.64 ns    5.09 ns, 0.56 ns; 5.30, 0.55 ns
+lane_clkN   1.93 ns, 0.29 ns    2.02 ns, 0.29 ns    1.93 ns, 0.29 ns
+==========  ==================  ==================  ===============================
+
+Each entry gives the insertion delay and the skew. The partition's own core
+tree is 1.53 ns from its pin.
 
 A bank's capture flip-flops stay free and keep the branch that the top's
 clock script builds for them from the bank's own leaf buffer (section 4.2).
@@ -1032,31 +1041,33 @@ all accesses and the forwarded reads are a small share of them (run 20).
 --------------------
 
 The power of release 1.2, measured as in section 14.1, is given in the
-following table (run 23). The goals of this release are 170 mW at the top
+following table (run 25). The goals of this release are 170 mW at the top
 and 9.5 mW in the partition, 15% below release 1.1.
 
 =======================  ==========================  ==========================
 Group                    Top, 1.1 and 1.2            Partition, 1.1 and 1.2
 =======================  ==========================  ==========================
-Clock network            23.80, 17.37 mW             3.64, 1.74 mW
+Clock network            23.80, 13.96 mW             3.64, 1.74 mW
 Sequential               55.41, 21.83 mW             6.67, 1.86 mW
-Combinational            4.75, 4.63 mW               0.56, 0.40 mW
+Combinational            4.75, 4.50 mW               0.56, 0.40 mW
 Banks or buffer SRAM     72.29, 72.29 mW             0.29, 0.29 mW
 Partitions               44.59, 17.15 mW
-Total                    200.84, 133.27 mW (-34%)    11.15, 4.29 mW (-62%)
+Total                    200.84, 129.72 mW (-35%)    11.15, 4.29 mW (-62%)
 =======================  ==========================  ==========================
 
 The saving comes from the registers' clock pins and the leaves of the
 trees, which no longer switch in the cycles in which their gates are
-closed. The idle power (clocks running, ``ENABLE`` clear, lanes sending
-idle symbols, no frames), from the project's own power run on the routed
-netlists with sign-off's extraction, fell as the following table gives
-(runs 20 and 23). It has no goal.
+closed. The top's shorter tree of section 14.5 took its clock network
+another 3.41 mW down, from 17.37 mW (runs 23 and 24). The idle power
+(clocks running, ``ENABLE`` clear, lanes sending idle symbols, no frames),
+from the project's own power run on the routed netlists with sign-off's
+extraction, fell as the following table gives (runs 20 and 24). It has no
+goal.
 
 =======================================  ============  ============
 Idle power                               Release 1.1   Release 1.2
 =======================================  ============  ============
-Top, own cells                           79.46 mW      25.21 mW
+Top, own cells                           79.46 mW      22.19 mW
 Partition                                10.55 mW      2.21 mW
-Top with four partitions                 121.65 mW     34.06 mW
+Top with four partitions                 121.65 mW     31.05 mW
 =======================================  ============  ============

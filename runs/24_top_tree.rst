@@ -137,7 +137,15 @@ driver on the view's clock pin the port slack of every view lies within
 
 The stricter antenna deck of the sign-off notes found no marker in the
 partition's GDS (3 min 41 s) or in the new top's (79 min, beside other
-runs).
+runs). The kit's extra DRC rules, run on the new top's GDS with a copy of
+the configuration that sets ``extra_rules = true`` and ``--only drc``,
+passed in 6,833 s beside other runs::
+
+    PASS  drc          3 of 3 items passed, 6833 s
+    ran 862 KLayout rules
+
+The routine run checks 590 rules. The partition's own sign-off runs all
+862.
 
 6. Failed on the way, or not run
 ================================

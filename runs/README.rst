@@ -47,4 +47,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 22    both         spare cells, no gates       +0.319     0       +0.045   0          0      7.31 (die)   22_spares
 23    both         release 1.2, clean clone    +0.126     0       +0.074   0          0      7.12 (die)   23_release_1.2
 24    vigor        clock tree, hold margin     +0.086     0       +0.076   0          0      7.12 (die)   24_top_tree
+25    both         release 1.2, clean clone    +0.086     0       +0.076   0          0      7.12 (die)   25_release_1.2
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
