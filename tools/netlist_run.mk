@@ -78,14 +78,17 @@ netlist-run: $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log
 # ================================================================
 # Bad cases
 # ================================================================
-# The partition's netlist with one gate changed, and a case with one
-# beat of its third image changed. Each run must reach its checks and
-# fail, the second exactly at the changed beat.
+# The partition's netlist with one gate of the mapper's products
+# changed, and a case with one beat of its third image changed. Each
+# run must reach its checks and fail, the second exactly at the changed
+# beat. The changed gate corrupts photon positions without stalling any
+# handshake, so the run compares every image instead of waiting out the
+# testbench's time-outs.
 NETLIST_BAD := $(NETLIST_DIR)/bad
 
 netlist-run-faults: $(NETLIST_DIR)/cells.v FORCE
 	rm -rf $(NETLIST_BAD) && mkdir -p $(NETLIST_BAD)/cases/netlist
-	sed -f $(NETLIST_CASES)/equiv/one_gate.sed $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
+	awk -f $(NETLIST_CASES)/netlist/one_product_gate.awk $(NETLIST_LANE) $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
 	! cmp -s $(NETLIST_LANE) $(NETLIST_BAD)/vigor_lane.v
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_BAD)/vigor_lane.v $(NETLIST_BENCH) > $(NETLIST_BAD)/gate.f
 	$(call netlist_sim,$(NETLIST_BAD)/gate.f,fast,$(NETLIST_CASES),$(NETLIST_BAD)/gate.log) \
