@@ -15,9 +15,12 @@ all: lane top
 STAMPS  := build/stamps
 content = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).sum
 
+# Each make writes its own temporary copy, since the checks of CI run in
+# several makes at once and each of them visits the stamps.
 define stamp_rule
 $(STAMPS)/$(1).sum: FORCE
-	@mkdir -p $$(@D); cat $(2) | md5sum > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@mkdir -p $$(@D); cat $(2) | md5sum > $$@.$$$$$$$$; \
+	    if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 FORCE:
@@ -55,9 +58,19 @@ bench:
 	$(SIGNOFF) run signoff/vigor.toml --only lock,design,bench --out $(OUT)/vigor-bench
 	$(SIGNOFF) run signoff/vigor_lane.toml --only lock,design,bench --out $(OUT)/vigor_lane-bench
 
-mutants:
-	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage --out $(OUT)/vigor-mutants
-	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage --out $(OUT)/vigor_lane-mutants
+# Cores of each mutant run; empty leaves the choice to sign-off
+TOP_MUTANT_JOBS  ?=
+LANE_MUTANT_JOBS ?=
+
+mutants: mutants-top mutants-lane
+
+mutants-top:
+	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage $(if $(TOP_MUTANT_JOBS),-j $(TOP_MUTANT_JOBS)) \
+	    --out $(OUT)/vigor-mutants
+
+mutants-lane:
+	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage $(if $(LANE_MUTANT_JOBS),-j $(LANE_MUTANT_JOBS)) \
+	    --out $(OUT)/vigor_lane-mutants
 
 # Constraints and taps of each placed level
 early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
@@ -162,26 +175,55 @@ tools-check:
 
 # An own check that fails passes CI only while its miss is listed, under the
 # check's name, in signoff/pending.
-listed = $(MAKE) --no-print-directory $(1) || { grep -q "^$(1) " signoff/pending \
+listed = $(MAKE) --no-print-directory $(2) $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-# The bench and mutant runs go beside the flow, and the two routed
-# layouts are judged side by side; the checks after them run in turn.
-CI_CHECKS := floorplan-check lane-check-faults reset-xcheck reset-xcheck-faults top-scan top-scan-faults \
-             reset-domains-faults flat-timing-faults clock-check-faults equiv equiv-faults \
-             power-sources power-sources-faults netlist-run netlist-run-faults spares spares-faults
-
+# The sources and the layout go side by side. The top's mutants take six
+# cores from the start, the partition's three and then the bench. The flow
+# takes the top's eight cores, and once it has written both levels, the
+# early and routed checks and three groups of own checks start together,
+# each group on cores of its own.
 ci:
-	$(MAKE) --no-print-directory -j3 bench mutants ci-flow
-	$(MAKE) --no-print-directory -j3 early routed
-	$(MAKE) --no-print-directory $(CI_CHECKS)
-	$(call listed,lane-check)
-	$(call listed,reset-xcheck-netlist)
-	$(call listed,reset-domains)
-	$(call listed,clock-check)
-	$(call listed,flat-timing)
+	$(MAKE) --no-print-directory -j2 ci-sources ci-layout
+
+ci-sources:
+	$(MAKE) --no-print-directory -j2 mutants-top ci-sources-lane TOP_MUTANT_JOBS=6
+
+ci-sources-lane:
+	$(MAKE) --no-print-directory mutants-lane LANE_MUTANT_JOBS=3
+	$(MAKE) --no-print-directory bench
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory -j5 early routed ci-checks-timing ci-checks-simulation ci-checks-layout
+
+# Flat timing, clocks and reset domains across both levels: the four
+# timing sessions run side by side
+CI_TIMING_PIN := FLAT_CPUS=7-10
+
+ci-checks-timing:
+	$(MAKE) --no-print-directory -j4 $(CI_TIMING_PIN) reset-domains-faults flat-timing-faults clock-check-faults
+	$(call listed,flat-timing,-j4 $(CI_TIMING_PIN))
+	$(call listed,clock-check,$(CI_TIMING_PIN))
+	$(call listed,reset-domains,$(CI_TIMING_PIN))
+
+# Netlist, scan and four-state simulations
+CI_SIMULATION_PIN := NETLIST_CPUS=11-12
+
+ci-checks-simulation:
+	$(MAKE) --no-print-directory $(CI_SIMULATION_PIN) netlist-run netlist-run-faults top-scan top-scan-faults \
+	    reset-xcheck reset-xcheck-faults
+	$(call listed,reset-xcheck-netlist,$(CI_SIMULATION_PIN))
+
+# Floorplan, partition timing, equivalence, feed points and spare cells
+CI_LAYOUT_PIN := EQUIV_CPUS=13-14
+
+ci-checks-layout:
+	$(MAKE) --no-print-directory $(CI_LAYOUT_PIN) floorplan-check lane-check-faults equiv equiv-faults \
+	    power-sources power-sources-faults spares spares-faults
+	$(call listed,lane-check,$(CI_LAYOUT_PIN))
 
 ci-flow:
 	$(MAKE) --no-print-directory lane top
 
-.PHONY: routed routed-lane routed-top pictures spares spares-faults all bench mutants early floorplan-check signoff tools-check ci ci-flow FORCE
+.PHONY: routed routed-lane routed-top pictures spares spares-faults all bench mutants mutants-top mutants-lane early floorplan-check signoff tools-check
+.PHONY: ci ci-flow ci-sources ci-sources-lane ci-layout ci-checks-timing ci-checks-simulation ci-checks-layout FORCE
