@@ -47,6 +47,14 @@ serves one tap every two cycles. At 15% of pixels set the banks would carry
 52 kfps and the lanes 43.3 kfps (section 1.2), so at that density the lane
 format limits the frame rate. Above 18% of pixels set the banks limit it.
 
+The rate assumes that the set pixels are spread over the four lanes' stripes.
+One partition alone gets about 1.25 photons a cycle through the crossbar, well
+below the 3 that its slots offer. With every photon of a frame in one lane's
+stripe, four frames at a time, the block held 42,570 fps with 45% of that
+stripe set (11% of the frame) and fell to 38,849 fps at 52% and 29,351 fps at
+60% (run 26). A scene whose photons crowd one quarter of the sensor therefore
+keeps 40 kfps only up to about 11% of the frame's pixels set.
+
 1.2 Lane capacity
 -----------------
 

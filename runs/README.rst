@@ -18,6 +18,7 @@ and hold slack of the two levels. Run 17 is release 1.1, the ECO on release
 release 1.2, the gated layouts of both levels on release 1.1's function.
 Run 24 rebuilt release 1.2's top with a new clock tree, and run 25 is that
 release's rebuild on a clean clone, whose figures ``signoff.csv`` holds.
+Run 26 shortened the test command on the same layouts.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -48,4 +49,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 23    both         release 1.2, clean clone    +0.126     0       +0.074   0          0      7.12 (die)   23_release_1.2
 24    vigor        clock tree, hold margin     +0.086     0       +0.076   0          0      7.12 (die)   24_top_tree
 25    both         release 1.2, clean clone    +0.086     0       +0.076   0          0      7.12 (die)   25_release_1.2
+26    both         mutant case, CI in 18 min   +0.086     0       +0.076   0          0      7.12 (die)   26_mutants_ci
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
