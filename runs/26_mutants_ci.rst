@@ -104,3 +104,27 @@ corners read::
 The load average reached about 20 on 15 cores while the own checks ran
 beside both mutant runs, for about 10 min. The top's mutants, 1,072 s on six
 cores, are now the longest step.
+
+3. Sign-off of the head
+=======================
+
+``make signoff`` then ran on a clean clone of the same commit, with nothing
+else running, and took 53 min 36 s::
+
+    SIGNOFF PASS vigor_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN vigor (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF wall 3216.43 s
+
+The DEF files of both levels were again identical to run 25's, and the
+figures were the same: power 129.72 mW at the top and 4.29 mW in the
+partition, setup slack +0.086 ns and +0.956 ns, hold slack +0.076 ns and
++0.082 ns. Every own check passed: flat timing, clocks, partition timing,
+floorplan, scan through all ten chains, reset domains, the four-state reset
+check in all eight runs, equivalence of both levels, feed points, the netlist
+run (4, 4, 4 and 5 frames matched), the spare cell lists and the views'
+read-back. The top stays open on its mutants only.
+
+``signoff run signoff/vigor_lane.toml --release`` on the working tree's
+partition, whose DEF is the same, gave ``SIGNOFF PASS vigor_lane: 30
+passed``, with the lock compared. The top's release run was not made, since
+its open mutants fail it.
