@@ -61,6 +61,14 @@ $(LANE_DIR)/vigor_lane_%.lib: $(LANE_DIR)/5_final.odb
 
 $(LANE_DIR)/vigor_lane.lef: $(LANE_DIR)/vigor_lane_slow.lib
 
+# Shift-mode views, one corner a session, for the top's shift-mode sign-off
+$(LANE_DIR)/vigor_lane_shift_%.lib: $(LANE_DIR)/5_final.odb $(LANE_DIR)/vigor_lane.spef \
+                                    $(call content,lane-shift-views,constraints/vigor_lane.shift.sdc flow/vigor_lane/handoff.tcl)
+	cd $(CURDIR) && VIEW_CORNER=$* VIEW_DIR=$(LANE_DIR) HANDOFF_SDC=constraints/vigor_lane.shift.sdc \
+	    LANE_ODB=$(LANE_DIR)/5_final.odb LANE_SPEF=$(LANE_DIR)/vigor_lane.spef THREADS=$(LANE_THREADS) \
+	    $(PNR) -exit flow/vigor_lane/handoff.tcl > $(LANE_DIR)/views_shift_$*.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/views_shift_$*.log; exit 1; }
+
 $(LANE_DIR)/vigor_lane.gds: $(LANE_DIR)/vigor_lane.def $(call content,lane-stream,flow/lib/stream_gds.py)
 	$(STREAM) -b -r flow/lib/stream_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=vigor_lane \
 	    -rd lefs="$(LANE_CELLS)/lef/sg13g2_tech.lef $(LANE_CELLS)/lef/sg13g2_stdcell.lef $(LANE_SRAM)/lef/$(LANE_MACRO).lef" \
@@ -70,7 +78,8 @@ lane-synth:     $(LANE_DIR)/synth/synth.v
 lane-floorplan: $(LANE_DIR)/1_floorplan.odb
 lane-place:     $(LANE_DIR)/2_place.odb
 lane-route:     $(LANE_DIR)/4_route.odb
-lane-views:     $(LANE_DIR)/vigor_lane_slow.lib $(LANE_DIR)/vigor_lane_fast.lib $(LANE_DIR)/vigor_lane_typ.lib $(LANE_DIR)/vigor_lane.lef
+lane-views:     $(LANE_DIR)/vigor_lane_slow.lib $(LANE_DIR)/vigor_lane_fast.lib $(LANE_DIR)/vigor_lane_typ.lib $(LANE_DIR)/vigor_lane.lef \
+                $(LANE_DIR)/vigor_lane_shift_slow.lib $(LANE_DIR)/vigor_lane_shift_fast.lib
 lane:           lane-views $(LANE_DIR)/vigor_lane.gds
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-route lane-views
