@@ -73,7 +73,7 @@ mutants-lane:
 	    --out $(OUT)/vigor_lane-mutants
 
 # Constraints and taps of each placed level
-early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF)
+early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) lane-views
 	$(SIGNOFF) run signoff/vigor_lane.toml --early $(LANE_DIR)/2_place.def --out $(OUT)/vigor_lane-early
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
 
@@ -104,7 +104,7 @@ routed: routed-lane routed-top
 routed-lane: lane
 	$(SIGNOFF) run signoff/vigor_lane.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor_lane-routed
 
-routed-top: top
+routed-top: top lane-views
 	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
 
 # Both levels from RTL, every own check, then sign-off of the partition

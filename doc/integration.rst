@@ -328,10 +328,13 @@ vigor_lane, func    +0.956, +0.082 ns   +0.881, +0.042 ns
 vigor_lane, shift   +2.269, +0.082 ns   +2.534, +0.042 ns
 ==================  ==================  ==================
 
-Sign-off times the top in shift mode on the partitions' functional views, in
-which the 80 lane data pins of the partitions have no check. The shift
-figures above are on the partitions' shift views, and flat timing across
-both levels times the same paths.
+Sign-off times the top in shift mode on the partitions' shift views, which
+the partition's flow writes from its own extraction, one corner a session.
+The top's configuration gives shift mode two corners of its own
+(``shift_slow`` and ``shift_fast``), which differ from the kit's slow and
+fast corners only in the partitions' views, so the 80 lane data pins of the
+partitions are timed on ``core_clk`` there as well (run 27). Flat timing
+across both levels times the same paths.
 
 9. Chip-level constraints
 =========================

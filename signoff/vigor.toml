@@ -9,12 +9,42 @@ def   = "build/vigor/vigor.def"
 gds   = "build/vigor/vigor.gds"
 
 [[mode]]
-name = "func"
-sdc  = ["constraints/vigor.func.sdc"]
+name    = "func"
+sdc     = ["constraints/vigor.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/vigor.shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/vigor.shift.sdc"]
+corners = ["shift_slow", "shift_fast"]
+
+# ==================================================================
+# Corners
+# ==================================================================
+# The partitions' timing views differ by mode, because in shift mode
+# their lane domain runs on core_clk through the partition's clock mux.
+# Shift mode therefore has corners of its own, which differ from the
+# kit's only in the partitions' views.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+rc   = "max"
+lib  = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+rc   = "min"
+lib  = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # ==================================================================
 # Power goal of release 1.2
@@ -49,7 +79,12 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "vigor_lane"
 lef  = "build/vigor_lane/vigor_lane.lef"
 gds  = "build/vigor_lane/vigor_lane.gds"
-lib  = { slow = "build/vigor_lane/vigor_lane_slow.lib", typical = "build/vigor_lane/vigor_lane_typ.lib", fast = "build/vigor_lane/vigor_lane_fast.lib" }
+[macro.lib]
+slow_1p08V_125C = "build/vigor_lane/vigor_lane_slow.lib"
+typ_1p20V_25C   = "build/vigor_lane/vigor_lane_typ.lib"
+fast_1p32V_m40C = "build/vigor_lane/vigor_lane_fast.lib"
+shift_slow      = "build/vigor_lane/vigor_lane_shift_slow.lib"
+shift_fast      = "build/vigor_lane/vigor_lane_shift_fast.lib"
 
 # ==================================================================
 # Scan

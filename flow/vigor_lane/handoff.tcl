@@ -31,6 +31,7 @@ foreach lib $corner_lib($view_corner) {
 }
 read_db $::env(LANE_ODB)
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 read_spef $::env(LANE_SPEF)
 set_thread_count $threads
 
