@@ -18,8 +18,9 @@ and hold slack of the two levels. Run 17 is release 1.1, the ECO on release
 release 1.2, the gated layouts of both levels on release 1.1's function.
 Run 24 rebuilt release 1.2's top with a new clock tree, and run 25 is that
 release's rebuild on a clean clone, whose figures ``signoff.csv`` holds.
-Run 26 shortened the test command on the same layouts, and run 27 timed the
-top's shift mode on the partitions' shift views.
+Run 26 shortened the test command on the same layouts, run 27 timed the
+top's shift mode on the partitions' shift views, and run 28 is the top's
+release run.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -52,4 +53,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 25    both         release 1.2, clean clone    +0.086     0       +0.076   0          0      7.12 (die)   25_release_1.2
 26    both         mutant case, CI in 18 min   +0.086     0       +0.076   0          0      7.12 (die)   26_mutants_ci
 27    vigor        shift corners, clean clone  +0.086     0       +0.076   0          0      7.12 (die)   27_shift_views
+28    vigor        release run, mutants fail   +0.086     0       +0.076   0          0      7.12 (die)   28_top_release
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
