@@ -855,35 +855,35 @@ The following registers stay on the free clock of their domain:
 The gates of the top are listed in the following table. A bank has eight
 gates and the top 128 in its banks. Enables name the signals of the RTL.
 
-=========  ===========================================  ======  =========================================  =====  ====
-Unit       Registers                                    Flops   Enable                                     Gates  Rule
-=========  ===========================================  ======  =========================================  =====  ====
-bank       tap queue entry i (word, field, weight,      4 x 23  ``tap_valid & queue_tail == i``            4      1
+=========  ===========================================  =======  =========================================  =====  ====
+Unit       Registers                                    Flops    Enable                                     Gates  Rule
+=========  ===========================================  =======  =========================================  =====  ====
+bank       tap queue entry i (word, field, weight,      4 x 23   ``tap_valid & queue_tail == i``            4      1
            shift)
-bank       read stage (clear, word, field, value)       28      ``issue_read``                             1      2
-bank       modify stage (clear, word, field, value)     28      ``read_valid``                             1      2
-bank       forwarded sum                                16      ``modify_valid``                           1      2
-bank       return bus register                          64      ``return_enable`` (the readout's           1      2
-                                                                ``readout_active``)
-crossbar   spare entry of slot s (photon, shift)        12 x 58 ``photon_valid[s] & photon_ready[s]``      12     1
-crossbar   head entry of slot s (taps, shift)           12 x 83 ``spare_valid[s]``                         12     1
-crossbar   channel and round-robin mask of bank b       16 x 35 any ``head_mask[s][b]``                    16     1, 2
-readout    beat buffer slot s                           4 x 256 ``arrival[0] & arrival_slot[0] == s``      4      1
-readout    image data                                   64      ``readout_active``                         1      1
-pose       sample registers                             80      ``gyro_valid``                             1      1
-pose       frame time                                   16      ``pose_request`` or reset                  1      1
-pose       previous sample                              80      ``~has_previous | int_end``                1      1
-pose       snapshot of gains and offsets                97      ``~busy``                                  1      1
-pose       multiplier, sum and accumulators             about   ``job_active``, an accumulator clear or    1      1, 2
-                                                        340     reset
-pose       pose outputs (a, b, tx, ty, angle)           80      ``job_active & job_pose`` or reset         1      1
-CORDIC     rotation registers                           about   ``start | active``                         1      1, 2
+bank       read stage (clear, word, field, value)       28       ``issue_read``                             1      2
+bank       modify stage (clear, word, field, value)     28       ``read_valid``                             1      2
+bank       forwarded sum                                16       ``modify_valid``                           1      2
+bank       return bus register                          64       ``return_enable`` (the readout's           1      2
+                                                                 ``readout_active``)
+crossbar   spare entry of slot s (photon, shift)        12 x 58  ``photon_valid[s] & photon_ready[s]``      12     1
+crossbar   head entry of slot s (taps, shift)           12 x 83  ``spare_valid[s]``                         12     1
+crossbar   channel and round-robin mask of bank b       16 x 35  any ``head_mask[s][b]``                    16     1, 2
+readout    beat buffer slot s                           4 x 256  ``arrival[0] & arrival_slot[0] == s``      4      1
+readout    image data                                   64       ``readout_active``                         1      1
+pose       sample registers                             80       ``gyro_valid``                             1      1
+pose       frame time                                   16       ``pose_request`` or reset                  1      1
+pose       previous sample                              80       ``~has_previous | int_end``                1      1
+pose       snapshot of gains and offsets                97       ``~busy``                                  1      1
+pose       multiplier, sum and accumulators             about    ``job_active``, an accumulator clear or    1      1, 2
+                                                        340      reset
+pose       pose outputs (a, b, tx, ty, angle)           80       ``job_active & job_pose`` or reset         1      1
+CORDIC     rotation registers                           about    ``start | active``                         1      1, 2
                                                         110
-regs       each 16-bit setting                          16      its write strobe or reset                  7      1
-regs       counts of frames, rows, taps and images      6 x 16  the count's step or clear, or reset        6      1
-regs       frame start values (angle, tx, ty)           48      frame start or reset                       1      1
-regs       read data of an access                       16      ``access_valid`` or reset                  1      1
-=========  ===========================================  ======  =========================================  =====  ====
+regs       each 16-bit setting                          16       its write strobe or reset                  7      1
+regs       counts of frames, rows, taps and images      6 x 16   the count's step or clear, or reset        6      1
+regs       frame start values (angle, tx, ty)           48       frame start or reset                       1      1
+regs       read data of an access                       16       ``access_valid`` or reset                  1      1
+=========  ===========================================  =======  =========================================  =====  ====
 
 Rule 1 keeps the register's hold condition of release 1.1, rule 2 lets it
 hold where release 1.1 loaded a value that is never read. The four return
@@ -950,8 +950,8 @@ flip-flop's clock-to-output, the logic and the wire at the slow corner.
 ==================================  ==============================================  =======
 Enable                              Budget                                          Time
 ==================================  ==============================================  =======
-same domain, up to 64 flip-flops    7.8125 - 0.234 - 0.37 - 0.95 - 0.15            6.1 ns
-same domain, larger gate            7.8125 - 0.234 - 0.37 - 1.35 - 0.15            5.7 ns
+same domain, up to 64 flip-flops    7.8125 - 0.234 - 0.37 - 0.95 - 0.15             6.1 ns
+same domain, larger gate            7.8125 - 0.234 - 0.37 - 1.35 - 0.15             5.7 ns
 ``photon_valid``, ``pose_load``     as above, with OCV on 4.05 + 3.3 ns: 0.37       5.9 ns
 ``gyro_valid`` (80 flip-flops)      7.8125 - 0.234 - 3.9 - 0.37 - 1.35 - 0.17       1.8 ns
 ==================================  ==============================================  =======

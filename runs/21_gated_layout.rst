@@ -2,9 +2,9 @@
 ..  21_gated_layout.rst  Plan review and first layouts with clock gates
 ..  ------------------------------------------------------------------
 
-=======================================================
+==========================================================
 Run 21: plan review and the first layouts with clock gates
-=======================================================
+==========================================================
 
 Release 1.2 gates the clocks of registers that hold their value in most
 cycles, by the plan of the Vigor-SAI specification, section 14. The plan was

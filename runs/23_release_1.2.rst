@@ -2,9 +2,9 @@
 ..  23_release_1.2.rst  Release 1.2 from a clean clone, CI
 ..  ------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 23: release 1.2 from a clean clone, and CI
-=============================================
+==============================================
 
 Release 1.2 is the gated RTL of both levels (run 21) with spare cells
 (run 22), laid out anew by the flow of release 1.1 with the clock scripts of

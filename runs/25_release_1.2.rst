@@ -2,9 +2,9 @@
 ..  25_release_1.2.rst  Release 1.2 with the new top tree, clean clone
 ..  ------------------------------------------------------------------
 
-===========================================================
+============================================================
 Run 25: release 1.2 with the new top tree from a clean clone
-===========================================================
+============================================================
 
 This run rebuilt release 1.2 with the top's clock tree of run 24 from a
 clean clone of commit dac5136 with ``make signoff``, after the test command
@@ -62,7 +62,7 @@ Views read back                         VIEWS CHECK and TIMING MODEL CHECK PASS 
 ======================================  =============================================
 
 3. Continuous integration
-========================
+=========================
 
 ``.ci/run`` on a clean clone of commit dac5136, with an empty HOME, passed in
 57 min 13 s::
