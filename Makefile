@@ -43,6 +43,7 @@ include tools/netlist_run.mk
 include tools/views.mk
 include tools/equiv.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # ==================================================================
 # Sign-off

@@ -95,8 +95,8 @@ photon_ready          in       S        photon record accepted, one per slot
 photon_data           out      55 x S   photon records (section 7.3)
 status_open           out      1        the lane port is open (section 12)
 status_busy           out      1        a row or photon is in flight in the finder or mappers
-status_code_errors    out      8        wrapping count of symbol errors
-status_overflows      out      8        wrapping count of rows lost to a full buffer
+status_code_errors    out      8        count of symbol errors, held at 255
+status_overflows      out      8        count of rows lost to a full buffer, held at 255
 lane_index            in       2        lane number *k*, tied to a constant by the top
 ====================  =======  =======  ==========================================================
 
@@ -552,7 +552,7 @@ after that, since ``POSE_VALID`` is set while ``GYRO_EN`` is clear.
 =======  =================  ======  ==================================================
 Address  Name               Access  Content
 =======  =================  ======  ==================================================
-0x00     ID                 RO      0x5A02
+0x00     ID                 RO      0x5A03
 0x01     CTRL               RW      control (section 10.2)
 0x02     FRAMES             RW      frames per image, 0 for readout on command only
 0x03     STATUS             RO      status (section 10.3)
@@ -581,9 +581,9 @@ Address  Name               Access  Content
 
 RC counters are 16 bits, saturate at 65,535 and are cleared by a write of any
 value. ``DROP_CAUSES`` is also cleared by a write of any value. ``FRAME_COUNT`` also saturates at 65,535. ``LANEk_ERRORS`` holds the
-overflow count in bits 15:8 and the symbol error count in bits 7:0. The lane
-error counts wrap at 256 and are cleared by that lane's reset or by core
-reset. Outputs are defined only once every reset has been applied after
+overflow count in bits 15:8 and the symbol error count in bits 7:0. Each
+lane error count stops at 255 and holds there, through any number of further
+events of its kind, until that lane's reset or core reset clears it. Outputs are defined only once every reset has been applied after
 power-up.
 
 10.2 CTRL
@@ -614,6 +614,7 @@ Bits   Field             Meaning
 2      READOUT_PENDING   a readout is requested and waits for the pipeline
 3      READOUT_ACTIVE    the image is being sent
 4      RUNNING           a frame is being released
+5      DROPPED           a cause bit of ``DROP_CAUSES`` (bits 4:0) is set
 11:8   LANE_OPEN         status_open of lanes 3 to 0 (bit 8 is lane 0)
 =====  ================  ========================================================
 
@@ -656,8 +657,22 @@ bits of that drop, and ``FIRST_SEEN`` holds that drop's value if it set
 ``WINDOW``, so that no drop goes unseen. The register reads 0 after core
 reset, and keeps its value through a reset of the register port alone.
 
-Release 1.1 has ``DROP_CAUSES`` and reads ``ID`` as 0x5A02. Release 1.0 reads
-``ID`` as 0x5A01, and address 0x16 reads 0 there and ignores writes.
+``STATUS.DROPPED`` follows bits 4:0 of ``DROP_CAUSES`` in the same cycle, so a
+read of ``STATUS`` sees it set exactly when a read of ``DROP_CAUSES`` in that
+cycle would see a cause bit set. It is set by the drop that sets the first
+cause bit, and a write to ``DROP_CAUSES`` clears it, except for a write
+performed in the cycle of a drop, after which it stays set.
+
+The releases differ at the registers as given in the following table.
+
+=======  ======  =========================  ==================  ==================
+Release  ID      ``DROP_CAUSES`` (0x16)      ``STATUS.DROPPED``  Lane error counts
+=======  ======  =========================  ==================  ==================
+1.0      0x5A01  reads 0, ignores writes    reads 0             wrap at 256
+1.1      0x5A02  section 10.4               reads 0             wrap at 256
+1.2      0x5A02  section 10.4               reads 0             wrap at 256
+1.3      0x5A03  section 10.4               section 10.3        hold at 255
+=======  ======  =========================  ==================  ==================
 
 10.5 Timing of writes
 ---------------------
