@@ -37,6 +37,8 @@ FINAL_SOURCES ?=
 include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
+include tools/vigor_lane_eco.mk
+include tools/vigor_eco.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
 include tools/netlist_run.mk

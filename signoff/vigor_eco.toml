@@ -8,6 +8,44 @@ synth = "build/vigor_eco/synth/synth.v"
 def   = "build/vigor_eco/vigor.def"
 gds   = "build/vigor_eco/vigor.gds"
 
+# ==================================================================
+# Frozen layout
+# ==================================================================
+# The start is release 1.2's routed top, which make rebuilds from
+# release 1.2's sources and scripts. Only spare cells and wires change:
+# the base layers and the two thick metals are frozen, and Metal1 to
+# Metal5 with Via1 to Via4 carry the ECO's wires.
+[frozen]
+start  = "build/vigor/vigor.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 maps the read data of STATUS.DROPPED and ID onto 20 spare cells and reroutes the nets whose pins changed; the router lays some of their branches on Metal4 and Metal5, and moves neighbours there to make way"
+
+# Goals of the change, from the mapping before the first run: 20 spare
+# cells and 45 nets whose pins change (20 new, 25 of release 1.2, tie
+# nets included), and up to 40 neighbours that the router moves beside
+# them (38 in the trial route). No cell is added, removed, resized or
+# moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 85
+
 [[mode]]
 name    = "func"
 sdc     = ["constraints/vigor.func.sdc"]
@@ -49,7 +87,7 @@ lib  = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 # ==================================================================
 # Power goal of release 1.2
 # ==================================================================
-# Clock gating must take the workload's power 15% below release 1.1's
+# Kept for the ECO: the workload's power 15% below release 1.1's
 # 200.8 mW (sign-off's power check of that release).
 [[goal]]
 figure = "power_mw"
@@ -75,10 +113,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The ECO partition, whose own whole run the level check reads
 [[macro]]
-name = "vigor_lane"
-lef  = "build/vigor_lane_eco/vigor_lane.lef"
-gds  = "build/vigor_lane_eco/vigor_lane.gds"
+name   = "vigor_lane"
+lef    = "build/vigor_lane_eco/vigor_lane.lef"
+gds    = "build/vigor_lane_eco/vigor_lane.gds"
+report = "build/signoff/vigor_lane_eco/report.json"
 [macro.lib]
 slow_1p08V_125C = "build/vigor_lane_eco/vigor_lane_slow.lib"
 typ_1p20V_25C   = "build/vigor_lane_eco/vigor_lane_typ.lib"

@@ -7,6 +7,44 @@ synth = "build/vigor_lane_eco/synth/synth.v"
 def   = "build/vigor_lane_eco/vigor_lane.def"
 gds   = "build/vigor_lane_eco/vigor_lane.gds"
 
+# ==================================================================
+# Frozen layout
+# ==================================================================
+# The start is release 1.2's routed partition, which make rebuilds from
+# release 1.2's sources and scripts. Only spare cells and wires change:
+# the base layers and the two thick metals are frozen, and Metal1 to
+# Metal5 with Via1 to Via4 carry the ECO's wires.
+[frozen]
+start  = "build/vigor_lane/vigor_lane.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 maps the saturating counts onto 25 spare cells and reroutes the nets whose pins changed; the router lays some of their branches on Metal4 and Metal5, and the touched nets had wires there"
+
+# Goals of the change, from the mapping before the first run: 25 spare
+# cells and 61 nets whose pins change (25 new, 36 of release 1.2, tie
+# nets included), and up to 3 neighbours that the router moves beside
+# them (2 in the trial route). No cell is added, removed, resized or
+# moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 64
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vigor_lane.func.sdc"]
@@ -22,8 +60,8 @@ top      = "vigor_tb_lane_gating"
 files    = ["build/eco/src/tb/vigor_tb_lane_gating.sv"]
 plusargs = ["+test=flow", "+test=flow +lane=3", "+test=resets", "+test=resets +lane=2", "+test=disparity"]
 
-# Power goal of release 1.2: clock gating must take the workload's power
-# 15% below release 1.1's 11.15 mW (sign-off's power check of that release).
+# Power goal of release 1.2, kept for the ECO: the workload's power 15%
+# below release 1.1's 11.15 mW (sign-off's power check of that release).
 [[goal]]
 figure = "power_mw"
 max = 9.5

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco_route.tcl  Routes of the touched nets
+# eco_route.tcl  Routes of the nets whose pins changed
 # ------------------------------------------------------------------
 
 # ================================================================
@@ -19,22 +19,31 @@ proc wire_figures {} {
 }
 
 set touched [touched_nets]
+set cleared {}
 foreach net $touched {
     set is_touched([$net getName]) 1
+    if {[lost_pin $net]} {
+        lappend cleared $net
+    }
 }
-clear_wires $touched
+puts "Wires cleared       [clear_wires $cleared] of [llength $touched] touched nets, which lost pins"
 set before [wire_figures]
 
 # ================================================================
 # Global and detailed routing
 # ================================================================
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# The global router lays only the touched nets, on the ECO's layers.
+# The detailed router keeps the release's layer range, since a wire
+# above its top layer would make it route that net anew.
+set_routing_layers -signal $eco_signal_layers -clock $clock_layers
 global_route -start_incremental
 global_route -end_incremental
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64
+# Routed first and without timing, the touched nets keep to their
+# guides' layers.
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -no_timing \
+    -first_nets [lmap net $touched {$net getName}]
 check_antennas
 
 # ================================================================
@@ -50,14 +59,10 @@ dict for {name figures} $after {
         lappend others $name
     }
 }
-set clock_others 0
 foreach name $others {
-    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-        incr clock_others
-    }
     puts "rerouted untouched net $name"
 }
-puts [format "Nets routed         %d touched, %d others changed by the router (%d of them clock nets)" \
-          $rerouted [llength $others] $clock_others]
+puts [format "Nets routed         %d touched (%d with wires), %d others changed by the router" \
+          [llength $touched] $rerouted [llength $others]]
 
 write_def $eco_dir/route.def
