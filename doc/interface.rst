@@ -666,7 +666,7 @@ performed in the cycle of a drop, after which it stays set.
 The releases differ at the registers as given in the following table.
 
 =======  ======  =========================  ==================  ==================
-Release  ID      ``DROP_CAUSES`` (0x16)      ``STATUS.DROPPED``  Lane error counts
+Release  ID      ``DROP_CAUSES`` (0x16)     ``STATUS.DROPPED``  Lane error counts
 =======  ======  =========================  ==================  ==================
 1.0      0x5A01  reads 0, ignores writes    reads 0             wrap at 256
 1.1      0x5A02  section 10.4               reads 0             wrap at 256

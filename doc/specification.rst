@@ -1079,3 +1079,95 @@ Top, own cells                           79.46 mW      22.19 mW
 Partition                                10.55 mW      2.21 mW
 Top with four partitions                 121.65 mW     31.05 mW
 =======================================  ============  ============
+
+15. Release 1.3 ECO
+===================
+
+Release 1.3 changes two registers of the interface specification (section
+10.1 of that document) as a metal-only ECO on release 1.2's routed
+databases. Every cell of release 1.2 keeps its place and size. The changed
+logic is mapped onto the spare groups of section 14.6, and only the nets
+whose pins changed are routed again. Release 1.2's RTL, bench and scripts
+stay as they are, so that make still rebuilds both databases, and the RTL
+and bench changes are patches that make applies to a copy.
+
+15.1 Partition
+--------------
+
+``status_code_errors`` and ``status_overflows`` hold at 255. Synthesis left
+each bit as load AND next value OR hold AND the bit, where load is the lane
+port's open flag and hold its complement gated by the clear, either as an
+inverter after an AOI22 or as an OAI21 of the complements. The ECO replaces
+load and hold of each count as follows, so that a full count keeps its value
+until the clear, which comes only while the port is closed. The table gives
+the spare cells of the overflow count and of the symbol error count.
+
+=================  ==============================================  ======================  ======================
+Signal             Function                                        Overflows               Symbol errors
+=================  ==============================================  ======================  ======================
+halves             bits 3:0 and 7:4 set (errors: 3:1 and 7:4)      4 NAND2, 2 NOR2         3 NAND2, 1 INV, 2 NOR2
+new load           load AND NOT full, and its complement           1 AOI21, 1 INV          1 AOI21, 1 INV
+full               both halves set, and its complement             1 NAND2, 1 INV          1 NAND2, 1 INV
+new hold           full where load is high, else hold              1 MUX2                  1 MUX2
+bit 0 value        next bit 0 OR (full AND NOT bit 7 of the sum)   none                    1 INV, 1 NAND2, 1 MUX2
+=================  ==============================================  ======================  ======================
+
+The symbol error count is the sum of two Gray counters, one per symbol
+position, and both can step in one lane cycle, so the sum can pass from 254
+to 256 between two samples of the core. With bits 7:1 set, bit 0 therefore
+loads its next value OR NOT bit 7 of the sum: a sum that wrapped below 128
+sets it. The sum cannot step by more than two between samples, because the
+core samples at least five times in a lane cycle. The partition takes 25
+spare cells, 11 for the overflows and 14 for the errors, and 61 nets change
+their pins.
+
+15.2 Top
+--------
+
+``STATUS`` bit 5 reads the OR of the five cause bits of ``DROP_CAUSES``, and
+``ID`` reads 0x5A03. Each bit of the read data register loads the complement
+of a NOR2 of the access's write flag and the complement of the read value.
+The ECO ANDs that complement with NOT (address is ``ID``) for bit 0, and
+with NOT (address is ``STATUS`` AND a cause bit is set) for bit 5. The
+following table gives the spare cells of each part.
+
+=================  ====================================================  ==========================
+Signal             Function                                              Spare cells
+=================  ====================================================  ==========================
+address, first     bits 7:2 clear in pairs, NAND and OR of bits 1:0       2 NOR2, AOI21, NAND2, MUX2
+address, second    not 0x00 and not 0x03                                 1 NAND2, 2 NOR2, 2 NAND2
+no cause           NOR of ``causes_seen[4:0]``                           3 NOR2, 1 NAND2
+bit 0              complement of the read value AND not 0x00             1 NAND2, 1 INV
+bit 5              read value OR (0x03 AND a cause)                      1 INV, 2 NOR2
+=================  ====================================================  ==========================
+
+The address bits are flip-flop outputs that also feed the read
+multiplexer, and a trial that loaded them with spares up to 420 um away
+left the read data register 34 ps short of setup (run 29). Every gate that
+loads them therefore takes a spare in the group next to those flip-flops,
+where two
+NOR2 are all there is, so an AOI21 with both AND inputs on bit 3 serves as
+the NOR of bits 3:2, and a MUX2 that selects bit 1 when bit 1 is set
+serves as the OR of bits 1:0. The gates after the read value take their
+spares first, nearest to the register, because the read multiplexer
+already spends most of the cycle. The top takes 19 spare cells, and 41
+nets change their pins.
+
+15.3 Spares and routing
+-----------------------
+
+Each mapped gate takes a free spare of its kind in the group nearest to the
+cells that drive its inputs and those that it drives. A spare's inputs come
+off its group's tie cells, and its output gets a new net named
+``eco_FUNCTION``. A net that lost a pin is routed anew, and a net that only
+gained one keeps its wires and gets a branch. The global router lays the
+touched nets on Metal2 and Metal3. The detailed router keeps to the
+release's layers, because a lower top layer would make it route every net
+with wire above it anew, and it takes some branches up to Metal4 and Metal5
+where the lower layers are full near the registers. The ECO therefore
+changes Metal1 to Metal5 and Via1 to Via4, and leaves the base layers,
+TopMetal1, TopMetal2 and their vias as they are. The frozen checks of
+sign-off hold ports, pins, pin order, outline, placement, base layers and
+clock trees to release 1.2, and the goals of the change follow from the
+mapping: no cell added, removed, resized or moved, and at most the touched
+nets and the few neighbours that the router moves beside them rerouted.
