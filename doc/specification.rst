@@ -612,6 +612,39 @@ the flop, the buffered wire, the partition's path from its pin and the macro's
 setup. The share of each level is set in the partition's port budgets, and the
 whole path is checked by flat timing across both levels.
 
+10.5 Port arcs between releases
+-------------------------------
+
+A release that keeps the pins and the outline, such as a metal-only ECO, can
+still move the arcs of the timing views through its wires. An analysis that
+reads the earlier release's views then misses that move at the port, one for
+one. The margins that release 1.2 leaves at the ports are given in the
+following table, each with the port where it is smallest. They are the worst
+slack of the paths from the inputs and to the outputs, clock pins aside, on
+the hand-off netlist, parasitics and constraints of each level (run 29).
+
+==================  ============================  ============================
+Level, mode         Setup, slow corner            Hold, fast corner
+==================  ============================  ============================
+vigor, func         0.700 ns (``gyro_valid``)     0.160 ns (``gyro_valid``)
+vigor, shift        1.859 ns (``scan_in[6]``)     0.133 ns (``reg_wdata[0]``)
+vigor_lane, func    0.956 ns (``lane_index[1]``)  0.089 ns (``pose_b[2]``)
+vigor_lane, shift   2.269 ns (``scan_in[0]``)     0.099 ns (``pose_b[2]``)
+==================  ============================  ============================
+
+The smallest margin is the partition's hold at ``pose_b[2]``, 0.089 ns. Every
+arc of a later release's timing views may differ from release 1.2's by at most
+a quarter of it, 22 ps, at every port, level, mode and corner. At least 67 ps
+of that margin then remain, more than twice the 26 ps by which the views' port
+slack differs from the netlist's (runs 25 and 29). A pin's capacitance may
+differ by at most 17 fF, which the ports' stated driver (``sg13g2_buf_4``,
+1.27 ps per fF at slow) turns into the same 22 ps. The minimum period of a
+clock pin is the worst path between the block's own registers and is held to
+the clock's period instead. The pins, their arcs, the abstract and the
+commands of the hand-off constraints must be the same in both releases. Where
+an arc moves further, the chip must use the later release's views, and the
+integration notes give the ports and the cause.
+
 11. Targets
 ===========
 
