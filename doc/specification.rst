@@ -1164,15 +1164,15 @@ The ECO ANDs that complement with NOT (address is ``ID``) for bit 0, and
 with NOT (address is ``STATUS`` AND a cause bit is set) for bit 5. The
 following table gives the spare cells of each part.
 
-=================  ====================================================  ==========================
-Signal             Function                                              Spare cells
-=================  ====================================================  ==========================
-address, first     bits 7:2 clear in pairs, NAND and OR of bits 1:0       2 NOR2, AOI21, NAND2, MUX2
-address, second    not 0x00 and not 0x03                                 1 NAND2, 2 NOR2, 2 NAND2
-no cause           NOR of ``causes_seen[4:0]``                           3 NOR2, 1 NAND2
-bit 0              complement of the read value AND not 0x00             1 NAND2, 1 INV
-bit 5              read value OR (0x03 AND a cause)                      1 INV, 2 NOR2
-=================  ====================================================  ==========================
+=================  ================================================  ==================================
+Signal             Function                                          Spare cells
+=================  ================================================  ==================================
+address, first     bits 7:2 clear in pairs, NAND and OR of bits 1:0  2 NOR2, AOI21, NAND2, MUX2, BUF
+address, second    not 0x00 and not 0x03                             1 NAND2, 2 NOR2, 2 NAND2
+no cause           NOR of ``causes_seen[4:0]``                       3 NOR2, 1 NAND2
+bit 0              complement of the read value AND not 0x00         1 NAND2, 1 INV
+bit 5              read value OR (0x03 AND a cause)                  1 INV, 2 NOR2
+=================  ================================================  ==================================
 
 The address bits are flip-flop outputs that also feed the read
 multiplexer, and a trial that loaded them with spares up to 420 um away
@@ -1181,10 +1181,12 @@ loads them therefore takes a spare in the group next to those flip-flops,
 where two
 NOR2 are all there is, so an AOI21 with both AND inputs on bit 3 serves as
 the NOR of bits 3:2, and a MUX2 that selects bit 1 when bit 1 is set
-serves as the OR of bits 1:0. The gates after the read value take their
-spares first, nearest to the register, because the read multiplexer
-already spends most of the cycle. The top takes 19 spare cells, and 41
-nets change their pins.
+serves as the OR of bits 1:0. The AOI21 drives two groups over 400 um
+away, which took its slew to 2.72 ns against the limit of 2.51 ns, so the
+group's spare buffer drives them (run 29). The gates after the read value
+take their spares first, nearest to the register, because the read
+multiplexer already spends most of the cycle. The top takes 20 spare
+cells, and 43 nets change their pins.
 
 15.3 Spares and routing
 -----------------------

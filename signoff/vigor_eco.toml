@@ -22,9 +22,9 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 maps the read data of STATUS.DROPPED and ID onto 20 spare cells and reroutes the nets whose pins changed; the router lays some of their branches on Metal4 and Metal5, and moves neighbours there to make way"
 
 # Goals of the change, from the mapping before the first run: 20 spare
-# cells and 45 nets whose pins change (20 new, 25 of release 1.2, tie
-# nets included), and up to 40 neighbours that the router moves beside
-# them (38 in the trial route). No cell is added, removed, resized or
+# cells and 43 nets whose pins change (20 new, 23 of release 1.2, tie
+# nets included), and up to 10 neighbours that the router moves beside
+# them (7 in the trial route). No cell is added, removed, resized or
 # moved.
 [[goal]]
 figure = "cells_added"
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 85
+max = 53
 
 [[mode]]
 name    = "func"
