@@ -1,0 +1,451 @@
+diff -ruN a/tb/vigor_tb.sv b/tb/vigor_tb.sv
+--- a/tb/vigor_tb.sv
++++ b/tb/vigor_tb.sv
+@@ -51,7 +51,7 @@
+   localparam logic [7:0]  ADDR_DROP_CAUSES = 8'h16;
+   localparam logic [7:0]  ADDR_LANE_ERRORS = 8'h18;
+ 
+-  localparam logic [15:0] ID_VALUE         = 16'h5A02;
++  localparam logic [15:0] ID_VALUE         = 16'h5A03;
+   localparam logic [15:0] CTRL_ENABLE      = 16'h0001;
+   localparam logic [15:0] CTRL_GYRO_EN     = 16'h0002;
+   localparam logic [15:0] CTRL_RW_MASK     = 16'h0073;
+@@ -59,9 +59,11 @@
+   localparam logic [15:0] CTRL_RESTART     = 16'h0200;
+   localparam logic [15:0] STATUS_CLEARING  = 16'h0001;
+   localparam logic [15:0] STATUS_POSE      = 16'h0002;
++  localparam logic [15:0] STATUS_DROPPED   = 16'h0020;
+   localparam logic [15:0] STATUS_IDLE      = 16'h0F02;
+   localparam logic [15:0] DROP_DISABLED    = 16'h0001;
+   localparam logic [15:0] DROP_WINDOW      = 16'h0010;
++  localparam logic [15:0] DROP_CAUSE_BITS  = 16'h001F;
+ 
+   localparam logic [5:0]  RESET_CORE       = 6'b000001;
+   localparam logic [5:0]  RESET_REG        = 6'b000010;
+@@ -485,6 +487,12 @@
+                      context_text, address, data, expected, mask));
+   endtask
+ 
++  // STATUS.DROPPED for cause bits that DROP_CAUSES is known to hold
++  task automatic dropped_expect(input logic [15:0] causes, input string context_text);
++    reg_expect(ADDR_STATUS, ((causes & DROP_CAUSE_BITS) != 16'd0) ? STATUS_DROPPED : 16'd0, STATUS_DROPPED,
++               {context_text, ", STATUS.DROPPED"});
++  endtask
++
+   // ==================================================================
+   // Gyro port
+   // ==================================================================
+@@ -1051,7 +1059,7 @@
+ 
+     // The sample was taken
+     reg_write_word(ADDR_CTRL, CTRL_GYRO_EN);
+-    reg_expect(ADDR_STATUS, STATUS_POSE, STATUS_POSE, "gyro sample of the first cycle");
++    reg_expect(ADDR_STATUS, STATUS_POSE, STATUS_POSE | STATUS_DROPPED, "gyro sample of the first cycle");
+     reg_write_word(ADDR_CTRL, 16'd0);
+   endtask
+ 
+@@ -1440,6 +1448,7 @@
+     drain();
+     reg_expect(ADDR_DROPPED, 16'd1, 16'hFFFF, "frame sent while CTRL.ENABLE is clear");
+     reg_expect(ADDR_DROP_CAUSES, DROP_DISABLED, 16'hFFFF, "frame sent while CTRL.ENABLE is clear");
++    dropped_expect(DROP_DISABLED, "frame sent while CTRL.ENABLE is clear");
+ 
+     // Addresses one bit away from DROP_CAUSES neither read nor clear it
+     foreach (NEIGHBOURS[i]) begin
+@@ -1448,6 +1457,7 @@
+     end
+     reg_write_word(ADDR_GAIN_TY, 16'd0);
+     reg_expect(ADDR_DROP_CAUSES, DROP_DISABLED, 16'hFFFF, "after writes next to DROP_CAUSES");
++    dropped_expect(DROP_DISABLED, "after writes next to DROP_CAUSES");
+     reg_read_word(8'h19, data);
+     if (data != 16'(lane_invalid_sent[1]))
+       fail($sformatf("LANE1_ERRORS reads %04h after %0d invalid symbols in lane 1", data, lane_invalid_sent[1]));
+@@ -1482,6 +1492,7 @@
+       reg_write_word(RC_ADDRESSES[i], 16'(16'h1234 * i));
+       reg_expect(RC_ADDRESSES[i], 16'd0, 16'hFFFF, "counter after a write");
+     end
++    dropped_expect(16'd0, "after a write to DROP_CAUSES");
+ 
+     // A lane reset clears that lane's error counts
+     apply_reset(6'b001000, LANE_RESET_PS);
+@@ -1536,6 +1547,7 @@
+     reg_expect(ADDR_TRUNCATED, 16'd0, 16'hFFFF, "frame in test mode");
+     reg_expect(ADDR_DROPPED, 16'd1, 16'hFFFF, "frame in test mode");
+     reg_expect(ADDR_DROP_CAUSES, DROP_DISABLED, 16'hFFFF, "frame in test mode");
++    dropped_expect(DROP_DISABLED, "frame in test mode");
+     reg_expect(ADDR_ROWS_BAD, 16'd0, 16'hFFFF, "frame in test mode");
+     for (int k = 0; k < LANES; k++)
+       reg_expect(8'(ADDR_LANE_ERRORS + k), 16'd0, 16'hFFFF, "frame in test mode");
+@@ -1556,9 +1568,9 @@
+ 
+     registers_round_trip();
+     reg_write_word(ADDR_CTRL, CTRL_GYRO_EN);
+-    reg_expect(ADDR_STATUS, 16'd0, STATUS_POSE, "POSE_VALID with GYRO_EN and no sample");
++    reg_expect(ADDR_STATUS, 16'd0, STATUS_POSE | STATUS_DROPPED, "POSE_VALID with GYRO_EN and no sample");
+     reg_write_word(ADDR_CTRL, 16'd0);
+-    reg_expect(ADDR_STATUS, STATUS_POSE, STATUS_POSE, "POSE_VALID with GYRO_EN clear");
++    reg_expect(ADDR_STATUS, STATUS_POSE, STATUS_POSE | STATUS_DROPPED, "POSE_VALID with GYRO_EN clear");
+     registers_read_only();
+     registers_unlisted();
+     check_reset_values("after the unlisted addresses");
+@@ -1566,6 +1578,7 @@
+     registers_drop_causes();
+     registers_test_mode();
+     registers_clear_sweeps();
++    registers_held_overflows();
+   endtask
+ 
+   // ==================================================================
+@@ -1615,7 +1628,9 @@
+                             output logic [15:0] result);
+     logic [15:0] earlier;
+     int          lane;
++    string       kind;
+ 
++    kind = window ? "window" : "blocked";
+     lane = delay % LANES;
+     reg_write_word(ADDR_DROP_CAUSES, 16'd0);
+     if (window) begin
+@@ -1630,6 +1645,7 @@
+       drop_bits = DROP_DISABLED;
+     end
+     reg_expect(ADDR_DROP_CAUSES, earlier, 16'hFFFF, "before a swept drop");
++    dropped_expect(earlier, "before a swept drop");
+ 
+     sweep_queue(window ? FAULT_SILENT : FAULT_NONE, lane);
+     repeat (delay)
+@@ -1638,6 +1654,7 @@
+     wait_lanes();
+     core_cycles(40);
+     reg_read_word(ADDR_DROP_CAUSES, result);
++    dropped_expect(result, $sformatf("%s drop, write requested %0d cycles on", kind, delay));
+   endtask
+ 
+   task automatic registers_clear_sweep(input logic window);
+@@ -1708,6 +1725,216 @@
+   endtask
+ 
+   // ==================================================================
++  // Lane error counts held at 255
++  // ==================================================================
++
++  // Faults 11 to 13 take a lane mask, and the other lanes stay idle
++  localparam int          FAULT_PAIRS      = 11;
++  localparam int          FAULT_NOISE      = 12;
++  localparam int          FAULT_ROWS       = 13;
++  localparam int          ALL_LANES        = 4'hF;
++  localparam int          COUNT_HELD       = 255;
++  localparam int          HOLD_EVENTS      = 301;
++  localparam int          SHORT_FRAMES     = 115;
++  localparam int          BUFFER_ROWS      = 64;
++
++  int counts_seen [LANES];
++
++  function automatic logic [5:0] lane_reset_mask(input int lane);
++    return 6'(RESET_LANES & (6'b000100 << lane));
++  endfunction
++
++  // Every queued slot, back to back however long the schedule's frame period
++  task automatic queue_slots(input int fault, input logic [3:0] mask, input int row, input int count);
++    repeat (count) begin
++      plan_free_ps = 0;
++      void'(queue_frame(frame_command(0, fault, 4'(mask), row)));
++    end
++  endtask
++
++  // Reads the masked lanes' error registers until the queued slots are sent.
++  // The watched count (overflows or symbol errors) must never fall, and the
++  // other one must keep its value.
++  task automatic watch_counts(input logic [3:0] mask, input logic overflows, input logic [7:0] other,
++                              input string context_text);
++    logic [15:0] data;
++    logic [7:0]  watched;
++    logic [7:0]  unwatched;
++    longint      deadline;
++    string       kind;
++    string       other_kind;
++
++    if (overflows) begin
++      kind       = "overflow";
++      other_kind = "symbol error";
++    end
++    else begin
++      kind       = "symbol error";
++      other_kind = "overflow";
++    end
++    deadline = plan_free_ps + longint'(skew_max() + 2 * FRAME_SYMBOLS) * symbol_ps() + 1_000_000;
++    while (!lanes_done() && now_ps() < deadline)
++      for (int k = 0; k < LANES; k++)
++        if (mask[k]) begin
++          reg_read_word(8'(ADDR_LANE_ERRORS + k), data);
++          watched   = overflows ? data[15:8] : data[7:0];
++          unwatched = overflows ? data[7:0] : data[15:8];
++          if (int'(watched) < counts_seen[k])
++            fail($sformatf("%s: lane %0d %s count fell from %0d to %0d", context_text, k, kind, counts_seen[k],
++                           watched));
++          if (unwatched != other)
++            fail($sformatf("%s: LANE%0d_ERRORS reads %04h, the %s count should stay %0d", context_text, k, data,
++                           other_kind, other));
++          counts_seen[k] = int'(watched);
++        end
++    drain();
++  endtask
++
++  task automatic lanes_expect(input logic [3:0] cleared, input logic [15:0] value, input string context_text);
++    for (int k = 0; k < LANES; k++)
++      reg_expect(8'(ADDR_LANE_ERRORS + k), cleared[k] ? 16'd0 : value, 16'hFFFF, context_text);
++  endtask
++
++  // Symbol errors, every lane at once: 254, then two in one lane cycle, a
++  // slot of invalid symbols, each lane's reset, and a core reset at 255
++  task automatic lanes_held_code_errors();
++    int sent [LANES];
++
++    $display("symbol error counts at %0d ns", now_ps() / 1000);
++
++    apply_reset(RESET_LANES, LANE_RESET_PS);
++    lanes_expect(4'hF, 16'd0, "after every lane reset");
++    for (int k = 0; k < LANES; k++)
++      counts_seen[k] = 0;
++
++    queue_slots(FAULT_PAIRS, ALL_LANES, 127, 1);
++    watch_counts(ALL_LANES, 1'b0, 8'd0, "127 lane words of two symbol errors");
++    lanes_expect(4'h0, 16'h00FE, "after 254 symbol errors");
++
++    queue_slots(FAULT_PAIRS, ALL_LANES, 1, 1);
++    watch_counts(ALL_LANES, 1'b0, 8'd0, "two symbol errors in one lane cycle from 254");
++    lanes_expect(4'h0, 16'h00FF, "two symbol errors in one lane cycle from 254");
++
++    for (int k = 0; k < LANES; k++)
++      sent[k] = lane_invalid_sent[k];
++    queue_slots(FAULT_NOISE, ALL_LANES, 0, 1);
++    watch_counts(ALL_LANES, 1'b0, 8'd0, "symbol errors at 255");
++    lanes_expect(4'h0, 16'h00FF, "a slot of symbol errors at 255");
++    for (int k = 0; k < LANES; k++)
++      if (lane_invalid_sent[k] - sent[k] < HOLD_EVENTS)
++        fail($sformatf("lane %0d sent %0d symbol errors at 255, fewer than %0d", k, lane_invalid_sent[k] - sent[k],
++                       HOLD_EVENTS));
++
++    for (int k = 0; k < LANES; k++) begin
++      apply_reset(lane_reset_mask(k), LANE_RESET_PS);
++      lanes_expect(4'((1 << (k + 1)) - 1), 16'h00FF, $sformatf("after the reset of lane %0d alone", k));
++      counts_seen[k] = 0;
++    end
++
++    queue_slots(FAULT_NOISE, ALL_LANES, 0, 1);
++    watch_counts(ALL_LANES, 1'b0, 8'd0, "symbol errors after the lane resets");
++    lanes_expect(4'h0, 16'h00FF, "symbol errors after the lane resets");
++    apply_reset(RESET_CORE, CORE_RESET_PS);
++    lanes_expect(4'hF, 16'd0, "core reset with every symbol error count at 255");
++  endtask
++
++  // One-row frames in the masked lanes, whose first rows the deskew frees
++  // only when a window ends, one row of each lane a window. Every other
++  // one-row frame is lost to the full buffer, so the frames sent less the
++  // window drops and a full buffer's rows are certain overflows.
++  task automatic overflow_storm(input logic [3:0] mask, input int slots, input int events, input string context_text);
++    logic [15:0] drops_start;
++    logic [15:0] drops_end;
++    int          certain;
++
++    reg_read_word(ADDR_DROPPED, drops_start);
++    queue_slots(FAULT_ROWS, mask, 0, slots);
++    watch_counts(mask, 1'b1, 8'd0, context_text);
++    reg_read_word(ADDR_DROPPED, drops_end);
++    certain = slots * SHORT_FRAMES - (int'(drops_end) - int'(drops_start)) - BUFFER_ROWS;
++    $display("%s: %0d one-row frames in lanes %b, %0d window drops, at least %0d lost to a full buffer, at %0d ns",
++             context_text, slots * SHORT_FRAMES, mask, int'(drops_end) - int'(drops_start), certain, now_ps() / 1000);
++    if (certain < events)
++      fail($sformatf("%s: %0d rows certain to be lost to a full buffer, fewer than %0d", context_text, certain,
++                     events));
++    for (int k = 0; k < LANES; k++)
++      if (mask[k])
++        reg_expect(8'(ADDR_LANE_ERRORS + k), 16'hFF00, 16'hFFFF, context_text);
++  endtask
++
++  // In test mode a one-row frame takes 5 core_clk cycles against a window's
++  // 96, so the buffers fill within a slot. Lanes 0 to 2 run with lane 3
++  // silent, then lane 3 alone, since a lane whose buffer is full would
++  // otherwise complete every window.
++  task automatic registers_held_overflows();
++    logic [3:0] mask;
++    logic [3:0] cleared;
++
++    $display("overflow counts at %0d ns", now_ps() / 1000);
++
++    for (int pass = 0; pass < 2; pass++) begin
++      mask = (pass == 0) ? 4'b0111 : 4'b1000;
++      for (int k = 0; k < LANES; k++)
++        counts_seen[k] = 0;
++      overflow_storm(mask, 6, COUNT_HELD + HOLD_EVENTS, "overflows at 255");
++      dropped_expect(DROP_WINDOW, "after window drops of one-row frames");
++
++      cleared = 4'b0000;
++      for (int k = 0; k < LANES; k++)
++        if (mask[k]) begin
++          apply_reset(lane_reset_mask(k), LANE_RESET_PS);
++          cleared[k]     = 1'b1;
++          counts_seen[k] = 0;
++          for (int j = 0; j < LANES; j++)
++            if (mask[j])
++              reg_expect(8'(ADDR_LANE_ERRORS + j), cleared[j] ? 16'd0 : 16'hFF00, 16'hFFFF,
++                         $sformatf("after the reset of lane %0d alone", k));
++        end
++
++      overflow_storm(mask, 3, COUNT_HELD, "overflows after the lane resets");
++      apply_reset(RESET_CORE, CORE_RESET_PS);
++      lanes_expect(4'hF, 16'd0, "core reset with the overflow counts at 255");
++      dropped_expect(16'd0, "after core reset");
++    end
++  endtask
++
++  // ==================================================================
++  // Run: gyro, extrapolation over block time
++  // ==================================================================
++
++  // The block's microsecond count restarts at 0 with the core reset, so B is
++  // stamped a few microseconds on, with bits 15:4 of its stamp 0. A is
++  // integrated with B over 64 us of hub time, which adds one step to each
++  // pose register, and B's rates add one more every 16 us of block time:
++  // 4,096, 64 and -64 accumulator units a microsecond. Any dt_l from 33 to
++  // 47 us gives POSE_ANGLE 3, POSE_TX 3 and POSE_TY -4.
++  localparam longint GYRO_LEAD_PS = 39_500_000;
++
++  task automatic gyro_block_time();
++    longint taken_ps;
++
++    apply_reset(RESET_CORE, CORE_RESET_PS);
++    make_frames();
++    wait_clear();
++    reg_write_word(ADDR_GAIN_ROT, 16'd16384);
++    reg_write_word(ADDR_GAIN_TX, 16'd2048);
++    reg_write_word(ADDR_GAIN_TY, 16'd2048);
++    reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_GYRO_EN);
++    gyro_send({16'd1000, 16'd4096, 16'd512, -16'sd512});
++    gyro_send({16'd1064, 16'd16384, 16'd2048, -16'sd2048});
++    taken_ps = now_ps();
++
++    plan_free_ps = taken_ps + GYRO_LEAD_PS;
++    void'(queue_frame(frame_command(0, 0, 0, 0)));
++    drain();
++    reg_expect(ADDR_DONE, 16'd1, 16'hFFFF, "frame extrapolated over block time");
++    reg_expect(ADDR_DROPPED, 16'd0, 16'hFFFF, "frame extrapolated over block time");
++    reg_expect(ADDR_POSE_ANGLE, 16'd3, 16'hFFFF, "angle extrapolated over block time");
++    reg_expect(ADDR_POSE_TX, 16'd3, 16'hFFFF, "shift_x extrapolated over block time");
++    reg_expect(ADDR_POSE_TY, 16'hFFFC, 16'hFFFF, "shift_y extrapolated over block time");
++  endtask
++
++  // ==================================================================
+   // Run: netlist
+   // ==================================================================
+ 
+@@ -1779,6 +2006,10 @@
+         if (errors == 0) begin
+           power_on_reset();
+           run_commands();
++          if (test_name == "lanes")
++            lanes_held_code_errors();
++          if (test_name == "gyro")
++            gyro_block_time();
+           finish_case();
+         end
+       end
+diff -ruN a/tb/vigor_tb_lane.sv b/tb/vigor_tb_lane.sv
+--- a/tb/vigor_tb_lane.sv
++++ b/tb/vigor_tb_lane.sv
+@@ -48,6 +48,13 @@
+   localparam logic [7:0]  FAULT_BURST     = 8'd8;
+   localparam logic [7:0]  FAULT_IDLE      = 8'd9;
+   localparam logic [7:0]  FAULT_CLOCK     = 8'd10;
++  localparam logic [7:0]  FAULT_PAIRS     = 8'd11;
++  localparam logic [7:0]  FAULT_NOISE     = 8'd12;
++  localparam logic [7:0]  FAULT_ROWS      = 8'd13;
++
++  // One-row frames of FAULT_ROWS: SOF, eight bytes and the CRC
++  localparam int          SHORT_SYMBOLS   = 10;
++  localparam int          SHORT_FRAMES    = (FRAME_SYMBOLS - 1) / SHORT_SYMBOLS;
+ 
+   // ==================================================================
+   // 8b/10b encoder
+@@ -190,6 +197,8 @@
+   logic [63:0] row_stripe   = 64'd0;
+   logic [7:0]  row_crc      = 8'd0;
+   logic        halted       = 1'b0;
++  logic        second_half  = 1'b0;
++  int          pair_start   = 0;
+   event        fault_reset;
+ 
+   initial begin
+@@ -234,7 +243,15 @@
+       fault_code  = plan_command[39:32];
+       fault_row   = plan_command[54:48];
+       plan_index  = sent + 1;
+-      if (plan_command[43:40] != 4'(INDEX))
++      pair_start  = second_half ? 1 : 0;
++
++      // Faults from FAULT_PAIRS on take a lane mask, and the other lanes
++      // stay idle for the frame
++      if (fault_code >= FAULT_PAIRS) begin
++        if (!plan_command[40 + INDEX])
++          fault_code = FAULT_SILENT;
++      end
++      else if (plan_command[43:40] != 4'(INDEX))
+         fault_code = FAULT_NONE;
+     end
+ 
+@@ -247,8 +264,23 @@
+       row    = (symbol - 1) / 9;
+       column = (symbol - 1) % 9;
+ 
+-      if (fault_code == FAULT_SILENT)
++      if (fault_code == FAULT_SILENT || fault_code == FAULT_PAIRS || fault_code == FAULT_NOISE)
+         value = 8'h1C;
++      else if (fault_code == FAULT_ROWS) begin
++        column = symbol % SHORT_SYMBOLS;
++        if (symbol >= SHORT_FRAMES * SHORT_SYMBOLS)
++          value = 8'h1C;
++        else if (column == 0)
++          value = 8'hBC;
++        else begin
++          if (column == 1) begin
++            row_stripe = fetch_stripe;
++            row_crc    = crc8(row_stripe, 8, 8'h00);
++          end
++          control = 1'b0;
++          value   = (column < 9) ? row_stripe[8 * (column - 1) +: 8] : row_crc;
++        end
++      end
+       else if (symbol == 0)
+         value = 8'hBC;
+       else begin
+@@ -279,7 +311,9 @@
+ 
+       if ((fault_code == FAULT_SOF && symbol == 0)
+        || (fault_code == FAULT_SYMBOL && symbol > 0 && row == int'(fault_row) && column == 0)
+-       || (fault_code == FAULT_BURST && symbol > 0 && row >= int'(fault_row))) begin
++       || (fault_code == FAULT_BURST && symbol > 0 && row >= int'(fault_row))
++       || (fault_code == FAULT_PAIRS && symbol >= pair_start && symbol < pair_start + 2 * int'(fault_row))
++       || fault_code == FAULT_NOISE) begin
+         invalid          = 1'b1;
+         code_errors_sent = code_errors_sent + 1;
+       end
+@@ -324,7 +358,9 @@
+         edge_ps  = longint'($realtime * 1000.0);
+         position = active ? symbol : -1;
+         halted   = 1'b0;
++        second_half = 1'b0;
+         send_symbol(edge_ps, first);
++        second_half = 1'b1;
+         send_symbol(edge_ps, second);
+         prefetch();
+         #1;
+@@ -339,7 +375,9 @@
+       // A stopped clock stays low from the cycle that opens the fault row
+       // to the end of the frame, and idle follows
+       halted = active && fault_code == FAULT_CLOCK && symbol >= 1 + 9 * int'(fault_row);
++      second_half = 1'b0;
+       send_symbol(edge_ps, first);
++      second_half = 1'b1;
+       send_symbol(edge_ps + period / 2, second);
+       prefetch();
+       lane_clk = !halted;
