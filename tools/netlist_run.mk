@@ -2,16 +2,30 @@
 # netlist_run.mk  Testbench on the routed netlists of both levels
 # ------------------------------------------------------------------
 
-NETLIST_TOP      ?= build/vigor/vigor.v
-NETLIST_LANE     ?= build/vigor_lane/vigor_lane.v
-NETLIST_CASES    := tests/cases
-NETLIST_DESIGN   := designs/vigor.json
-NETLIST_DIR      ?= build/netlist
+NETLIST_TOP      ?= $(FINAL_TOP)/vigor.v
+NETLIST_LANE     ?= $(FINAL_LANE)/vigor_lane.v
+NETLIST_DESIGN   ?= $(FINAL_TOP_DESIGN)
+NETLIST_DIR      ?= build/netlist/$(notdir $(FINAL_TOP))
 NETLIST_CPUS     ?= 3-6
 NETLIST_SECONDS  ?= 900
-NETLIST_CLOCKS   := fast slow mixed gyro
 NETLIST_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM              ?= poppy
+
+# ================================================================
+# Cases
+# ================================================================
+# The cases are those of the design's bench, which for release 1.3 are
+# the patched copy of tests/cases.
+design_field     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(NETLIST_DESIGN)"))$(1)))' 2>/dev/null)
+NETLIST_CASES   ?= $(firstword $(call design_field,["bench"]["data"]))
+NETLIST_BENCH    = $(call design_field,["bench"]["files"])
+
+# The four locked cases, and the lane error case once the bench or the
+# case generator names it. A named case that is missing fails its run.
+NETLIST_MODEL    = $(call design_field,.get("model", "").split())
+NETLIST_NAMED    = $(shell grep -lE 'netlist[/_]errors|"netlist", *"errors"' $(NETLIST_BENCH) $(NETLIST_MODEL) \
+                       $(dir $(NETLIST_MODEL))gen_cases.py $(NETLIST_CASES)/README.rst 2>/dev/null)
+NETLIST_CLOCKS   = fast slow mixed gyro $(if $(NETLIST_NAMED)$(wildcard $(NETLIST_CASES)/netlist/errors),errors)
 
 # ================================================================
 # Cell models
@@ -34,12 +48,10 @@ NETLIST_SRAM   := $(addprefix $(NETLIST_KIT)/sg13g2_sram/verilog/, \
                     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x16_c2_bm_bist.v)
 NETLIST_MODELS  = $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(NETLIST_DIR)/cells.v $(NETLIST_SRAM)
-NETLIST_BENCH   = $(shell python3 -c \
-    'import json; print(" ".join(json.load(open("$(NETLIST_DESIGN)"))["bench"]["files"]))')
 
 # Every u_lane instance takes the partition's netlist, since the top's
 # netlist holds no module of that name
-$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v FORCE
+$(NETLIST_DIR)/files.f: $(NETLIST_DIR)/cells.v $(FINAL_SOURCES) FORCE
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_LANE) $(NETLIST_BENCH) > $@
 
 # ================================================================
@@ -62,7 +74,8 @@ netlist_passed = tail -1 $(1) | grep -qx "BENCH PASS" \
     && grep -qx "FIGURE netlist_frames_matched $$($(call netlist_frames,$(2)))" $(1)
 
 $(NETLIST_DIR)/run_%.log: $(NETLIST_DIR)/files.f FORCE
-	@rm -f $@; start=$$(date +%s); \
+	@rm -f $@; test -f $(NETLIST_CASES)/netlist/$*/stim.hex || { echo "netlist run $*: no case in $(NETLIST_CASES)/netlist/$*"; exit 1; }
+	@start=$$(date +%s); \
 	$(call netlist_sim,$<,$*,$(NETLIST_CASES),$@.new); status=$$?; \
 	grep -E "^(ERROR|compared|FIGURE|BENCH)" $@.new | head -20; \
 	echo "run $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
@@ -72,8 +85,14 @@ $(NETLIST_DIR)/run_%.log: $(NETLIST_DIR)/files.f FORCE
 	    echo "netlist run $* failed, see $@.new"; exit 1; \
 	fi
 
-netlist-run: $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log)
-	@grep -H "FIGURE" $^
+# The case list is read again once the patched sources exist, since a
+# make started before them cannot have seen a new case.
+netlist_logs = $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log)
+
+netlist-run: $(FINAL_SOURCES) $(netlist_logs)
+	@missed="$(filter-out $^,$(netlist_logs))"; \
+	if [ -n "$$missed" ]; then echo "netlist run: $$missed not run, the cases changed under this make"; exit 1; fi
+	@grep -H "FIGURE" $(filter %.log,$^)
 
 # ================================================================
 # Bad cases
@@ -86,9 +105,9 @@ netlist-run: $(foreach clocks,$(NETLIST_CLOCKS),$(NETLIST_DIR)/run_$(clocks).log
 # testbench's time-outs.
 NETLIST_BAD := $(NETLIST_DIR)/bad
 
-netlist-run-faults: $(NETLIST_DIR)/cells.v FORCE
+netlist-run-faults: $(NETLIST_DIR)/cells.v $(FINAL_SOURCES) FORCE
 	rm -rf $(NETLIST_BAD) && mkdir -p $(NETLIST_BAD)/cases/netlist
-	awk -f $(NETLIST_CASES)/netlist/one_product_gate.awk $(NETLIST_LANE) $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
+	awk -f tests/cases/netlist/one_product_gate.awk $(NETLIST_LANE) $(NETLIST_LANE) > $(NETLIST_BAD)/vigor_lane.v
 	! cmp -s $(NETLIST_LANE) $(NETLIST_BAD)/vigor_lane.v
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_BAD)/vigor_lane.v $(NETLIST_BENCH) > $(NETLIST_BAD)/gate.f
 	$(call netlist_sim,$(NETLIST_BAD)/gate.f,fast,$(NETLIST_CASES),$(NETLIST_BAD)/gate.log) \
@@ -99,7 +118,7 @@ netlist-run-faults: $(NETLIST_DIR)/cells.v FORCE
 	    echo "netlist run passed with a changed gate"; exit 1; fi
 
 	cp -r $(NETLIST_CASES)/netlist/fast $(NETLIST_BAD)/cases/netlist/fast
-	sed -i -f $(NETLIST_CASES)/netlist/one_beat.sed $(NETLIST_BAD)/cases/netlist/fast/expect.hex
+	sed -i -f tests/cases/netlist/one_beat.sed $(NETLIST_BAD)/cases/netlist/fast/expect.hex
 	! cmp -s $(NETLIST_CASES)/netlist/fast/expect.hex $(NETLIST_BAD)/cases/netlist/fast/expect.hex
 	printf '%s\n' $(NETLIST_MODELS) $(NETLIST_TOP) $(NETLIST_LANE) $(NETLIST_BENCH) > $(NETLIST_BAD)/image.f
 	$(call netlist_sim,$(NETLIST_BAD)/image.f,fast,$(NETLIST_BAD)/cases,$(NETLIST_BAD)/image.log) \

@@ -6,7 +6,7 @@ XCHECK_DIR          ?= build/xcheck/$(notdir $(FINAL_TOP))
 XCHECK_RTL          ?= $(FINAL_RTL)
 XCHECK_KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 XCHECK_TOP_NETLIST  ?= $(FINAL_TOP)/vigor.v
-XCHECK_LANE_NETLIST ?= build/vigor_lane/vigor_lane.v
+XCHECK_LANE_NETLIST ?= $(FINAL_LANE)/vigor_lane.v
 XCHECK_TIMEOUT      ?= 900
 SIM                 ?= poppy
 XCHECK_SRAM  := $(XCHECK_KIT)/sg13g2_sram/verilog
@@ -18,7 +18,7 @@ XCHECK_SRAM_2P = $(XCHECK_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                  $(XCHECK_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 XCHECK_MODELS = $(XCHECK_CELLS) $(XCHECK_SRAM_1P) $(XCHECK_SRAM_2P)
 xcheck_files  = $(patsubst rtl/%,$(XCHECK_RTL)/%,$(shell python3 -c \
-    'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))'))
+    'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
 
 # The kit's own cell models: their flops update Q in the clock edge's time
 # step, which on these netlists changes no checked value (a Q delay of
@@ -50,10 +50,10 @@ endef
 # Registers start unknown; the start by the core reset alone and by every
 # reset together are separate runs. The partition's harness runs on its
 # RTL too, which shows that it passes where the RTL does.
-reset-xcheck: designs/vigor.json designs/vigor_lane.json scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv $(FINAL_SOURCES)
+reset-xcheck: $(FINAL_TOP_DESIGN) $(FINAL_LANE_DESIGN) scripts/reset_xcheck.sv scripts/reset_xcheck_lane.sv $(FINAL_SOURCES)
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(XCHECK_MODELS) $(call xcheck_files,vigor) scripts/reset_xcheck.sv > $(XCHECK_DIR)/files.f
-	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_SRAM_2P) $(call xcheck_files,vigor_lane) \
+	@printf '%s\n' $(XCHECK_MODELS) $(call xcheck_files,$(FINAL_TOP_DESIGN)) scripts/reset_xcheck.sv > $(XCHECK_DIR)/files.f
+	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_SRAM_2P) $(call xcheck_files,$(FINAL_LANE_DESIGN)) \
 	    scripts/reset_xcheck_lane.sv > $(XCHECK_DIR)/lane_files.f
 	$(call xcheck_run,$(XCHECK_DIR)/files.f,reset_xcheck_tb,core,$(XCHECK_DIR)/rtl_core.log,)
 	$(call xcheck_run,$(XCHECK_DIR)/files.f,reset_xcheck_tb,together,$(XCHECK_DIR)/rtl_together.log,)

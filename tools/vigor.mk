@@ -78,13 +78,14 @@ top-check-floorplan: $(TOP_DIR)/2_place.odb
 
 # Every chain through the top's ports: the partitions' chains 2k and
 # 2k+1 in u_lanek, and the top's own chains 8 and 9
-TOP_SCAN = BLOCK=vigor NETLIST="$(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v" CHAINS=$(FINAL_TOP)/scan_chains.rpt \
-           PARTS="build/vigor_lane/scan_chains.rpt u_lane0 0 u_lane1 2 u_lane2 4 u_lane3 6"
+TOP_SCAN = BLOCK=vigor NETLIST="$(FINAL_TOP)/vigor.v $(FINAL_LANE)/vigor_lane.v" CHAINS=$(FINAL_TOP)/scan_chains.rpt \
+           PARTS="$(FINAL_LANE)/scan_chains.rpt u_lane0 0 u_lane1 2 u_lane2 4 u_lane3 6"
+TOP_SCAN_INPUTS = $(FINAL_TOP)/vigor.v $(FINAL_LANE)/vigor_lane.v $(FINAL_TOP)/scan_chains.rpt $(FINAL_LANE)/scan_chains.rpt
 
-top-scan: $(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v
+top-scan: $(TOP_SCAN_INPUTS)
 	$(TOP_SCAN) SCAN_DIR=$(FINAL_TOP)/scan tclsh scripts/scan_check.tcl
 
-top-scan-faults: $(FINAL_TOP)/vigor.v build/vigor_lane/vigor_lane.v
+top-scan-faults: $(TOP_SCAN_INPUTS)
 	$(TOP_SCAN) tclsh tests/cases/scan/bad_chains.tcl
 
 top-flat: $(TOP_DIR)/vigor.spef build/vigor_lane/vigor_lane.spef
