@@ -29,10 +29,14 @@ FORCE:
 # Levels
 # ==================================================================
 
-# The own checks judge the final layout of each level.
-FINAL_TOP     ?= build/vigor
-FINAL_RTL     ?= rtl
-FINAL_SOURCES ?=
+# The own checks judge the final layout of each level, release 1.3's ECO
+# unless release 1.2's folders, RTL and designs are given instead.
+FINAL_TOP         ?= build/vigor_eco
+FINAL_LANE        ?= build/vigor_lane_eco
+FINAL_RTL         ?= build/eco/src/rtl
+FINAL_SOURCES     ?= build/eco/src/applied
+FINAL_TOP_DESIGN  ?= designs/vigor_eco.json
+FINAL_LANE_DESIGN ?= designs/vigor_lane_eco.json
 
 include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
@@ -54,12 +58,19 @@ include eco/eco.mk
 OUT := build/signoff-runs
 TOP_PLACED_DEF ?= build/vigor/2_place.def
 
+# The bench and mutants take release 1.3's configurations, whose bench
+# and RTL are the patched copies.
+TOP_CONFIG  ?= signoff/vigor_eco.toml
+LANE_CONFIG ?= signoff/vigor_lane_eco.toml
+TOP_NAME     = $(basename $(notdir $(TOP_CONFIG)))
+LANE_NAME    = $(basename $(notdir $(LANE_CONFIG)))
+
 $(LANE_DIR)/2_place.def: $(LANE_DIR)/2_place.odb
 
 # Sources alone: the locked limits, the design files and every bench run
-bench:
-	$(SIGNOFF) run signoff/vigor.toml --only lock,design,bench --out $(OUT)/vigor-bench
-	$(SIGNOFF) run signoff/vigor_lane.toml --only lock,design,bench --out $(OUT)/vigor_lane-bench
+bench: $(FINAL_SOURCES)
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out $(OUT)/$(TOP_NAME)-bench
+	$(SIGNOFF) run $(LANE_CONFIG) --only lock,design,bench --out $(OUT)/$(LANE_NAME)-bench
 
 # Cores of each mutant run; empty leaves the choice to sign-off
 TOP_MUTANT_JOBS  ?=
@@ -67,25 +78,69 @@ LANE_MUTANT_JOBS ?=
 
 mutants: mutants-top mutants-lane
 
-mutants-top:
-	$(SIGNOFF) run signoff/vigor.toml --only mutants,coverage $(if $(TOP_MUTANT_JOBS),-j $(TOP_MUTANT_JOBS)) \
-	    --out $(OUT)/vigor-mutants
+mutants-top: $(FINAL_SOURCES)
+	$(SIGNOFF) run $(TOP_CONFIG) --only mutants,coverage $(if $(TOP_MUTANT_JOBS),-j $(TOP_MUTANT_JOBS)) \
+	    --out $(OUT)/$(TOP_NAME)-mutants
 
-mutants-lane:
-	$(SIGNOFF) run signoff/vigor_lane.toml --only mutants,coverage $(if $(LANE_MUTANT_JOBS),-j $(LANE_MUTANT_JOBS)) \
-	    --out $(OUT)/vigor_lane-mutants
+mutants-lane: $(FINAL_SOURCES)
+	$(SIGNOFF) run $(LANE_CONFIG) --only mutants,coverage $(if $(LANE_MUTANT_JOBS),-j $(LANE_MUTANT_JOBS)) \
+	    --out $(OUT)/$(LANE_NAME)-mutants
 
 # Constraints and taps of each placed level
 early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) lane-views
 	$(SIGNOFF) run signoff/vigor_lane.toml --early $(LANE_DIR)/2_place.def --out $(OUT)/vigor_lane-early
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
 
-# Floorplan targets of both placed levels, and the check seen to fail
-floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lane.def $(FINAL_TOP)/vigor.def
+# The ECOs place nothing, so their early checks read the final DEFs.
+early-eco: lane-eco top-eco
+	$(SIGNOFF) run signoff/vigor_lane_eco.toml --early $(LANE_ECO_DIR)/vigor_lane.def --out $(OUT)/vigor_lane_eco-early
+	$(SIGNOFF) run signoff/vigor_eco.toml --early $(TOP_ECO_DIR)/vigor.def --out $(OUT)/vigor_eco-early
+
+# The routed layout of each level: constraints, macros, supplies, routing
+# and slack, whose failures must be listed in signoff/pending. The ECOs
+# add their frozen layout and the goals of the change. The goals check
+# errs on any figure that the run did not measure, so the ECOs also run
+# placement (areas) and power (power_mw), which adds about 3 min to the
+# partition and, in release 1.2's whole run, 20 min to the top.
+ROUTED_CHECKS     := constrained,sdc,macros,grid,routing,slack
+ROUTED_ECO_CHECKS := $(ROUTED_CHECKS),frozen,placement,power,goals
+
+routed: routed-lane routed-top
+
+routed-lane: lane
+	$(SIGNOFF) run signoff/vigor_lane.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor_lane-routed
+
+routed-top: top lane-views
+	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
+
+routed-eco: routed-lane-eco routed-top-eco
+
+routed-lane-eco: lane-eco
+	$(SIGNOFF) run signoff/vigor_lane_eco.toml --only $(ROUTED_ECO_CHECKS) --out $(OUT)/vigor_lane_eco-routed
+
+routed-top-eco: top-eco
+	$(SIGNOFF) run signoff/vigor_eco.toml --only $(ROUTED_ECO_CHECKS) --out $(OUT)/vigor_eco-routed
+
+# ==================================================================
+# Own checks
+# ==================================================================
+# Every target that sign-off does not measure, on the final layouts
+OWN_CHECKS := lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
+              equiv floorplan-check power-sources netlist-run spares
+
+own-checks: $(OWN_CHECKS)
+
+# The partition's chains are release 1.2's, untouched by the ECO.
+$(LANE_ECO_DIR)/scan_chains.rpt: $(LANE_DIR)/scan_chains.rpt
+	cp $< $@
+
+# Floorplan targets of both placed levels, the final top, and the check
+# seen to fail
+floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(FINAL_TOP)/vigor.def $(FINAL_LANE)/vigor_lane.lef
 	mkdir -p $(OUT)
 	BLOCK=vigor_lane DEF=$(LANE_DIR)/2_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 	BLOCK=vigor DEF=$(TOP_PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
-	BLOCK=vigor DEF=$(FINAL_TOP)/vigor.def FINAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
+	BLOCK=vigor DEF=$(FINAL_TOP)/vigor.def LANE_VIEWS=$(FINAL_LANE) FINAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 	if BLOCK=vigor DEF=tests/cases/floorplan/vigor_bad.def LANE_VIEWS=tests/cases/floorplan \
 	        openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/floorplan_bad.log 2>&1; then \
 	    echo "floorplan check passed a bad top floorplan"; exit 1; fi
@@ -98,59 +153,47 @@ floorplan-check: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) $(LANE_DIR)/vigor_lan
 	grep "^FAIL  utilization .* under the target" $(OUT)/floorplan_lane_bad.log
 	grep "^FAIL  .* inside the halo of u_buffer" $(OUT)/floorplan_lane_bad.log
 
-# The routed layout of each level: constraints, macros, supplies, routing
-# and slack, whose failures must be listed in signoff/pending
-ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
-
-routed: routed-lane routed-top
-
-routed-lane: lane
-	$(SIGNOFF) run signoff/vigor_lane.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor_lane-routed
-
-routed-top: top lane-views
-	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
-
-# Both levels from RTL, every own check, then sign-off of the partition
-# and the top. Whole runs keep sign-off's own folders, where the top's
-# level check finds the partition's verdict.
-signoff: lane top lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domains flat-timing clock-check \
-         equiv floorplan-check power-sources netlist-run views-check views-clock-check spares
-	$(SIGNOFF) run signoff/vigor_lane.toml
-	$(SIGNOFF) run signoff/vigor.toml
-
 # ==================================================================
 # Spare cells
 # ==================================================================
 # Each level's spares as its final layout holds them, checked against
-# the groups that placement put in, and a picture that highlights them.
+# the groups that release 1.2's placement put in and, after an ECO,
+# against the spares that it took.
+#   1 level  2 final folder
 define spares_rule
-build/$(1)/spares.txt: build/$(1)/$(1).def scripts/spares_list.tcl
-	BLOCK=$(1) DEF=$$< PLAN=build/$(1)/spares_placed.txt LIST=$$@ openroad -no_init -exit scripts/spares_list.tcl \
-	    > build/$(1)/spares.log 2>&1 || { grep "FAIL" build/$(1)/spares.log; exit 1; }
-	grep "^spares " build/$(1)/spares.log
-
-runs/images/$(1)_spares.png: build/$(1)/$(1).def flow/lib/spares_picture.tcl
-	BLOCK=$(1) DEF=$$< PNG=build/$(1)/spares.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_settings -gui -exit flow/lib/spares_picture.tcl > build/$(1)/spares_picture.log 2>&1
-	grep "^SPARES PICTURE " build/$(1)/spares_picture.log
-	convert build/$(1)/spares.png -resize 600x -colors 64 $$@
+$(2)/spares.txt: $(2)/$(1).def build/$(1)/spares_placed.txt scripts/spares_list.tcl $(if $(filter-out build/$(1),$(2)),$(2)/spares_used.txt)
+	BLOCK=$(1) DEF=$$< PLAN=build/$(1)/spares_placed.txt LIST=$$@ \
+	    $(if $(filter-out build/$(1),$(2)),USED=$(2)/spares_used.txt LANE_VIEWS=$(FINAL_LANE)) \
+	    openroad -no_init -exit scripts/spares_list.tcl > $(2)/spares.log 2>&1 || { grep "FAIL" $(2)/spares.log; exit 1; }
+	grep "^spares \|^taken " $(2)/spares.log
 endef
-$(foreach level,vigor_lane vigor,$(eval $(call spares_rule,$(level))))
+$(eval $(call spares_rule,vigor_lane,$(FINAL_LANE)))
+$(eval $(call spares_rule,vigor,$(FINAL_TOP)))
 
-spares: build/vigor_lane/spares.txt build/vigor/spares.txt
+spares: $(FINAL_LANE)/spares.txt $(FINAL_TOP)/spares.txt
 
 # The list must fail on a partition with one spare taken away and
-# another resized.
-spares-faults: build/vigor_lane/vigor_lane.def scripts/spares_list.tcl
-	mkdir -p build/spares
+# another resized, and on a list of taken spares that names an open
+# spare and leaves out a used one.
+SPARES_BAD := build/spares/$(notdir $(FINAL_LANE))
+
+spares-faults: $(FINAL_LANE)/vigor_lane.def scripts/spares_list.tcl $(wildcard $(FINAL_LANE)/spares_used.txt)
+	mkdir -p $(SPARES_BAD)
 	sed -e 's/ spare_0_0_inv_0 / moved_0_0_inv_0 /' -e 's/\(- spare_0_0_nand2_0 \)sg13g2_nand2_1/\1sg13g2_nand2_2/' $< \
-	    > build/spares/vigor_lane_bad.def
-	if BLOCK=vigor_lane DEF=build/spares/vigor_lane_bad.def PLAN=build/vigor_lane/spares_placed.txt \
-	        LIST=build/spares/vigor_lane_bad.txt openroad -no_init -exit scripts/spares_list.tcl > build/spares/bad.log 2>&1; then \
+	    > $(SPARES_BAD)/vigor_lane_bad.def
+	if [ -f $(FINAL_LANE)/spares_used.txt ]; then \
+	    sed -e '/ spare_0_2_nand2_0 /d' $(FINAL_LANE)/spares_used.txt > $(SPARES_BAD)/spares_used.txt; \
+	    echo "  not_a_function               spare_0_0_inv_1            sg13g2_inv_1" >> $(SPARES_BAD)/spares_used.txt; \
+	fi
+	if BLOCK=vigor_lane DEF=$(SPARES_BAD)/vigor_lane_bad.def PLAN=build/vigor_lane/spares_placed.txt \
+	        $(if $(wildcard $(FINAL_LANE)/spares_used.txt),USED=$(SPARES_BAD)/spares_used.txt) \
+	        LIST=$(SPARES_BAD)/vigor_lane_bad.txt openroad -no_init -exit scripts/spares_list.tcl > $(SPARES_BAD)/bad.log 2>&1; then \
 	    echo "spares_list.tcl passed a partition with a spare removed and one resized"; exit 1; \
 	fi
-	grep "^FAIL  spare_0_0_inv_0 (sg13g2_inv_1, group 0_0) is missing from the layout" build/spares/bad.log
-	grep "^FAIL  spare_0_0_nand2_0 is sg13g2_nand2_2, placed as sg13g2_nand2_1" build/spares/bad.log
+	grep "^FAIL  spare_0_0_inv_0 (sg13g2_inv_1, group 0_0) is missing from the layout" $(SPARES_BAD)/bad.log
+	grep "^FAIL  spare_0_0_nand2_0 is sg13g2_nand2_2, placed as sg13g2_nand2_1" $(SPARES_BAD)/bad.log
+	$(if $(wildcard $(FINAL_LANE)/spares_used.txt),grep "^FAIL  spare_0_2_nand2_0 is in use" $(SPARES_BAD)/bad.log)
+	$(if $(wildcard $(FINAL_LANE)/spares_used.txt),grep "^FAIL  spare_0_0_inv_1 is still open" $(SPARES_BAD)/bad.log)
 
 # ==================================================================
 # Pictures
@@ -165,7 +208,53 @@ doc/images/$(1).png: build/$(1)/$(1).def flow/lib/picture.tcl
 endef
 $(foreach level,vigor_lane vigor,$(eval $(call picture_rule,$(level))))
 
-pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_spares.png runs/images/vigor_spares.png
+# Release 1.2's spare groups as placement put them in
+define spares_picture_rule
+runs/images/$(1)_spares.png: build/$(1)/$(1).def flow/lib/spares_picture.tcl
+	BLOCK=$(1) DEF=$$< PNG=build/$(1)/spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_settings -gui -exit flow/lib/spares_picture.tcl > build/$(1)/spares_picture.log 2>&1
+	grep "^SPARES PICTURE " build/$(1)/spares_picture.log
+	convert build/$(1)/spares.png -resize 600x -colors 64 $$@
+endef
+$(foreach level,vigor_lane vigor,$(eval $(call spares_picture_rule,$(level))))
+
+# Release 1.3's changed area of each level: the spares taken and the
+# nets that the ECO made or moved
+define eco_picture_rule
+runs/images/$(1)_eco_area.png: build/$(1)_eco/$(1).def build/$(1)_eco/spares_used.txt build/$(1)_eco/changes.txt \
+                               flow/lib/eco_picture.tcl
+	BLOCK=$(1) DEF=$$< USED=build/$(1)_eco/spares_used.txt CHANGES=build/$(1)_eco/changes.txt \
+	    LANE_VIEWS=$(LANE_ECO_DIR) PNG=build/$(1)_eco/eco_area.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_settings -gui -exit flow/lib/eco_picture.tcl > build/$(1)_eco/eco_picture.log 2>&1 \
+	    || { tail -5 build/$(1)_eco/eco_picture.log; exit 1; }
+	grep "^ECO PICTURE " build/$(1)_eco/eco_picture.log
+	convert build/$(1)_eco/eco_area.png -resize 600x -colors 64 $$@
+endef
+$(foreach level,vigor_lane vigor,$(eval $(call eco_picture_rule,$(level))))
+
+pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_spares.png runs/images/vigor_spares.png \
+          runs/images/vigor_lane_eco_area.png runs/images/vigor_eco_area.png
+
+# ==================================================================
+# Sign-off of both releases
+# ==================================================================
+# Release 1.2's levels from RTL, both ECOs, every own check on the ECO
+# netlists and the views' read-back, then sign-off of both ECOs. Whole
+# runs keep sign-off's own folders, where the top's level check finds
+# the partition's verdict, so the partition goes first. Each step is a
+# make of its own, which reads the patched sources once they exist.
+signoff:
+	$(MAKE) --no-print-directory lane top
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory $(OWN_CHECKS) views-check views-clock-check
+	$(SIGNOFF) run signoff/vigor_lane_eco.toml
+	$(SIGNOFF) run signoff/vigor_eco.toml
+
+# Release 1.2's sign-off, into the folders where its top's level check
+# reads the partition's verdict
+signoff-1.2: lane top
+	$(SIGNOFF) run signoff/vigor_lane.toml --out build/signoff/vigor_lane
+	$(SIGNOFF) run signoff/vigor.toml --out build/signoff/vigor
 
 # ==================================================================
 # Continuous integration
@@ -181,12 +270,15 @@ tools-check:
 listed = $(MAKE) --no-print-directory $(2) $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-# The sources and the layout go side by side. The top's mutants take six
-# cores from the start, the partition's three and then the bench. The flow
-# takes the top's eight cores, and once it has written both levels, the
-# early and routed checks and three groups of own checks start together,
-# each group on cores of its own.
+# The patched sources come first, since the bench, the mutants and the
+# ECOs read them from makes that run side by side. The sources and the
+# layout then go side by side. The top's mutants take six cores from the
+# start, the partition's three and then the bench. The flow takes the
+# top's eight cores for both levels and both ECOs, and once it has
+# written them, the early and routed checks of both releases and three
+# groups of own checks start together, each group on cores of its own.
 ci:
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory -j2 ci-sources ci-layout
 
 ci-sources:
@@ -197,7 +289,7 @@ ci-sources-lane:
 	$(MAKE) --no-print-directory bench
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory -j5 early routed ci-checks-timing ci-checks-simulation ci-checks-layout
+	$(MAKE) --no-print-directory -j7 early routed early-eco routed-eco ci-checks-timing ci-checks-simulation ci-checks-layout
 
 # Flat timing, clocks and reset domains across both levels: the four
 # timing sessions run side by side
@@ -227,6 +319,8 @@ ci-checks-layout:
 
 ci-flow:
 	$(MAKE) --no-print-directory lane top
+	$(MAKE) --no-print-directory eco
 
-.PHONY: routed routed-lane routed-top pictures spares spares-faults all bench mutants mutants-top mutants-lane early floorplan-check signoff tools-check
+.PHONY: routed routed-lane routed-top routed-eco routed-lane-eco routed-top-eco pictures spares spares-faults all bench
+.PHONY: mutants mutants-top mutants-lane early early-eco own-checks floorplan-check signoff signoff-1.2 tools-check
 .PHONY: ci ci-flow ci-sources ci-sources-lane ci-layout ci-checks-timing ci-checks-simulation ci-checks-layout FORCE

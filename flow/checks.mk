@@ -10,7 +10,7 @@ FLAT_PIN      = taskset -c $(FLAT_CPUS)
 FLAT_TIMER    = timeout $(FLAT_SECONDS) $(FLAT_PIN) $(TIMER)
 
 FLAT_LEVELS  := $(FINAL_TOP)/vigor.v $(FINAL_TOP)/vigor.spef \
-                build/vigor_lane/vigor_lane.v build/vigor_lane/vigor_lane.spef
+                $(FINAL_LANE)/vigor_lane.v $(FINAL_LANE)/vigor_lane.spef
 FLAT_INPUTS  := $(addprefix $(FLAT_DIR)/levels/,$(notdir $(FLAT_LEVELS)))
 FLAT_FILES    = TOP_NETLIST=$(FLAT_DIR)/levels/vigor.v TOP_SPEF=$(FLAT_DIR)/levels/vigor.spef \
                 LANE_NETLIST=$(FLAT_DIR)/levels/vigor_lane.v LANE_SPEF=$(FLAT_DIR)/levels/vigor_lane.spef
@@ -127,9 +127,9 @@ reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_res
 POWER_DIR   := build/power/$(notdir $(FINAL_TOP))
 SOURCES_DIR ?= signoff
 
-$(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml &: $(FINAL_TOP)/vigor.def build/vigor_lane/vigor_lane.def \
+$(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml &: $(FINAL_TOP)/vigor.def $(FINAL_LANE)/vigor_lane.def \
                                                                   scripts/power_sources.tcl
-	tclsh scripts/power_sources.tcl $(FINAL_TOP)/vigor.def build/vigor_lane/vigor_lane.def $(POWER_DIR)
+	tclsh scripts/power_sources.tcl $(FINAL_TOP)/vigor.def $(FINAL_LANE)/vigor_lane.def $(POWER_DIR)
 
 power-sources: $(POWER_DIR)/vigor.power.toml $(POWER_DIR)/vigor_lane.power.toml
 	@for level in vigor vigor_lane; do \

@@ -3,11 +3,13 @@
 # ------------------------------------------------------------------
 
 # BLOCK names the level, DEF its final layout, PLAN the groups that
-# placement put in and LIST the list to write.
+# placement put in and LIST the list to write. USED, where given, lists
+# the spares that an ECO took; no other spare may be in use.
 set block_name $::env(BLOCK)
 set def_file   $::env(DEF)
 set plan_file  $::env(PLAN)
 set list_file  $::env(LIST)
+set used_file  [expr {[info exists ::env(USED)] ? $::env(USED) : ""}]
 set failures   0
 
 proc fail {message} {
@@ -29,6 +31,34 @@ if {[file readable $plan_file]} {
 }
 if {[dict size $planned] == 0} {
     fail "no spare cells planned in $plan_file"
+}
+
+# ================================================================
+# Spares taken by the ECO
+# ================================================================
+set taken [dict create]
+if {$used_file ne ""} {
+    if {![file readable $used_file]} {
+        fail "cannot read $used_file"
+    } else {
+        set used [open $used_file]
+        while {[gets $used line] >= 0} {
+            if {[string match "#*" [string trim $line]] || [llength $line] == 0} {
+                continue
+            }
+            lassign $line function name master
+            dict set taken $name [list $function $master]
+        }
+        close $used
+    }
+    if {[dict size $taken] == 0} {
+        fail "no spare cell listed in $used_file"
+    }
+}
+dict for {name entry} $taken {
+    if {![dict exists $planned $name]} {
+        fail "$name, taken for [lindex $entry 0], is no planned spare"
+    }
 }
 
 # ================================================================
@@ -104,6 +134,12 @@ foreach inst [$block getInsts] {
     lappend rows [format "%-36s %-18s %10.2f %10.2f  %-7s %s" $name [$master getName] $x $y $group $state]
     dict incr counts $state
     dict set found $name 1
+
+    if {$state eq "used" && ![dict exists $taken $name]} {
+        fail "$name is in use, but no ECO took it"
+    } elseif {$state eq "open" && [dict exists $taken $name]} {
+        fail "$name is still open, but the ECO took it for [lindex [dict get $taken $name] 0]"
+    }
 }
 
 dict for {name entry} $planned {
@@ -128,6 +164,9 @@ close $list
 set counts [dict merge {open 0 used 0} $counts]
 puts [format "spares  %d groups, %d cells (%d open, %d used), %.2f %% of %d cells" $groups [llength $rows] \
           [dict get $counts open] [dict get $counts used] [expr {100.0 * [llength $rows] / $cells}] $cells]
+if {$used_file ne ""} {
+    puts "taken   [dict size $taken] spares listed in $used_file"
+}
 
 if {$failures} {
     file delete $list_file.new
