@@ -131,6 +131,41 @@ if {$hold < 0} {
 }
 
 # ================================================================
+# Port margins
+# ================================================================
+# Worst paths from the inputs and to the outputs, clock pins aside
+proc worst_port_path {delay direction} {
+    if {$direction eq "in"} {
+        set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay -group_path_count 1]
+        set side startpoint
+    } else {
+        set paths [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 1]
+        set side endpoint
+    }
+    if {[llength $paths] == 0} {
+        fail "no $delay path at the ${direction}puts"
+        return [list inf none]
+    }
+    set worst [list inf none]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path $side]]]
+        }
+    }
+    return $worst
+}
+
+set margins {}
+foreach direction {in out} {
+    foreach delay {max min} {
+        lappend margins {*}[worst_port_path $delay $direction]
+    }
+}
+puts [format "VIEWS %-10s %-5s %-4s ports  in setup %7.3f ns (%s) hold %7.3f ns (%s)  out setup %7.3f ns (%s) hold %7.3f ns (%s)" \
+          $level $mode $corner {*}$margins]
+
+# ================================================================
 # Port paths for the timing view
 # ================================================================
 # Each probe port's worst setup path, with the arrival or required
