@@ -241,18 +241,21 @@ to the pin.
 =================
 
 ``make views`` builds the views below under ``build/views`` from the final
-files of the top and of the partition, and ``make views-check``
-reads every one of them back. None of them is committed. Until the block is
-signed off, they are built from the best routed database, and the README
-states whether the block is signed off. The views of ``vigor_lane`` are
+databases of release 1.3 at both levels, the metal-only ECO of release 1.2,
+and ``make views-check`` reads every one of them back. ``make views-base``
+builds release 1.2's views from its own layouts under ``build/views-1.2``, and
+``make views-compare`` compares the two releases (section 11). None of them
+is committed. Until the block is signed off, they are built from the best
+routed database, and the README states whether the block is signed off. The views of ``vigor_lane`` are
 internal to the block and are listed because a flat chip-level analysis reads
 its netlist and parasitics.
 
 Every view that holds parasitics takes them from the sign-off command's own
 extraction of its level, which ``make views`` runs on the level's final DEF
-with the level's sign-off configuration. That extraction gives one SPEF for
-each corner (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``),
-and each corner's timing views are written on the SPEF of that corner. The
+with the level's sign-off configuration (``vigor_eco`` and ``vigor_lane_eco``
+for release 1.3). That extraction gives one SPEF for each corner
+(``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), and each
+corner's timing views are written on the SPEF of that corner. The
 views are listed in the following table with the parasitics that each holds,
 which the header comment of the SPEF, Liberty and SDC files names as well.
 
@@ -297,12 +300,12 @@ because only those time the lane pins on ``core_clk``. The partition's
 functional views leave ``scan_en`` free, as the views that the top was built
 on do, so they keep the arcs of the scan pins.
 
-The views of release 1.2 were read back as follows (run 25).
+The views of release 1.3 were read back as follows (run 29).
 
 =======================  ============================================  =====================================
 View                     Read by                                       Result
 =======================  ============================================  =====================================
-GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 474 cells; every pin
+GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 472 cells; every pin
                          against the abstract                          label on its abstract pin (291 of 291)
 LEF                      the router, placed as a macro in a test die   289 signal pins on the south edge,
                                                                        supplies on TopMetal2, obstructions
@@ -316,17 +319,19 @@ Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatc
 
 The worst slack of each mode on the hand-off files is given in the following
 table. Each pair gives setup at slow and hold at fast, on sign-off's own
-extraction. The top's functional figures equal its sign-off run's.
+extraction. Release 1.2's views, built again from its layouts in run 29, gave
+the figures of run 25, and their abstracts, timing views and constraints were
+identical to run 25's.
 
-==================  ==================  ==================
-Level, mode         Release 1.2         Release 1.1
-                    (run 25)            (run 18)
-==================  ==================  ==================
-vigor, func         +0.086, +0.076 ns   +0.540, +0.061 ns
-vigor, shift        +1.859, +0.076 ns   +2.188, +0.061 ns
-vigor_lane, func    +0.956, +0.082 ns   +0.881, +0.042 ns
-vigor_lane, shift   +2.269, +0.082 ns   +2.534, +0.042 ns
-==================  ==================  ==================
+==================  ==================  ==================  ==================
+Level, mode         Release 1.3         Release 1.2         Release 1.1
+                    (run 29)            (runs 25 and 29)    (run 18)
+==================  ==================  ==================  ==================
+vigor, func         +0.086, +0.076 ns   +0.086, +0.076 ns   +0.540, +0.061 ns
+vigor, shift        +1.855, +0.076 ns   +1.859, +0.076 ns   +2.188, +0.061 ns
+vigor_lane, func    +0.956, +0.082 ns   +0.956, +0.082 ns   +0.881, +0.042 ns
+vigor_lane, shift   +2.269, +0.082 ns   +2.269, +0.082 ns   +2.534, +0.042 ns
+==================  ==================  ==================  ==================
 
 Sign-off times the top in shift mode on the partitions' shift views, which
 the partition's flow writes from its own extraction, one corner a session.
@@ -392,7 +397,101 @@ read back as in section 8 (run 25). The block holds spare cells for a later meta
 ECO (Vigor-SAI specification, section 14.6). They are tied off, on no clock
 tree and in no scan chain, and the chip needs nothing for them.
 
-11. Estimates and limits of the views
+11. Release 1.3
+===============
+
+Release 1.3 is a metal-only ECO of both levels on release 1.2's routed
+layouts. It maps new logic onto spare cells that release 1.2 already holds (25
+in each partition and 20 in the top) and routes again only the nets whose
+pins changed. Its changes at the registers are listed in the following table
+(Vigor-SAI interface specification, sections 10.1, 10.3 and 10.4).
+
+======================  ======================  ============================================
+Register                Release 1.2             Release 1.3
+======================  ======================  ============================================
+``ID`` (0x00)           0x5A02                  0x5A03
+``LANEk_ERRORS``        both counts wrap at     both counts hold at 255 until the lane's
+(0x18 to 0x1B)          256                     reset or core reset
+``STATUS`` bit 5        reads 0                 ``DROPPED``, set while a cause bit of
+                                                ``DROP_CAUSES`` (bits 4:0) is set
+======================  ======================  ============================================
+
+Software that reads ``ID`` can tell the releases apart. Nothing that the
+chip places, supplies, clocks or tests changes. The outline, the pins and
+their order, the abstracts of both levels, the supply straps and feed points,
+the clock trees and the scan chains are release 1.2's, because the ECO keeps
+every cell, the base layers, both thick metals and the clock nets' wiring.
+The abstract of each level is identical to release 1.2's, every scan flop of
+both netlists takes its scan data from the same net as in release 1.2, and
+``core_clk`` reaches its latest register 2.864 ns after the pin with 0.640 ns
+of skew on sign-off's extraction, as in release 1.2 (run 29).
+
+The timing views did change. ``make views-compare`` compared release 1.3's
+views with release 1.2's, both built from sign-off's own extraction of their
+layouts, against the tolerance of the Vigor-SAI specification, section 10.5:
+22 ps on every arc and 17 fF on every pin's capacitance. The results are given
+in the following table (run 29). Each Liberty view was compared at every pin
+(289 of the top, 292 of the partition), every arc and every table value. The
+shift views gave the same figures as the functional views, within 0.1 ps.
+
+================  ======  ==========================  ===============  ====================
+Level             Corner  Largest move                Ports over       Largest capacitance
+                                                      22 ps            move
+================  ======  ==========================  ===============  ====================
+vigor             slow    37.2 ps, ``gyro_data[31]``  1                0.2 fF
+vigor             typ     21.0 ps, ``gyro_data[31]``  0                0.2 fF
+vigor             fast    11.3 ps, ``gyro_data[31]``  0                0.2 fF
+vigor_lane        slow    216.4 ps,                   16               1.4 fF
+                          ``status_code_errors[4]``
+vigor_lane        typ     122.9 ps,                   15               1.2 fF
+                          ``status_code_errors[4]``
+vigor_lane        fast    69.7 ps,                    13               1.1 fF
+                          ``status_code_errors[4]``
+================  ======  ==========================  ===============  ====================
+
+The abstracts of both levels were identical, antenna figures included. The
+hand-off SDC of each level and mode names another register as the reference
+of the mean ``core_clk`` arrival, because another register is now nearest the
+mean at both corners. The mean arrival moved by at most 1 ps, and the new
+reference is reached at most 2.7 ps later than the old one (the top at slow),
+so the budgets that the SDC gives move by no more than that. The comparison
+therefore fails on these lines as well as on the arcs below, and the chip
+must use release 1.3's views, constraints and netlist.
+
+The 16 ports over the tolerance in the partition are its count outputs,
+``status_code_errors[7:0]`` and ``status_overflows[7:0]``, which the top reads
+into ``LANEk_ERRORS``. Each count register (``sg13g2_sdfrbpq_1``) drives its
+port's output buffer and now also an input of a spare gate of the decode that
+holds the count at 255. Those spares stand 28 to 420 um from the registers, and the
+register's output net gained 8 to 38 fF at slow. For ``status_code_errors[4]``
+it went from 71.1 to 109.2 fF, its register's clock to output from 656 to
+825 ps and the output buffer from 337 to 387 ps. The one exception is
+``status_code_errors[0]``, over at slow alone (35.9 ps), whose net keeps its
+loads and its route but gained 5.6 fF from the ECO's wires beside it. These
+ports are inside the block. The top's release 1.3 views and its sign-off are
+written on the partition's release 1.3 views, so they include these moves.
+
+At the top, ``gyro_data[31]`` is the only port over the tolerance, by a setup
+arc 37.2 ps later at slow. Its cells and route are release 1.2's. The net
+between its mux gate (``sg13g2_a22oi_1``) and the next gate, 367 um long,
+gained 3.4 fF because the ECO's net ``eco_address_not_zero7_4`` runs beside it
+for 241 um on Metal4, one and two tracks away. The next largest moves are on
+``gyro_data[48]`` (21.4 ps, beside ``eco_address_zero32_drive``),
+``gyro_data[47]`` (18.1 ps) and ``gyro_valid`` (14.6 ps). The gyro inputs keep
+at least 0.682 ns of setup margin in release 1.3, so the port budgets of the
+Vigor-SAI specification, section 10.3, still hold.
+
+The moves by coupling alone are those of ``gyro_data[31]`` and
+``status_code_errors[0]``. A spacing rule on the ECO's nets would have to cover
+``eco_address_not_zero7_4`` and ``eco_address_zero32_drive`` at the top, and
+``eco_overflows_and3_0``, ``eco_overflows_and7_4``, ``eco_overflows_and76`` and
+``eco_code_errors_hold`` in the partition. The partition's nets run mostly two
+tracks away from ``status_code_errors[0]`` already, so only a rule wider than
+double spacing would move them further. No such rule was tried. The other 15
+partition ports move by the load of the new spare gate, which no spacing rule
+removes.
+
+12. Estimates and limits of the views
 =====================================
 
 The following figures and views rest on estimates or leave something out.
