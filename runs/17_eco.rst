@@ -125,13 +125,13 @@ run is in section 5.
 The following picture shows the changed area, the middle 80% of the new
 cells in each axis (1297 to 1819 um across, 691 to 818 um up), with the 234
 new cells highlighted over release 1.0's cells, routing and supplies hidden.
-``make runs/images/vigor_eco_area.png`` makes it from the start and the
-ECO's DEF with ``flow/vigor/eco_picture.tcl``. The partitions' north edges
+Release 1.1's make rule made it from the start and the ECO's DEF with that
+release's ``flow/vigor/eco_picture.tcl`` (commit e048015). The partitions' north edges
 run along the bottom. Most of the 24 ``eco_far`` buffers lie outside the
 frame, up to 1,000 um away (near x = 410 and 2,420 um at the partitions'
 north edges, at the south edge, and near the north edge).
 
-.. image:: images/vigor_eco_area.png
+.. image:: images/vigor_eco_area_1.1.png
 
 5. Sign-off
 ===========
