@@ -23,7 +23,27 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                           FAULT_CORRUPT_SOF, FAULT_FALSE_SOF, FAULT_BAD_CRC, FAULT_SILENT,
                           FAULT_LANE_RESET, FAULT_EARLY_END, FAULT_SYMBOL, FAULT_BURST,
                           PIXEL_MAX, ALL_LANES, Outcome)
-@@ -115,8 +115,17 @@
+@@ -48,6 +48,11 @@
+ FAULT_IDLE_FROM  = 9
+ FAULT_CLOCK_STOP = 10
+ 
++# Lane faults with a lane mask, sent in a frame slot without an SOF
++FAULT_PAIRS      = 11
++FAULT_NOISE      = 12
++SLOT_SYMBOLS     = 1 + 9 * HEIGHT
++
+ RESET_CORE     = 0x01
+ RESET_REG      = 0x02
+ CORE_RESET_NS  = 125
+@@ -86,6 +91,7 @@
+         self.stim = []
+         self.images = []
+         self.queued = 0
++        self.slots = 0
+         self.outcomes = {"complete": 0, "truncated": 0, "dropped": 0, "lost": 0}
+         self.taps_off = 0
+         self.photons = 0
+@@ -115,8 +121,17 @@
              self.check(LANE0_ERRORS + lane, mask)
  
      def check_counters(self):
@@ -42,7 +62,29 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def clear_counters(self):
          for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF, DROP_CAUSES):
-@@ -238,7 +247,8 @@
+@@ -172,6 +187,21 @@
+         result = self.model.frame(rows, Outcome("truncated", range(certain_rows)))
+         self.outcomes[result] += 1
+ 
++    def error_slot(self, mask, pairs=None):
++        # The masked lanes send PAIRS lane words of two invalid symbols, or
++        # invalid symbols only, and the other lanes idle. No lane sends an SOF.
++        if pairs is None:
++            fault, row, errors = FAULT_NOISE, 0, SLOT_SYMBOLS
++        else:
++            assert 0 < pairs < 128
++            fault, row, errors = FAULT_PAIRS, pairs, 2 * pairs
++        index = self.add_frame([0] * HEIGHT)
++        self.stim.append(word(OP_FRAME, (row << 48) | (mask << 40) | (fault << 32) | index))
++        self.slots += 1
++        for lane in range(LANES):
++            if mask & (1 << lane):
++                self.model.lane_code_errors(lane, errors)
++
+     def gyro(self, timestamp, rate_z, rate_y, rate_x):
+         sample = ((timestamp & 0xFFFF) << 48) | ((rate_z & 0xFFFF) << 32) \
+             | ((rate_y & 0xFFFF) << 16) | (rate_x & 0xFFFF)
+@@ -238,7 +268,8 @@
          self.check(ID)
          self.program(ctrl, frames, theta, tx, ty, gains)
          self.wait(CLEAR_WAIT)
@@ -52,7 +94,23 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def program(self, ctrl, frames, theta, tx, ty, gains):
          self.write(GAIN_ROT, gains[0])
-@@ -535,7 +545,7 @@
+@@ -285,11 +316,14 @@
+ 
+     def summary(self):
+         integrated = self.outcomes["complete"] + self.outcomes["truncated"]
+-        return ("%-13s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
++        line = ("%-14s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
+                 "images %d  photons %7d  taps off %6d" % (
+                     self.name, self.queued, integrated, self.outcomes["truncated"],
+                     self.outcomes["dropped"], self.outcomes["lost"], len(self.images),
+                     self.photons, self.taps_off))
++        if self.slots:
++            line += "  error slots %d" % self.slots
++        return line
+ 
+ # ------------------------------------------------------------------
+ # Frame content
+@@ -535,7 +569,7 @@
      ]
      for sample in samples:
          case.gyro(*sample)
@@ -61,7 +119,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for _ in range(2):
          case.frame(random_frame(case.rng, 0.05))
      case.image()
-@@ -847,7 +857,7 @@
+@@ -847,7 +881,7 @@
          case.frame([0] * HEIGHT, outcome=Outcome.truncated_anywhere())
          case.wait(1500)
          case.reset(lane_reset_mask(lane), LANE_RESET_NS)
@@ -70,7 +128,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          case.frame(traffic())
      case.drain()
      case.check_counters()
-@@ -865,7 +875,7 @@
+@@ -865,7 +899,7 @@
      case.check(FRAMES_DONE)
      case.program(CTRL_ENABLE, 2, 0, -8, 8, (0, 0, 0))
      case.wait(CLEAR_WAIT)
@@ -79,7 +137,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.frame(traffic())
      case.frame(traffic())
      case.image()
-@@ -896,7 +906,7 @@
+@@ -896,7 +930,7 @@
      case.partial(300)
      case.reset(RESET_CORE, CORE_RESET_NS)
      case.check(IMAGES)
@@ -88,7 +146,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.program(CTRL_ENABLE, 0, 0, -8, -8, (0, 0, 0))
      case.wait(CLEAR_WAIT)
      case.frame(traffic())
-@@ -914,7 +924,8 @@
+@@ -914,7 +948,8 @@
      case.setup([(0, 0), (3, -300), (1, 300), (6, 100)], tx=8, ty=-8)
  
      # Error bursts to the end of the frame run both Gray counts of a lane through
@@ -98,7 +156,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for lane, row in ((0, 1), (0, 64), (1, 115), (2, 30), (3, 97)):
          case.frame(random_frame(case.rng, 0.03), FAULT_BURST, lane, row)
          case.drain()
-@@ -1017,7 +1028,7 @@
+@@ -1017,7 +1052,7 @@
      case = Case("drops", 1111)
      lanes = [(0, 0), (2, 100), (4, -100), (1, 0)]
      case.setup(lanes, ctrl=CTRL_ENABLE | CTRL_GYRO_EN, tx=8)
@@ -107,7 +165,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      def sparse():
          return random_frame(case.rng, 0.02)
-@@ -1025,7 +1036,7 @@
+@@ -1025,7 +1060,7 @@
      def dropped(rows=None, **options):
          case.frame(sparse() if rows is None else rows, **options)
          case.drain()
@@ -116,7 +174,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          case.check(FRAMES_DROPPED)
  
      # One lane eighteen rows late: the other lanes' window ends first, then the
-@@ -1036,22 +1047,21 @@
+@@ -1036,22 +1071,21 @@
          case.lane(late, 18 * ROW_SYMBOLS, lanes[late][1])
          case.frame(sparse(), outcome=Outcome.dropped(ALL_LANES & ~(1 << late)), **options)
          case.wait(250)
@@ -143,7 +201,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.gyro(1000, 0, 0, 0)
      case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
      case.frame(sparse())
-@@ -1064,18 +1074,18 @@
+@@ -1064,18 +1098,18 @@
  
      # Readout running, alone and then with ENABLE clear. The second frame
      # arrives some 26 us into a readout of about 64 us.
@@ -165,7 +223,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
      case.write(FRAMES, 1)
      case.frame(profile_frame(case.rng, lambda row: 0.30 if row >= 96 else 0.02))
-@@ -1096,7 +1106,7 @@
+@@ -1096,7 +1130,7 @@
          dropped(fault=FAULT_SILENT, lane=lane)
  
      # A late lane
@@ -174,7 +232,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      late_lane(1)
      case.check(FRAMES_DROPPED)
  
-@@ -1105,23 +1115,24 @@
+@@ -1105,23 +1139,24 @@
      # put the reset 23 cycles apart against the window's end.
      for lane in range(LANES):
          for row in (2, 3):
@@ -202,7 +260,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.reset(RESET_CORE, CORE_RESET_NS)
      dropped(clearing=True)
      case.reset(RESET_CORE, CORE_RESET_NS)
-@@ -1208,7 +1219,7 @@
+@@ -1208,7 +1243,7 @@
      case.frame(random_frame(case.rng, 0.15))
      case.drain()
      case.check_counters()
@@ -211,6 +269,69 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      timestamp = 3000
      between = [(18000, 900, 400), (-7000, -700, 1200)]
+@@ -1243,8 +1278,61 @@
+     return case
+ 
+ 
++def netlist_errors():
++    # Lane 2's symbol error count reaches 254 in a slot of lane words that each
++    # hold two invalid symbols, passes 255 with two more in one lane word, which
++    # lane 3 sends too, and must hold through a slot of invalid symbols only. A
++    # frame sent with ENABLE clear sets STATUS.DROPPED, which is read after it,
++    # after the last image, and once more after DROP_CAUSES is cleared.
++    ppm = (-300, 300, 300, -300)
++    skews = ((1, 2, 0, 0), (2, 0, 1, 1), (0, 0, 2, 1))
++    case = Case(os.path.join("netlist", "errors"), 1105)
++    case.setup([(0, offset) for offset in ppm], frames=1)
++
++    def skew(rows):
++        assert sorted(set(rows)) == [0, 1, 2]
++        assert any(abs(rows[lane] - rows[lane + 1]) == 2 for lane in range(LANES - 1))
++        for lane in range(LANES):
++            case.lane(lane, rows[lane] * ROW_SYMBOLS, ppm[lane])
++
++    def imaged_frame(rows, pose):
++        skew(rows)
++        case.offsets(*pose)
++        case.frame(random_frame(case.rng, 0.15))
++        case.image()
++        case.check_counters()
++        case.check(FRAME_COUNT)
++        case.check(IMAGES)
++        case.check_pose()
++        case.check_lane_errors()
++
++    imaged_frame(skews[0], NETLIST_POSES[0])
++
++    # Symbol errors between frames
++    for mask, pairs in ((0x4, 127), (0xC, 1), (0x4, None)):
++        case.error_slot(mask, pairs)
++        case.drain()
++        case.check_lane_errors()
++    assert case.model.read(LANE0_ERRORS + 2) == 0x00FF and case.model.read(LANE0_ERRORS + 3) == 0x0002
++
++    # Dropped frame
++    case.write(CTRL, 0)
++    skew(skews[1])
++    case.frame(random_frame(case.rng, 0.15))
++    case.drain()
++    case.check_counters()
++    case.write(CTRL, CTRL_ENABLE)
++
++    imaged_frame(skews[2], NETLIST_POSES[1])
++    case.check(STATUS, STATUS_CLEARING | STATUS_POSE_VALID | STATUS_PENDING | STATUS_DROPPED | STATUS_LANE_OPEN)
++    assert case.model.read(STATUS) & STATUS_DROPPED
++    case.clear_drops()
++    case.end()
++    return case
++
++
+ CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes,
+-                 drops, netlist_fast, netlist_slow, netlist_mixed, netlist_gyro)
++                 drops, netlist_fast, netlist_slow, netlist_mixed, netlist_gyro, netlist_errors)
+ 
+ 
+ def main():
 diff -ruN a/model/vigor_model.py b/model/vigor_model.py
 --- a/model/vigor_model.py
 +++ b/model/vigor_model.py

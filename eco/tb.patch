@@ -1,3 +1,77 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -345,6 +345,70 @@
+ bench already has twelve runs, the most that sign-off takes. On the RTL it
+ takes under a second in Verilator.
+ 
++6.3 Lane error case
++-------------------
++
++From release 1.3 each lane error count holds at 255, and ``STATUS.DROPPED``
++shows that ``DROP_CAUSES`` holds a cause (Vigor-SAI interface specification,
++sections 10.1 and 10.3). The case ``errors`` checks both on the netlists.
++Its lane clocks are -300, +300, +300 and -300 ppm, ``FRAMES`` is 1, and it
++sends the steps of the following table in order. Every expected read comes
++from the reference model, and all four ``LANEk_ERRORS`` are read after each
++step.
++
++====  ==============================================  ==============================================
++Step  Sent                                            Read
++====  ==============================================  ==============================================
++1     frame of 15% at identity pose, skews 1 2 0 0    image, counters, pose, every lane count 0
++2     slot, lane 2: 127 lane words of two invalid     lane 2 reads 254
++      symbols
++3     slot, lanes 2 and 3: one lane word of two       lane 2 reads 255, lane 3 reads 2
++      invalid symbols
++4     slot, lane 2: 1,153 invalid symbols             lane 2 reads 255
++5     frame with ``ENABLE`` clear, skews 2 0 1 1      counters, ``DROP_CAUSES`` 0x0001,
++                                                      ``STATUS.DROPPED`` set
++6     frame of 15% at 45 degrees and (1.5, -2.5)      image, counters, pose, lane counts, then
++      pixels, skews 0 0 2 1                           ``STATUS`` with ``DROPPED`` set
++7     write to ``DROP_CAUSES``                        ``DROP_CAUSES`` 0, ``STATUS.DROPPED`` clear
++====  ==============================================  ==============================================
++
++A slot is a ``FRAME`` command with fault 11 or 12 and a lane mask (Testbench
++cases, section 2.3). No lane sends an SOF in it, so it gives neither an image
++nor a drop, and the run leaves it out of the rule that every frame has one of
++the two. It still counts in ``FIGURE netlist_frames_matched``, which must
++equal the number of ``FRAME`` commands, 6 in this case. Step 3 can take the sum
++of the lane's two error counters from 254 to 256 between two samples in the
++core domain, so a count that holds only once it reads 255 wraps to 0 there.
++The frame of step 5 is dropped, and its photons must not appear in the image
++of step 6.
++
++At the end of every netlist case the run reads the four ``LANEk_ERRORS``
++again and compares bits 7:0 with the invalid symbols that each lane
++transmitter sent, held at 255. It then reads ``DROP_CAUSES`` and ``STATUS``,
++whose ``DROPPED`` must be set when a bit of 4:0 is set and clear otherwise.
++These reads follow the specification and not the model. A case with a
++``RESET`` command, a corrupt SOF (fault 1) or a lane reset fault (fault 5)
++fails the run, because the bench cannot know the lane counts after it. The
++run's summary line gives the error slots beside the frames.
++
++The results are given in the following table. Each run used one simulator
++thread on cores 0 to 2. The three RTL runs went side by side, and the netlist
++runs one at a time. The release 1.3 netlists are those of the ECO at both
++levels. In Verilator the case takes about 3 s on the RTL.
++
++===============================================  =========  ============================================
++Design                                           Wall time  Result
++===============================================  =========  ============================================
++release 1.3 RTL                                  5 s        6 of 6 frames matched, pass
++release 1.3 routed netlists                      9 s        6 of 6 frames matched, pass
++release 1.2 RTL with ``ID`` 0x5A03               5 s        2 of 6 matched, lane 2 reads 0x0000 after
++                                                            step 3 and 0x0081 after step 4,
++                                                            ``STATUS.DROPPED`` clear, fail
++release 1.2 routed netlists                      9 s        the same, and ``ID`` reads 0x5A02, fail
++release 1.3 RTL whose symbol count holds only    5 s        5 of 6 matched, lane 2 reads 0x0000 after
++once it reads 255                                           step 3, fail
++===============================================  =========  ============================================
++
+ 7. Four-state reset check
+ =========================
+ 
 diff -ruN a/tb/vigor_tb.sv b/tb/vigor_tb.sv
 --- a/tb/vigor_tb.sv
 +++ b/tb/vigor_tb.sv
@@ -122,7 +196,7 @@ diff -ruN a/tb/vigor_tb.sv b/tb/vigor_tb.sv
    endtask
  
    task automatic registers_clear_sweep(input logic window);
-@@ -1708,6 +1725,216 @@
+@@ -1708,13 +1725,251 @@
    endtask
  
    // ==================================================================
@@ -339,7 +413,80 @@ diff -ruN a/tb/vigor_tb.sv b/tb/vigor_tb.sv
    // Run: netlist
    // ==================================================================
  
-@@ -1779,6 +2006,10 @@
++  localparam int FAULT_CORRUPT_SOF = 1;
++  localparam int FAULT_LANE_RESET  = 5;
++
+   string clocks = "mixed";
+ 
++  // A slot of FAULT_PAIRS or FAULT_NOISE sends no SOF in any lane, so it
++  // gives neither an image nor a drop. After a reset or a corrupt SOF the
++  // bench no longer knows a lane's symbol error count.
++  task automatic netlist_scan(output int slots, output logic counts_known);
++    logic [63:0] command;
++    int          pc;
++
++    slots        = 0;
++    counts_known = 1'b1;
++    pc           = 0;
++    while (pc < STIM_WORDS && stim_mem[pc][63:56] !== 8'h0F) begin
++      command = stim_mem[pc];
++      if (command[63:56] == 8'h03 && (command[39:32] == FAULT_PAIRS || command[39:32] == FAULT_NOISE))
++        slots = slots + 1;
++      if (command[63:56] == 8'h0C
++       || (command[63:56] == 8'h03 && (command[39:32] == FAULT_CORRUPT_SOF || command[39:32] == FAULT_LANE_RESET)))
++        counts_known = 1'b0;
++      pc = pc + ((command[63:56] == 8'h04) ? 2 : 1);
++    end
++  endtask
++
+   task automatic run_netlist();
+     logic [15:0] dropped;
++    logic [15:0] causes;
++    int          slots;
++    logic        counts_known;
++    int          held;
+ 
+     if ($value$plusargs("clocks=%s", clocks))
+       ;
+@@ -1722,18 +1977,33 @@
+     load_case({"netlist/", clocks});
+     if (errors != 0)
+       return;
++    netlist_scan(slots, counts_known);
+     power_on_reset();
+     run_commands();
+     finish_case();
+     close_frame();
+ 
++    // Every lane's symbol error count against the invalid symbols it was
++    // sent, and STATUS.DROPPED against DROP_CAUSES
++    if (!counts_known)
++      fail("the case resets a lane or corrupts an SOF, so the bench cannot check its lane error counts");
++    for (int k = 0; k < LANES; k++) begin
++      held = (lane_invalid_sent[k] > COUNT_HELD) ? COUNT_HELD : lane_invalid_sent[k];
++      reg_expect(8'(ADDR_LANE_ERRORS + k), 16'(held), 16'h00FF,
++                 $sformatf("end of case, %0d invalid symbols sent in lane %0d", lane_invalid_sent[k], k));
++    end
++    reg_read_word(ADDR_DROP_CAUSES, causes);
++    dropped_expect(causes, $sformatf("end of case, DROP_CAUSES %04h", causes));
++    $display("lanes sent %0d, %0d, %0d and %0d invalid symbols, DROP_CAUSES reads %04h",
++             lane_invalid_sent[0], lane_invalid_sent[1], lane_invalid_sent[2], lane_invalid_sent[3], causes);
++
+     // The case's own checks hold FRAMES_DROPPED to the model
+     reg_read_word(ADDR_DROPPED, dropped);
+-    $display("compared %0d frames, %0d dropped, %0d images of %0d beats in all, %0d register reads",
+-             frames_closed, dropped, images_compared, beats_compared, registers_compared);
+-    if (frames_closed == 0 || images_compared + int'(dropped) != frames_closed)
++    $display("compared %0d frames, %0d error slots, %0d dropped, %0d images of %0d beats in all, %0d register reads",
++             frames_closed - slots, slots, dropped, images_compared, beats_compared, registers_compared);
++    if (frames_closed - slots <= 0 || images_compared + int'(dropped) != frames_closed - slots)
+       fail($sformatf("%0d frames sent, %0d dropped and %0d images compared, one image per frame kept expected",
+-                     frames_closed, dropped, images_compared));
++                     frames_closed - slots, dropped, images_compared));
+     if (beats_compared != longint'(images_compared) * IMAGE_BEATS)
+       fail($sformatf("%0d beats compared in %0d images", beats_compared, images_compared));
+     $display("FIGURE netlist_frames_matched %0d", frames_matched);
+@@ -1779,6 +2049,10 @@
          if (errors == 0) begin
            power_on_reset();
            run_commands();
