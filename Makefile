@@ -98,12 +98,12 @@ early-eco: lane-eco top-eco
 
 # The routed layout of each level: constraints, macros, supplies, routing
 # and slack, whose failures must be listed in signoff/pending. The ECOs
-# add their frozen layout and the goals of the change. The goals check
-# errs on any figure that the run did not measure, so the ECOs also run
-# placement (areas) and power (power_mw), which adds about 3 min to the
-# partition and, in release 1.2's whole run, 20 min to the top.
+# add their frozen layout, whose figures the goals of the change bound.
+# The goals check itself needs every figure of the goals, power among
+# them, which takes the top 20 min, so it runs in the whole sign-off
+# alone.
 ROUTED_CHECKS     := constrained,sdc,macros,grid,routing,slack
-ROUTED_ECO_CHECKS := $(ROUTED_CHECKS),frozen,placement,power,goals
+ROUTED_ECO_CHECKS := $(ROUTED_CHECKS),frozen
 
 routed: routed-lane routed-top
 
@@ -247,8 +247,37 @@ signoff:
 	$(MAKE) --no-print-directory lane top
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(OWN_CHECKS) views-check views-clock-check
+	$(call listed,views-compare,)
 	$(SIGNOFF) run signoff/vigor_lane_eco.toml
 	$(SIGNOFF) run signoff/vigor_eco.toml
+
+# The kit's extra DRC rules on the top's ECO GDS, with a copy of its
+# configuration that sets them. They take one core for up to two hours
+# on this die, and need the partition ECO's whole run, whose verdict
+# the black box takes.
+extra-rules-eco:
+	mkdir -p $(OUT)/extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/vigor_eco.toml > $(OUT)/extra/vigor_eco_extra.toml
+	grep -q "^extra_rules = true$$" $(OUT)/extra/vigor_eco_extra.toml
+	$(SIGNOFF) run $(OUT)/extra/vigor_eco_extra.toml --only drc --out $(OUT)/vigor_eco-extra
+
+# The kit's antenna deck made stricter as the sign-off notes give it: a
+# diode no longer excuses a gate, so a driver that only a higher metal
+# joins is counted. Every marker fails.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   := build/antenna
+
+antenna-eco: $(LANE_ECO_DIR)/vigor_lane.gds $(TOP_ECO_DIR)/vigor.gds
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc
+	for level in vigor_lane vigor; do \
+	    klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=build/$${level}_eco/$$level.gds -rd topcell=$$level \
+	        -rd report=$(CURDIR)/$(ANTENNA_DIR)/$$level.lyrdb > $(ANTENNA_DIR)/$$level.log 2>&1 || exit 1; \
+	    markers=$$(grep -c "<item>" $(ANTENNA_DIR)/$$level.lyrdb); echo "antenna $$level: $$markers markers"; \
+	    test "$$markers" -eq 0 || exit 1; \
+	done
 
 # Release 1.2's sign-off, into the folders where its top's level check
 # reads the partition's verdict
@@ -323,4 +352,5 @@ ci-flow:
 
 .PHONY: routed routed-lane routed-top routed-eco routed-lane-eco routed-top-eco pictures spares spares-faults all bench
 .PHONY: mutants mutants-top mutants-lane early early-eco own-checks floorplan-check signoff signoff-1.2 tools-check
+.PHONY: extra-rules-eco antenna-eco
 .PHONY: ci ci-flow ci-sources ci-sources-lane ci-layout ci-checks-timing ci-checks-simulation ci-checks-layout FORCE
