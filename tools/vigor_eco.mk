@@ -55,6 +55,7 @@ $(TOP_ECO_DIR)/changes.txt: $(TOP_ECO_DIR)/vigor.def $(TOP_DIR)/vigor.def script
 
 # The scan chains are release 1.2's, untouched by the ECO.
 $(TOP_ECO_DIR)/scan_chains.rpt: $(TOP_DIR)/scan_chains.rpt
+	mkdir -p $(@D)
 	cp $< $@
 
 $(TOP_ECO_DIR)/vigor.gds: $(TOP_ECO_DIR)/vigor.def $(call content,top-eco-stream,flow/lib/stream_gds.py) $(LANE_ECO_DIR)/vigor_lane.gds
