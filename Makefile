@@ -132,6 +132,7 @@ own-checks: $(OWN_CHECKS)
 
 # The partition's chains are release 1.2's, untouched by the ECO.
 $(LANE_ECO_DIR)/scan_chains.rpt: $(LANE_DIR)/scan_chains.rpt
+	mkdir -p $(@D)
 	cp $< $@
 
 # Floorplan targets of both placed levels, the final top, and the check
