@@ -1,7 +1,17 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -345,6 +345,70 @@
+@@ -255,7 +255,8 @@
+ behavioural models of the SRAMs. The simulator starts every flip-flop and
+ memory word at X and runs in four states and zero delay, with the models'
+ specify blocks off. ``make netlist-run`` makes the three runs of the
+-following table, each on its own case in ``tests/cases/netlist/``, with
++following table, the ``gyro`` run of section 8.3 and the ``errors`` run of
++section 6.3, each on its own case in ``tests/cases/netlist/``, with
+ ``+test=netlist +clocks=NAME``. Every lane clock is offset by 300 ppm, and
+ each lane's skew is given in rows of nine symbols.
+ 
+@@ -345,6 +346,70 @@
  bench already has twelve runs, the most that sign-off takes. On the RTL it
  takes under a second in Verilator.
  
@@ -72,6 +82,72 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  7. Four-state reset check
  =========================
  
+@@ -558,3 +623,65 @@
+ pointer while the decoder hunts, a row that every committed row writes again
+ first) and 106 (the core reset synchronizer released one cycle early, which
+ zero-delay simulation cannot see).
++
++10. Release 1.3
++===============
++
++Release 1.3 holds each lane error count at 255 and adds ``STATUS.DROPPED``
++and ``ID`` 0x5A03 (Vigor-SAI interface specification, sections 10.1, 10.3
++and 10.4). The model follows the specification's new text, and the tests
++below went into the existing runs, so the bench keeps its twelve runs. The
++lane faults 11, 12 and 13 of the case format drive the counts, and only the
++bench's own tests use them.
++
++=============  ===============================================================
++Run            What it checks
++=============  ===============================================================
++lanes          each lane's symbol error count taken to exactly 254, then two
++               errors in one lane word, which must read 255 and not wrap, then
++               1,153 more errors at 255; each lane's reset alone clears only
++               its own count, and after all four are taken back to 255 a core
++               reset clears them all; the counts are read at every step and
++               must never fall
++registers      in test mode, overflow counts driven by a burst of one-row
++               frames with one lane silent, so the full buffers lose most
++               frames: the bench counts a floor of certain overflows (frames
++               sent less window drops less the 64 buffered rows), 591 in the
++               first round, at least 336 beyond 255; then lane resets and a
++               core reset as in ``lanes``
++registers      ``DROPPED`` read after every ``DROP_CAUSES`` read and at every
++               step of the clear sweeps, a clearing write in a drop's own
++               cycle included, after which it must stay set; ``STATUS`` reads
++               0x0F02 with ``DROPPED`` clear after reset
++gyro           after a core reset, the pose extrapolated over block time of
++               section 9 (``POSE_ANGLE``, ``POSE_TX`` and ``POSE_TY`` read 3, 3
++               and 0xFFFC)
++=============  ===============================================================
++
++The generator now reads ``STATUS`` after ``DROP_CAUSES`` in every counter
++check, and in the ``drops`` case every write to ``DROP_CAUSES`` is followed
++by reads of both, so each of the five causes is seen to set ``DROPPED`` and
++a write to clear it. The netlist run's ``errors`` case is given in section
++6.3.
++
++On release 1.2's RTL with only ``ID`` changed, ``lanes`` reported 70 errors
++(wrapped counts, and counts that fell from 254 to 0), ``registers`` 121
++(``DROPPED`` clear after every drop, overflow counts that fell from 254 to 4)
++and ``drops`` 35. On a copy of the patched RTL with the gyro sample stamp's
++bit 9 held at 1, the ``gyro`` run reads 0x0FE3, 0x0FE3 and 0xF01C and fails,
++which catches the top's release 1.2 survivor 10 in the design's own bench.
++
++The following weaknesses are known. The overflow counts reach 255 only in
++test mode, where the lane logic runs on ``core_clk``; in functional mode the
++``lanes`` case takes them to 3 at most. No run compares ``STATUS`` and
++``DROP_CAUSES`` read in the same cycle, since ``DROPPED`` is checked only
++where ``DROP_CAUSES`` has settled. The ``STATUS`` reads of ``reset_min``
++after lane resets leave ``DROPPED`` unchecked, because the bench cannot know
++the causes there.
++
++Over release 1.3's RTL the top's mutants are caught 23 of 30, all by the
++design's own bench, and 20 of 20 in control logic (run 29). The seven
++survivors are those of section 5 under new numbers: 4 (release 1.2's 3), 10
++(9), 12 (11), 16 (15), 18 (18), 27 (27) and 32 (32), none in the changed
++logic. The one mutant drawn in the new count logic is caught by
++``workload``.
 diff -ruN a/tb/vigor_tb.sv b/tb/vigor_tb.sv
 --- a/tb/vigor_tb.sv
 +++ b/tb/vigor_tb.sv
