@@ -20,7 +20,8 @@ Run 24 rebuilt release 1.2's top with a new clock tree, and run 25 is that
 release's rebuild on a clean clone, whose figures ``signoff.csv`` holds.
 Run 26 shortened the test command on the same layouts, run 27 timed the
 top's shift mode on the partitions' shift views, and run 28 is the top's
-release run.
+release run. Run 29 is release 1.3, the metal-only ECO of both levels on
+release 1.2's routed databases, whose figures ``signoff.csv`` now holds.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -54,4 +55,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 26    both         mutant case, CI in 18 min   +0.086     0       +0.076   0          0      7.12 (die)   26_mutants_ci
 27    vigor        shift corners, clean clone  +0.086     0       +0.076   0          0      7.12 (die)   27_shift_views
 28    vigor        release run, mutants fail   +0.086     0       +0.076   0          0      7.12 (die)   28_top_release
+29    both         release 1.3 ECO, spares     +0.086     0       +0.076   0          0      7.12 (die)   29_eco
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
