@@ -180,6 +180,12 @@ net) was tried on both levels. The router then moved 33 neighbour nets in
 the partition and 251 in the top, the 16 partition ports stayed over, and
 at the top ``image_data[3]`` moved 69 ps, so the rule was not kept.
 
+The test command ``make ci`` passed on a clean clone with an empty HOME in
+33 min 25 s, while the top ECO's release run and its extra DRC rules used
+part of the machine. Its rebuilt DEF files of release 1.2's two levels and
+of both ECOs were identical, byte for byte, to those that the sign-off runs
+above judged.
+
 5. What failed on the way
 =========================
 
@@ -205,3 +211,6 @@ at the top ``image_data[3]`` moved 69 ps, so the rule was not kept.
 - A first run of the top's extra DRC rules stopped with an error, since
   the partition ECO's whole run, whose verdict the black box takes, was not
   there yet.
+- A first CI run on a clean clone stopped after 20 minutes, because the
+  copy of the top's scan chain report ran before the ECO folder existed;
+  the rule now makes its folder.
