@@ -144,7 +144,7 @@ reset domains               no fault
 spares                      25 used and 110 open in the partition, 20 used and 460 open in the top
 netlist run                 fast, slow, mixed and gyro match 4, 4, 4 and 5 frames, errors 6 of 6
 stricter antenna deck       no marker at either level
-extra DRC rules, top        run apart with ``make extra-rules-eco``, result in section 2
+extra DRC rules, top        drc passed with 862 rules in place of 590 (``make extra-rules-eco``, 96 min)
 ==========================  ==========================================================================
 
 The netlist run's new case ``errors`` takes lane 2's symbol error count to
