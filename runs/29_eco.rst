@@ -97,7 +97,15 @@ release 1.2's survivor 10 (a stuck bit of the gyro sample stamp) in the
 gyro run now. The seven survivors are release 1.2's seven under new
 numbers, and none lies in the changed logic. The partition's 28 of 30 and
 19 of 20 are release 1.2's figures. ``signoff run --release`` passed on the
-partition ECO (31 checks, the record check included).
+partition ECO (31 checks, the record check included), and on the top ECO
+it passed 31 checks, the record and level checks included, and failed on
+mutants alone, with 23 of 30 caught by the design's own bench::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+    PASS  levels       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL vigor_eco (not signed off): 31 passed; failed: mutants
 
 The slack of each mode and corner in ns, with the clock-gating checks,
 which are part of the setup and hold figures, IR drop, power and the decks
