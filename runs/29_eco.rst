@@ -194,6 +194,12 @@ part of the machine. Its rebuilt DEF files of release 1.2's two levels and
 of both ECOs were identical, byte for byte, to those that the sign-off runs
 above judged.
 
+On the same clone, after CI, ``make signoff`` ran to its end in 82 min: its
+own checks passed, ``views-compare`` failed as listed, and sign-off gave
+SIGNOFF PASS for ``vigor_lane_eco`` and SIGNOFF OPEN for ``vigor_eco`` on
+mutants alone (23 of 30), with the record check within 2% of
+``runs/signoff.csv``.
+
 5. What failed on the way
 =========================
 
