@@ -84,8 +84,10 @@ test_mode, scan_en    in       1        test controls
 row_avail             out      1        a committed row stripe waits at the head of the buffer
 row_first             out      1        the waiting row is the first row of a frame
 row_good              out      1        the waiting row had a good CRC and no symbol error
+row_cut               out      1        the waiting row belongs to a cut frame (section 3.3)
 row_ready             out      1        the finder can accept a released row
-row_release           in       1        one-cycle pulse, read and process the waiting row
+row_release           in       1        one-cycle pulse, read and process the waiting row, as
+                                        an empty stripe if its good flag is clear
 row_discard           in       1        one-cycle pulse, free the waiting row unread
 pose_load             in       1        one-cycle pulse, pose_* hold the next frame's coefficients
 pose_a, pose_b        in       16       rotation coefficients (section 6.5)
@@ -100,12 +102,16 @@ status_overflows      out      8        count of rows lost to a full buffer, hel
 lane_index            in       2        lane number *k*, tied to a constant by the top
 ====================  =======  =======  ==========================================================
 
-The row signals obey two rules. ``row_avail``, ``row_first``, ``row_good`` and
-``row_ready`` reflect every ``row_release`` or ``row_discard`` issued two or
-more cycles earlier. The top never issues a release or discard to a partition
-in the two cycles that follow one, and issues a release only while
-``row_avail`` and ``row_ready`` are high, and a discard only while
-``row_avail`` is high.
+The row signals obey three rules. ``row_avail``, ``row_first``, ``row_good``,
+``row_cut`` and ``row_ready`` reflect every ``row_release`` or ``row_discard``
+issued two or more cycles earlier. The top decides each release or discard on
+these signals as they were two cycles before it, issues none to a partition in
+the two cycles that follow one, issues a release only where ``row_avail`` and
+``row_ready`` were high, and a discard only where ``row_avail`` was high. The
+partition performs every release or discard that arrives while a row waits in
+its buffer. After its lane is reset, the buffer's core half stays open until
+``row_avail`` has been low for two cycles, so a release issued on the last
+cycles of ``row_avail`` is still performed.
 
 A photon record moves on a slot when ``photon_valid`` and ``photon_ready`` are
 both high at a rising edge of ``core_clk``. A record is held unchanged while
@@ -124,7 +130,8 @@ symbols per ``lane_clk`` cycle, the first in bits 9:0 and the second in bits
 19:10. Within a symbol, bit 0 holds code bit *a* and bit 9 holds code bit *j*
 of the standard 8b/10b code. Data are launched on the rising edge of
 ``lane_clk``, are valid 16 ns after it and are held 2 ns after the next rising
-edge. The block captures them on the falling edge.
+edge. The block captures them on the falling edge, so the high and low times
+of ``lane_clk`` at the block's pins must each be at least 18.0 ns.
 
 The symbols used are the following.
 
@@ -163,8 +170,8 @@ table gives its behaviour for each symbol.
 ================  ====================================  ===============================================
 Symbol            Hunting                               Inside a frame
 ================  ====================================  ===============================================
-K28.5 (SOF)       frame starts at row 0                 the row in progress is abandoned, and the
-                                                        frame starts again at row 0 (a false SOF)
+K28.5 (SOF)       frame starts at row 0                 the row in progress is abandoned, and a cut
+                                                        frame starts at row 0 (a false SOF)
 K28.0 (idle)      ignored                               the row in progress is abandoned, and the
                                                         decoder hunts (the frame ends early)
 data byte         ignored                               next byte of the row
@@ -173,8 +180,10 @@ other K symbol    ignored                               next byte of the row, an
 ================  ====================================  ===============================================
 
 After the CRC byte of row 127 the decoder hunts. A row is committed to the
-buffer after its CRC byte, with two flags: first (row 0 of a frame) and good
-(the CRC matches and none of its 9 symbols was an error or a K symbol). The
+buffer after its CRC byte, with three flags: first (row 0 of a frame), good
+(the CRC matches and none of its 9 symbols was an error or a K symbol) and cut
+(the frame's SOF arrived inside another frame, so its first rows can be the
+other frame's last ones). The
 commit takes three rising edges of ``lane_clk`` after the edge that launches
 the word holding the CRC byte, so a row whose lane clock stops earlier is not
 committed and is lost. A corrupted SOF is therefore never seen as a frame start, and the whole frame is
@@ -400,7 +409,7 @@ Photons of the previous frame can still be in the finder and mappers when row
 0 of the next frame is released. Each partition keeps two coefficient sets.
 ``pose_load`` writes the waiting set, and the partition switches to it when
 row 0 of the next frame enters the multiply stage, whether or not that row has
-photons. Every pose request sends a ``pose_load``, also for a frame that is
+photons and whether or not its stripe is bad. Every pose request sends a ``pose_load``, also for a frame that is
 then dropped, and the deskew holds the next request after a frame that ends
 early until the partitions are empty (section 8.2). Every photon is therefore
 mapped with the coefficients of its own frame.
@@ -462,10 +471,11 @@ first rows are discarded and the frame is dropped and counted in
 - the banks are being cleared after core reset;
 - the pose is not valid.
 
-If the window ends before all four partitions present a first row, the first
-rows presented are discarded, and the frame is dropped and counted. A lost,
-corrupted or false SOF, or a silent lane, therefore never merges two frames
-and never stalls the deskew.
+While a partition presents a first row with the cut flag, the window starts
+no frame. A window that ends without a frame start discards the first rows
+presented, and the frame is dropped and counted. A lost, corrupted or false
+SOF, or a silent lane, therefore never merges two frames, whatever the time
+between them, and never stalls the deskew.
 
 Every dropped frame also sets the bits of ``DROP_CAUSES`` that name its causes
 (section 10.4).
@@ -473,11 +483,11 @@ Every dropped frame also sets the bits of ``DROP_CAUSES`` that name its causes
 8.2 Running
 -----------
 
-Row *n* (0 to 127) of a running frame is released when all four partitions
-present a row and can accept it. A row whose good flag is clear is discarded in
-its partition in place of the release, so that stripe contributes no photons,
-and is counted in ``ROWS_BAD``. After row 127 the frame is complete and counted
-in ``FRAMES_DONE``, and the deskew aligns again.
+Row *n* (0 to 127) of a running frame is released to all four partitions when
+each presents a row and can accept it. A partition reads a stripe whose good
+flag is clear as empty, so that stripe contributes no photons, and it is
+counted in ``ROWS_BAD``. After row 127 the frame is complete and counted in
+``FRAMES_DONE``, and the deskew aligns again.
 
 A frame ends early, after the rows already released, when a partition presents
 a row with the first flag before row 127, or when some partition presents a row
@@ -552,7 +562,7 @@ after that, since ``POSE_VALID`` is set while ``GYRO_EN`` is clear.
 =======  =================  ======  ==================================================
 Address  Name               Access  Content
 =======  =================  ======  ==================================================
-0x00     ID                 RO      0x5A03
+0x00     ID                 RO      0x5A04
 0x01     CTRL               RW      control (section 10.2)
 0x02     FRAMES             RW      frames per image, 0 for readout on command only
 0x03     STATUS             RO      status (section 10.3)
@@ -665,14 +675,15 @@ performed in the cycle of a drop, after which it stays set.
 
 The releases differ at the registers as given in the following table.
 
-=======  ======  =========================  ==================  ==================
-Release  ID      ``DROP_CAUSES`` (0x16)     ``STATUS.DROPPED``  Lane error counts
-=======  ======  =========================  ==================  ==================
-1.0      0x5A01  reads 0, ignores writes    reads 0             wrap at 256
-1.1      0x5A02  section 10.4               reads 0             wrap at 256
-1.2      0x5A02  section 10.4               reads 0             wrap at 256
-1.3      0x5A03  section 10.4               section 10.3        hold at 255
-=======  ======  =========================  ==================  ==================
+=======  ======  =========================  ==================  ==================  ==================
+Release  ID      ``DROP_CAUSES`` (0x16)     ``STATUS.DROPPED``  Lane error counts   ``FRAME_COUNT``
+=======  ======  =========================  ==================  ==================  ==================
+1.0      0x5A01  reads 0, ignores writes    reads 0             wrap at 256         wraps at 65,536
+1.1      0x5A02  section 10.4               reads 0             wrap at 256         wraps at 65,536
+1.2      0x5A02  section 10.4               reads 0             wrap at 256         wraps at 65,536
+1.3      0x5A03  section 10.4               section 10.3        hold at 255         wraps at 65,536
+1.4      0x5A04  section 10.4               section 10.3        hold at 255         holds at 65,535
+=======  ======  =========================  ==================  ==================  ==================
 
 10.5 Timing of writes
 ---------------------
@@ -739,7 +750,8 @@ core_rst_n      Everything in the core domain returns to its reset state: regist
                 cleared (section 9.3). An image being sent is abandoned. The register
                 port and the lanes close.
 lane_rst_nK     Lane *k*'s decoder hunts, its buffer is emptied and its error counts
-                are cleared. A frame being released ends early (section 8.2).
+                are cleared. A frame being released ends early (section 8.2). A row
+                is released to all four partitions or to none (section 2.2).
 reg_rst_n       The register port's state returns to idle, and the register file in the
                 core domain is kept.
 ==============  ==========================================================================

@@ -76,6 +76,7 @@ module vigor
   logic [3:0]                          row_avail;
   logic [3:0]                          row_first;
   logic [3:0]                          row_good;
+  logic [3:0]                          row_cut;
   logic [3:0]                          row_ready;
   logic [3:0]                          row_release;
   logic [3:0]                          row_discard;
@@ -106,6 +107,7 @@ module vigor
     .row_avail          (row_avail[0]),
     .row_first          (row_first[0]),
     .row_good           (row_good[0]),
+    .row_cut            (row_cut[0]),
     .row_ready          (row_ready[0]),
     .row_release        (row_release[0]),
     .row_discard        (row_discard[0]),
@@ -137,6 +139,7 @@ module vigor
     .row_avail          (row_avail[1]),
     .row_first          (row_first[1]),
     .row_good           (row_good[1]),
+    .row_cut            (row_cut[1]),
     .row_ready          (row_ready[1]),
     .row_release        (row_release[1]),
     .row_discard        (row_discard[1]),
@@ -168,6 +171,7 @@ module vigor
     .row_avail          (row_avail[2]),
     .row_first          (row_first[2]),
     .row_good           (row_good[2]),
+    .row_cut            (row_cut[2]),
     .row_ready          (row_ready[2]),
     .row_release        (row_release[2]),
     .row_discard        (row_discard[2]),
@@ -199,6 +203,7 @@ module vigor
     .row_avail          (row_avail[3]),
     .row_first          (row_first[3]),
     .row_good           (row_good[3]),
+    .row_cut            (row_cut[3]),
     .row_ready          (row_ready[3]),
     .row_release        (row_release[3]),
     .row_discard        (row_discard[3]),
@@ -373,6 +378,7 @@ module vigor
     .row_avail       (row_avail),
     .row_first       (row_first),
     .row_good        (row_good),
+    .row_cut         (row_cut),
     .row_ready       (row_ready),
     .lane_busy       (lane_busy),
     .row_release     (row_release),

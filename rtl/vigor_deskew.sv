@@ -9,6 +9,7 @@ module vigor_deskew (
   input  logic [3:0] row_avail,
   input  logic [3:0] row_first,
   input  logic [3:0] row_good,
+  input  logic [3:0] row_cut,
   input  logic [3:0] row_ready,
   input  logic [3:0] lane_busy,
   output logic [3:0] row_release,
@@ -44,6 +45,7 @@ module vigor_deskew (
   logic [3:0] avail_q;
   logic [3:0] first_q;
   logic [3:0] good_q;
+  logic [3:0] cut_q;
   logic [3:0] ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,11 +53,13 @@ module vigor_deskew (
       avail_q <= '0;
       first_q <= '0;
       good_q  <= '0;
+      cut_q   <= '0;
       ready_q <= '0;
     end else begin
       avail_q <= row_avail;
       first_q <= row_first;
       good_q  <= row_good;
+      cut_q   <= row_cut;
       ready_q <= row_ready;
     end
   end
@@ -125,6 +129,7 @@ module vigor_deskew (
   logic [3:0] first_presents;
   logic       frame_blocked;
   logic       all_first;
+  logic       cut_presents;
   logic       all_present;
   logic       all_ready;
   logic       early_first;
@@ -134,6 +139,7 @@ module vigor_deskew (
   assign first_presents = presents & first_q;
   assign frame_blocked  = !ctrl_enable || frame_block || !pose_valid;
   assign all_first      = &first_presents;
+  assign cut_presents   = |(first_presents & cut_q);
   assign all_present    = &presents;
   assign all_ready      = &ready_q;
   assign early_first    = |first_presents && row_count != 7'd0;
@@ -205,6 +211,9 @@ module vigor_deskew (
         // Aligning: rows without the first flag are discarded
         row_discard <= presents & ~first_q;
 
+        // A first row that a false SOF cut from its frame can stand
+        // beside the next frame's first rows of the other lanes, so while
+        // one waits the window starts no frame and runs to its end.
         if (!window_open) begin
           if (|first_presents && !drain_wait && !count_truncated) begin
             window_open  <= 1'b1;
@@ -212,7 +221,7 @@ module vigor_deskew (
             pose_ready   <= 1'b0;
             pose_request <= 1'b1;
           end
-        end else if (all_first && pose_ready) begin
+        end else if (all_first && pose_ready && !cut_presents) begin
           window_open <= 1'b0;
           if (frame_blocked) begin
             row_discard   <= 4'b1111;
@@ -247,8 +256,9 @@ module vigor_deskew (
         count_done      <= 1'b1;
         count_truncated <= 1'b1;
       end else if (all_present && all_ready) begin
-        row_release    <= good_q;
-        row_discard    <= ~good_q;
+        // Bad stripes are released too and read as empty, so that row 0
+        // switches the coefficient set in every partition.
+        row_release    <= 4'b1111;
         count_bad_rows <= bad_count;
         row_count      <= row_count + 7'd1;
         silent_count   <= '0;

@@ -20,6 +20,7 @@ module vigor_lane
   output logic                                 row_avail,
   output logic                                 row_first,
   output logic                                 row_good,
+  output logic                                 row_cut,
   output logic                                 row_ready,
   input  logic                                 row_release,
   input  logic                                 row_discard,
@@ -86,6 +87,7 @@ module vigor_lane
   logic        commit_valid;
   logic        commit_first;
   logic        commit_good;
+  logic        commit_cut;
   logic [7:0]  error_gray_even;
   logic [7:0]  error_gray_odd;
   logic [7:0]  overflow_gray;
@@ -105,6 +107,7 @@ module vigor_lane
     .commit_valid    (commit_valid),
     .commit_first    (commit_first),
     .commit_good     (commit_good),
+    .commit_cut      (commit_cut),
     .error_gray_even (error_gray_even),
     .error_gray_odd  (error_gray_odd),
     .overflow_gray   (overflow_gray)
@@ -121,6 +124,7 @@ module vigor_lane
   logic        read_valid;
   logic        read_last;
   logic        fetch_first;
+  logic        fetch_good;
   logic [6:0]  fetch_row;
 
   vigor_lane_buffer u_buffer (
@@ -133,6 +137,7 @@ module vigor_lane
     .commit_valid  (commit_valid),
     .commit_first  (commit_first),
     .commit_good   (commit_good),
+    .commit_cut    (commit_cut),
     .write_row     (write_row),
     .freed_row     (freed_row),
     .lane_open     (lane_open),
@@ -144,6 +149,7 @@ module vigor_lane
     .row_avail     (row_avail),
     .row_first     (row_first),
     .row_good      (row_good),
+    .row_cut       (row_cut),
     .status_open   (status_open),
     .core_open     (core_open),
     .core_clear    (core_clear),
@@ -152,6 +158,7 @@ module vigor_lane
     .read_valid    (read_valid),
     .read_last     (read_last),
     .fetch_first   (fetch_first),
+    .fetch_good    (fetch_good),
     .fetch_row     (fetch_row)
   );
 
@@ -176,6 +183,7 @@ module vigor_lane
     .read_valid     (read_valid),
     .read_last      (read_last),
     .fetch_first    (fetch_first),
+    .fetch_good     (fetch_good),
     .fetch_row      (fetch_row),
     .row_ready      (row_ready),
     .advance        (advance),
@@ -233,6 +241,15 @@ module vigor_lane
 
   // Symbol errors are counted in two counters, one per symbol position, so
   // that each Gray count steps at most once per lane cycle
+  logic [7:0] code_error_sum;
+  logic [7:0] overflow_count;
+
+  assign code_error_sum = to_binary(error_gray_even_core) + to_binary(error_gray_odd_core);
+  assign overflow_count = to_binary(overflow_gray_core);
+
+  // Both counts hold at 255. The sum of the two error counters can step by
+  // two between samples, so from 254 a sum that is 255 or has wrapped below
+  // 128 makes 255. Bits 7:1 are then already set, so only bit 0 changes.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       status_code_errors <= 8'd0;
@@ -241,8 +258,14 @@ module vigor_lane
       status_code_errors <= 8'd0;
       status_overflows   <= 8'd0;
     end else if (core_open) begin
-      status_code_errors <= to_binary(error_gray_even_core) + to_binary(error_gray_odd_core);
-      status_overflows   <= to_binary(overflow_gray_core);
+      if (&status_code_errors[7:1]) begin
+        status_code_errors[0] <= status_code_errors[0] || code_error_sum[0] || !code_error_sum[7];
+      end else begin
+        status_code_errors <= code_error_sum;
+      end
+      if (!(&status_overflows)) begin
+        status_overflows <= overflow_count;
+      end
     end
   end
 

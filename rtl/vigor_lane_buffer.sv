@@ -13,6 +13,7 @@ module vigor_lane_buffer (
   input  logic        commit_valid,
   input  logic        commit_first,
   input  logic        commit_good,
+  input  logic        commit_cut,
   output logic [6:0]  write_row,
   output logic [6:0]  freed_row,
   output logic        lane_open,
@@ -26,6 +27,7 @@ module vigor_lane_buffer (
   output logic        row_avail,
   output logic        row_first,
   output logic        row_good,
+  output logic        row_cut,
   output logic        status_open,
   output logic        core_open,
   output logic        core_clear,
@@ -34,6 +36,7 @@ module vigor_lane_buffer (
   output logic        read_valid,
   output logic        read_last,
   output logic        fetch_first,
+  output logic        fetch_good,
   output logic [6:0]  fetch_row
 );
 
@@ -110,6 +113,7 @@ module vigor_lane_buffer (
   logic [6:0] freed_gray_lane;
   logic       flag_first [64];
   logic       flag_good  [64];
+  logic       flag_cut   [64];
 
   // Read by the core, so cleared only by the handshake and never by reset
   always_ff @(posedge lane_clk) begin
@@ -142,6 +146,7 @@ module vigor_lane_buffer (
   always_ff @(posedge flag_clock) begin
     flag_first[write_row[5:0]] <= commit_first;
     flag_good[write_row[5:0]]  <= commit_good;
+    flag_cut[write_row[5:0]]   <= commit_cut;
   end
 
   // ----------------------------------------------------------------
@@ -172,6 +177,8 @@ module vigor_lane_buffer (
   logic lane_ready_core;
   logic lane_ready_late;
   logic lane_open_core;
+  logic lane_lost;
+  logic avail_late;
   logic reading;
 
   vigor_sync u_lane_ready_sync (
@@ -191,6 +198,11 @@ module vigor_lane_buffer (
   // reopen and write that slot under the read
   assign core_clear = !core_open && !lane_open_core && !reading;
 
+  // The top decides a release on row_avail of two cycles before, so the
+  // core side stays open that long after the lane is lost, and a release
+  // already on its way is still performed.
+  assign lane_lost = !lane_ready_core && !row_avail && !avail_late;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready      <= 1'b0;
@@ -200,14 +212,14 @@ module vigor_lane_buffer (
     end else begin
       status_open     <= core_open && lane_ready_core && lane_open_core;
       lane_ready_late <= lane_ready_core;
-      if (!lane_ready_core) begin
+      if (lane_lost) begin
         core_open <= 1'b0;
         if (core_open) begin
           core_ready <= 1'b0;
         end else if (core_clear) begin
           core_ready <= 1'b1;
         end
-      end else if (!core_open) begin
+      end else if (!core_open && lane_ready_core) begin
         if (core_clear) begin
           core_ready <= 1'b1;
         end
@@ -227,14 +239,23 @@ module vigor_lane_buffer (
   logic [6:0] freed_core;
   logic [6:0] next_index;
   logic       take;
+  logic       waiting;
   logic       present;
+  logic       head_first;
+  logic       head_good;
   logic [1:0] read_word;
   logic [6:0] read_row;
 
-  // A release or discard only counts while a row waits, so that a lane reset
-  // racing the top's decision can never move the head past the write pointer
-  assign take        = (row_release || row_discard) && row_avail;
-  assign fetch_start = row_release && row_avail;
+  // A release or discard only counts while a row waits, so that the head
+  // can never pass the write pointer
+  assign waiting     = core_open && (committed_row != head_row);
+  assign take        = (row_release || row_discard) && waiting;
+  assign fetch_start = row_release && waiting;
+
+  // Flags of the head row, read straight from the array, since row_first
+  // and row_good fall with row_avail while a release may still arrive
+  assign head_first = flag_first[head_row[5:0]];
+  assign head_good  = flag_good[head_row[5:0]];
 
   // Freed pointer is read by the lane, so it follows the handshake alone
   always_ff @(posedge core_clk) begin
@@ -250,7 +271,7 @@ module vigor_lane_buffer (
       // Head row
       if (take) begin
         head_row   <= head_row + 7'd1;
-        next_index <= (row_first ? 7'd0 : next_index) + 7'd1;
+        next_index <= (head_first ? 7'd0 : next_index) + 7'd1;
       end
 
       // Freed row, one step per cycle, held behind a row still being read
@@ -266,17 +287,22 @@ module vigor_lane_buffer (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      row_avail <= 1'b0;
-      row_first <= 1'b0;
-      row_good  <= 1'b0;
+      row_avail  <= 1'b0;
+      avail_late <= 1'b0;
+      row_first  <= 1'b0;
+      row_good   <= 1'b0;
+      row_cut    <= 1'b0;
     end else begin
-      row_avail <= present;
+      row_avail  <= present;
+      avail_late <= row_avail;
       if (present) begin
         row_first <= flag_first[head_row[5:0]];
         row_good  <= flag_good[head_row[5:0]];
+        row_cut   <= flag_cut[head_row[5:0]];
       end else begin
         row_first <= 1'b0;
         row_good  <= 1'b0;
+        row_cut   <= 1'b0;
       end
     end
   end
@@ -316,8 +342,9 @@ module vigor_lane_buffer (
   always_ff @(posedge core_clk) begin
     if (fetch_start) begin
       read_row    <= head_row;
-      fetch_first <= row_first;
-      fetch_row   <= row_first ? 7'd0 : next_index;
+      fetch_first <= head_first;
+      fetch_good  <= head_good;
+      fetch_row   <= head_first ? 7'd0 : next_index;
     end
   end
 

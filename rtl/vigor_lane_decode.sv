@@ -17,6 +17,7 @@ module vigor_lane_decode (
   output logic        commit_valid,
   output logic        commit_first,
   output logic        commit_good,
+  output logic        commit_cut,
   output logic [7:0]  error_gray_even,
   output logic [7:0]  error_gray_odd,
   output logic [7:0]  overflow_gray
@@ -261,6 +262,7 @@ module vigor_lane_decode (
   logic       disparity_known;
   logic       disparity_plus;
   logic       in_frame;
+  logic       frame_cut;
   logic [6:0] row;
   logic [3:0] byte_index;
   logic [7:0] crc;
@@ -270,6 +272,7 @@ module vigor_lane_decode (
   logic       disparity_known_next;
   logic       disparity_plus_next;
   logic       in_frame_next;
+  logic       frame_cut_next;
   logic [6:0] row_next;
   logic [3:0] byte_index_next;
   logic [7:0] crc_next;
@@ -281,6 +284,7 @@ module vigor_lane_decode (
   logic       commit_valid_next;
   logic       commit_first_next;
   logic       commit_good_next;
+  logic       commit_cut_next;
   logic [1:0] symbol_error;
   logic       overflow;
 
@@ -295,6 +299,7 @@ module vigor_lane_decode (
     disparity_known_next = disparity_known;
     disparity_plus_next  = disparity_plus;
     in_frame_next        = in_frame;
+    frame_cut_next       = frame_cut;
     row_next             = row;
     byte_index_next      = byte_index;
     crc_next             = crc;
@@ -306,6 +311,7 @@ module vigor_lane_decode (
     commit_valid_next    = 1'b0;
     commit_first_next    = commit_first;
     commit_good_next     = commit_good;
+    commit_cut_next      = commit_cut;
     symbol_error         = 2'b00;
     overflow             = 1'b0;
 
@@ -335,8 +341,10 @@ module vigor_lane_decode (
       idle  = !error && symbol[position].control && (data == IDLE_BYTE);
       bad   = error || symbol[position].control;
 
-      // Framing
+      // Framing. A frame whose SOF came inside another frame is marked
+      // cut, since its first rows may be the old frame's last ones.
       if (start) begin
+        frame_cut_next  = in_frame_next;
         in_frame_next   = 1'b1;
         row_next        = 7'd0;
         byte_index_next = 4'd0;
@@ -357,6 +365,7 @@ module vigor_lane_decode (
           commit_valid_next = 1'b1;
           commit_first_next = (row_next == 7'd0);
           commit_good_next  = !row_bad_next && !bad && (crc_next == data);
+          commit_cut_next   = frame_cut_next;
           pointer           = pointer + 7'd1;
           if (row_next == 7'd127) begin
             in_frame_next = 1'b0;
@@ -394,6 +403,7 @@ module vigor_lane_decode (
       disparity_known <= 1'b0;
       disparity_plus  <= 1'b0;
       in_frame        <= 1'b0;
+      frame_cut       <= 1'b0;
       row             <= 7'd0;
       byte_index      <= 4'd0;
       row_bad         <= 1'b0;
@@ -403,6 +413,7 @@ module vigor_lane_decode (
       disparity_known <= disparity_known_next;
       disparity_plus  <= disparity_plus_next;
       in_frame        <= in_frame_next;
+      frame_cut       <= frame_cut_next;
       row             <= row_next;
       byte_index      <= byte_index_next;
       row_bad         <= row_bad_next;
@@ -440,6 +451,7 @@ module vigor_lane_decode (
     held_byte    <= held_byte_next;
     commit_first <= commit_first_next;
     commit_good  <= commit_good_next;
+    commit_cut   <= commit_cut_next;
   end
 
   // Write port, clocked only by a write, so its next values need no hold.

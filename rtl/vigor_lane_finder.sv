@@ -15,6 +15,7 @@ module vigor_lane_finder
   input  logic                    read_valid,
   input  logic                    read_last,
   input  logic                    fetch_first,
+  input  logic                    fetch_good,
   input  logic [6:0]              fetch_row,
   output logic                    row_ready,
 
@@ -52,6 +53,11 @@ module vigor_lane_finder
     capture_data <= read_data;
   end
 
+  // A stripe with a bad CRC is read as empty
+  logic [15:0] good_data;
+
+  assign good_data = capture_data & {16{fetch_good}};
+
   logic [63:0] assembly_bits;
   logic [3:0]  assembly_nonzero;
   logic        assembly_valid;
@@ -69,8 +75,8 @@ module vigor_lane_finder
   );
 
   always_ff @(posedge assembly_clock) begin
-    assembly_bits    <= {capture_data, assembly_bits[63:16]};
-    assembly_nonzero <= {|capture_data, assembly_nonzero[3:1]};
+    assembly_bits    <= {good_data, assembly_bits[63:16]};
+    assembly_nonzero <= {|good_data, assembly_nonzero[3:1]};
     if (capture_last) begin
       assembly_first <= fetch_first;
       assembly_row   <= fetch_row;

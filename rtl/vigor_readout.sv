@@ -39,10 +39,14 @@ module vigor_readout (
   // Frame count and request
   // ----------------------------------------------------------------
 
-  logic frames_reached;
-  logic command_waiting;
-  logic request;
-  logic finish;
+  logic        frames_reached;
+  logic [15:0] count_next;
+  logic        command_waiting;
+  logic        request;
+  logic        finish;
+
+  // FRAME_COUNT holds at 65,535, where it can no longer reach FRAMES
+  assign count_next = (frame_end && frame_count != 16'hFFFF) ? frame_count + 16'd1 : frame_count;
 
   // Compared one cycle ahead, so a FRAMES write acts from the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,10 +56,9 @@ module vigor_readout (
     end else begin
       if (finish)
         frame_count <= '0;
-      else if (frame_end)
-        frame_count <= frame_count + 16'd1;
-      frames_reached <= (frames != 16'd0)
-                      & (frame_end ? (frame_count + 16'd2 == frames) : (frame_count + 16'd1 == frames));
+      else
+        frame_count <= count_next;
+      frames_reached <= (frames != 16'd0) & (count_next != 16'hFFFF) & (count_next + 16'd1 == frames);
     end
   end
 

@@ -88,7 +88,7 @@ module vigor_regs (
   localparam logic [7:0] ADDR_LANE2_ERRORS     = 8'h1A;
   localparam logic [7:0] ADDR_LANE3_ERRORS     = 8'h1B;
 
-  localparam logic [15:0] ID_VALUE = 16'h5A02;
+  localparam logic [15:0] ID_VALUE = 16'h5A04;
 
   logic write_strobe;
 
@@ -300,13 +300,17 @@ module vigor_regs (
   // ----------------------------------------------------------------
 
   logic [15:0] read_value;
+  logic        frames_dropped_seen;
+
+  assign frames_dropped_seen = |causes_seen;
 
   always_comb begin
     case (access_addr)
       ADDR_ID:               read_value = ID_VALUE;
       ADDR_CTRL:             read_value = {9'b0, weight_shift, 2'b0, gyro_enable, ctrl_enable};
       ADDR_FRAMES:           read_value = frames;
-      ADDR_STATUS:           read_value = {4'b0, lane_open, 3'b0, running, readout_active, readout_pending, pose_valid, status_clearing};
+      ADDR_STATUS:           read_value = {4'b0, lane_open, 2'b0, frames_dropped_seen, running, readout_active, readout_pending,
+                                           pose_valid, status_clearing};
       ADDR_GAIN_ROT:         read_value = gain_rot;
       ADDR_GAIN_TX:          read_value = gain_tx;
       ADDR_GAIN_TY:          read_value = gain_ty;
