@@ -44,14 +44,6 @@ $(eval $(call equiv_inputs,vigor_lane,vigor_lane,designs/vigor_lane.json,$(call 
 $(eval $(call equiv_inputs,vigor,vigor,designs/vigor.json,$(call design_files,designs/vigor.json),\
     build/vigor/vigor.v,build/vigor/synth,$(TOP_EQUIV_SRAM),--blackbox vigor_lane))
 
-# Release 1.3's netlists against the patched RTL. Their cells and names
-# are release 1.2's but for the spares taken, so release 1.2's synthesis
-# stages serve as hints.
-$(eval $(call equiv_inputs,vigor_lane_eco,vigor_lane,designs/vigor_lane_eco.json,$(LANE_ECO_APPLIED),\
-    build/vigor_lane_eco/vigor_lane.v,build/vigor_lane/synth,$(LANE_EQUIV_SRAM),))
-$(eval $(call equiv_inputs,vigor_eco,vigor,designs/vigor_eco.json,$(LANE_ECO_APPLIED),\
-    build/vigor_eco/vigor.v,build/vigor/synth,$(TOP_EQUIV_SRAM),--blackbox vigor_lane))
-
 # ================================================================
 # Proofs
 # ================================================================
@@ -66,8 +58,6 @@ endef
 
 $(eval $(call equiv_proof,vigor_lane,tools/equiv_vigor_lane.yaml))
 $(eval $(call equiv_proof,vigor,tools/equiv_vigor.yaml))
-$(eval $(call equiv_proof,vigor_lane_eco,tools/equiv_vigor_lane.yaml))
-$(eval $(call equiv_proof,vigor_eco,tools/equiv_vigor.yaml))
 
 # The final netlists of both levels, named by their folders
 EQUIV_LANE := $(notdir $(FINAL_LANE))
@@ -88,21 +78,11 @@ equiv_differs = cd $$(realpath $(1)) && $(EQUIV_PIN) $(EQUIV) --config $(CURDIR)
 # The final partition netlist with one gate changed
 EQUIV_BAD := $(EQUIV_DIR)/$(EQUIV_LANE)_gate
 
-equiv-faults: $(EQUIV_DIR)/$(EQUIV_LANE)/in/net.v tests/cases/equiv/one_gate.sed $(if $(filter %_eco,$(EQUIV_LANE)),equiv-faults-eco)
+equiv-faults: $(EQUIV_DIR)/$(EQUIV_LANE)/in/net.v tests/cases/equiv/one_gate.sed
 	rm -rf $(EQUIV_BAD) && mkdir -p $(EQUIV_BAD)
 	cp -r $(EQUIV_DIR)/$(EQUIV_LANE)/in $(EQUIV_BAD)/in
 	sed -f tests/cases/equiv/one_gate.sed $(EQUIV_DIR)/$(EQUIV_LANE)/in/net.v > $(EQUIV_BAD)/in/net.v
 	! cmp -s $(EQUIV_DIR)/$(EQUIV_LANE)/in/net.v $(EQUIV_BAD)/in/net.v
 	$(call equiv_differs,$(EQUIV_BAD),tools/equiv_vigor_lane.yaml,a changed gate)
 
-# Release 1.3's partition netlist against release 1.2's RTL, which
-# shows that the proof sees the spares that the ECO took
-EQUIV_UNPATCHED := $(EQUIV_DIR)/vigor_lane_eco_unpatched
-
-equiv-faults-eco: $(EQUIV_DIR)/vigor_lane/in/ref.v $(EQUIV_DIR)/vigor_lane_eco/in/net.v
-	rm -rf $(EQUIV_UNPATCHED) && mkdir -p $(EQUIV_UNPATCHED)
-	cp -r $(EQUIV_DIR)/vigor_lane/in $(EQUIV_UNPATCHED)/in
-	cp $(EQUIV_DIR)/vigor_lane_eco/in/net.v $(EQUIV_UNPATCHED)/in/net.v
-	$(call equiv_differs,$(EQUIV_UNPATCHED),tools/equiv_vigor_lane.yaml,the ECO netlist against release 1.2's RTL)
-
-.PHONY: equiv equiv-faults equiv-faults-eco
+.PHONY: equiv equiv-faults

@@ -2,20 +2,13 @@
 # views.mk  Hand-off views of both levels and their read-back
 # ------------------------------------------------------------------
 
-# Release 1.3, the metal-only ECO of both levels. views-base builds
-# release 1.2's views from its own layouts, for the comparison.
 VIEWS_DIR          ?= build/views
-VIEWS_TOP          ?= build/vigor_eco
-VIEWS_LANE         ?= build/vigor_lane_eco
-VIEWS_TOP_SIGNOFF  ?= signoff/vigor_eco.toml
-VIEWS_LANE_SIGNOFF ?= signoff/vigor_lane_eco.toml
-
-# A whole layout writes 5_final.odb, release 1.3's ECO eco_3_finish.odb
-# and release 1.1's eco_5_finish.odb.
-VIEWS_FINAL_ODB     = $(firstword $(wildcard $(addprefix $(1)/,5_final.odb eco_3_finish.odb eco_5_finish.odb)) \
-                                  $(1)/5_final.odb)
-VIEWS_TOP_ODB      ?= $(call VIEWS_FINAL_ODB,$(VIEWS_TOP))
-VIEWS_LANE_ODB     ?= $(call VIEWS_FINAL_ODB,$(VIEWS_LANE))
+VIEWS_TOP          ?= build/vigor
+VIEWS_LANE         ?= build/vigor_lane
+VIEWS_TOP_SIGNOFF  ?= signoff/vigor.toml
+VIEWS_LANE_SIGNOFF ?= signoff/vigor_lane.toml
+VIEWS_TOP_ODB      ?= $(VIEWS_TOP)/5_final.odb
+VIEWS_LANE_ODB     ?= $(VIEWS_LANE)/5_final.odb
 VIEWS_CPUS         ?= 3-6
 VIEWS_THREADS      ?= 4
 VIEWS_SECONDS      ?= 1800
@@ -309,40 +302,10 @@ views-clock-check: $(VC)/clocks_slow.log
 	sed -n "/^Clock latency/,\$$p" $<
 
 # ================================================================
-# Comparison with release 1.2
-# ================================================================
-# Release 1.2's views are built from its own layouts and sign-off
-# configurations, each level on its own extraction, into a folder of
-# their own.
-VIEWS_BASE_DIR          ?= build/views-1.2
-VIEWS_BASE_TOP          ?= build/vigor
-VIEWS_BASE_LANE         ?= build/vigor_lane
-VIEWS_BASE_TOP_SIGNOFF  ?= signoff/vigor.toml
-VIEWS_BASE_LANE_SIGNOFF ?= signoff/vigor_lane.toml
-
-# Tolerances between releases: a port's arc and a pin's capacitance
-VIEWS_TIME_TOLERANCE    ?= 0.022
-VIEWS_CAP_TOLERANCE     ?= 0.017
-VIEWS_COMPARE            = $(VIEWS_PYTHON) scripts/compare_views.py --time-tolerance $(VIEWS_TIME_TOLERANCE) \
-                           --cap-tolerance $(VIEWS_CAP_TOLERANCE) --modes "$(VIEWS_MODES)" --corners "$(VIEWS_CORNERS)"
-
-views-base:
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_BASE_DIR) VIEWS_TOP=$(VIEWS_BASE_TOP) VIEWS_LANE=$(VIEWS_BASE_LANE) \
-	    VIEWS_TOP_SIGNOFF=$(VIEWS_BASE_TOP_SIGNOFF) VIEWS_LANE_SIGNOFF=$(VIEWS_BASE_LANE_SIGNOFF)
-
-views-compare: views views-base scripts/compare_views.py
-	$(VIEWS_PIN) $(VIEWS_COMPARE) --moves $(VIEWS_DIR)/compare_moves.txt $(VIEWS_BASE_DIR) $(VIEWS_DIR) \
-	    > $(VIEWS_DIR)/compare.log 2>&1; status=$$?; cat $(VIEWS_DIR)/compare.log; exit $$status
-
-# ================================================================
 # Bad views
 # ================================================================
-# Each read-back and the comparison must reject a view with one known
-# fault.
+# Each read-back must reject a view with one known fault.
 VIEWS_FAULTS   := $(VIEWS_DIR)/faults
-VIEWS_COMPARED := $(foreach level,$(VIEWS_LEVELS),$(level)/$(level).lef \
-                  $(foreach mode,$(VIEWS_MODES),$(level)/$(level).$(mode).sdc \
-                  $(foreach corner,$(VIEWS_CORNERS),$(level)/$(level)_$(mode)_$(corner).lib)))
 
 views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
 	rm -rf $(VIEWS_FAULTS)
@@ -364,34 +327,6 @@ views-check-faults: $(VIEWS_TOP_FILES) $(VIEWS_LANE_FILES)
 	        > $(VIEWS_FAULTS)/stream.log 2>&1; then \
 	    echo "stream check passed an abstract without gyro_ready"; exit 1; fi
 	grep "label gyro_ready in the stream is no pin" $(VIEWS_FAULTS)/stream.log
-# The comparison, on a copy of these views with one pin moved, one
-# setup arc later by 1 ps more than the tolerance and one SDC line
-# changed. The same arc 1 ps within the tolerance must pass.
-	mkdir -p $(VIEWS_FAULTS)/compare/vigor $(VIEWS_FAULTS)/compare/vigor_lane
-	for view in $(VIEWS_COMPARED); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_FAULTS)/compare/$$view; done
-	rm $(VIEWS_FAULTS)/compare/vigor/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib \
-	    $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
-	awk -f tests/cases/views/moved_pin.awk $(VT)/vigor.lef > $(VIEWS_FAULTS)/compare/vigor/vigor.lef
-	awk -v later=$(VIEWS_TIME_TOLERANCE) -v excess=0.001 -f tests/cases/views/late_setup.awk $(VT)/vigor_func_slow.lib \
-	    > $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
-	cp $(VIEWS_FAULTS)/vigor_lane.func.sdc $(VIEWS_FAULTS)/compare/vigor_lane/vigor_lane.func.sdc
-	! cmp -s $(VT)/vigor.lef $(VIEWS_FAULTS)/compare/vigor/vigor.lef
-	! cmp -s $(VT)/vigor_func_slow.lib $(VIEWS_FAULTS)/compare/vigor/vigor_func_slow.lib
-	if $(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_DIR) $(VIEWS_FAULTS)/compare > $(VIEWS_FAULTS)/compare.log 2>&1; then \
-	    echo "comparison passed a moved pin, a late arc and a changed SDC line"; exit 1; fi
-	grep "^FAIL  vigor.lef: pin gyro_ready has other shapes" $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor.lef: south edge order differs" $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor_func_slow.lib: gyro_data\[0\] setup_rising from core_clk .* over the tolerance" \
-	    $(VIEWS_FAULTS)/compare.log
-	grep "^FAIL  vigor_lane.func.sdc: line .* differs" $(VIEWS_FAULTS)/compare.log
-	test "$$(grep -c '^FAIL  vigor_func_slow.lib: ' $(VIEWS_FAULTS)/compare.log)" -eq 2
-	mkdir -p $(VIEWS_FAULTS)/within/vigor $(VIEWS_FAULTS)/within/vigor_lane
-	for view in $(VIEWS_COMPARED); do ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_FAULTS)/within/$$view; done
-	rm $(VIEWS_FAULTS)/within/vigor/vigor_func_slow.lib
-	awk -v later=$(VIEWS_TIME_TOLERANCE) -v excess=-0.001 -f tests/cases/views/late_setup.awk $(VT)/vigor_func_slow.lib \
-	    > $(VIEWS_FAULTS)/within/vigor/vigor_func_slow.lib
-	$(VIEWS_PIN) $(VIEWS_COMPARE) $(VIEWS_DIR) $(VIEWS_FAULTS)/within > $(VIEWS_FAULTS)/within.log 2>&1 \
-	    || { grep "^FAIL" $(VIEWS_FAULTS)/within.log; echo "comparison failed an arc within the tolerance"; exit 1; }
 	@echo "views-check-faults: every bad view rejected"
 
-.PHONY: views views-check views-check-faults views-clock-check views-base views-compare
+.PHONY: views views-check views-check-faults views-clock-check
