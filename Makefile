@@ -29,27 +29,24 @@ FORCE:
 # Levels
 # ==================================================================
 
-# The own checks judge the final layout of each level, release 1.3's ECO
-# unless release 1.2's folders, RTL and designs are given instead.
-FINAL_TOP         ?= build/vigor_eco
-FINAL_LANE        ?= build/vigor_lane_eco
-FINAL_RTL         ?= build/eco/src/rtl
-FINAL_SOURCES     ?= build/eco/src/applied
-FINAL_TOP_DESIGN  ?= designs/vigor_eco.json
-FINAL_LANE_DESIGN ?= designs/vigor_lane_eco.json
+# The own checks judge the final layout of each level.
+FINAL_TOP         ?= build/vigor
+FINAL_LANE        ?= build/vigor_lane
+FINAL_RTL         ?= rtl
+FINAL_SOURCES     ?= build/bench/applied
+FINAL_TOP_DESIGN  ?= designs/vigor.json
+FINAL_LANE_DESIGN ?= designs/vigor_lane.json
 
 include tools/vigor_lane.mk
 include flow/vigor_lane/checks.mk
 -include tools/vigor.mk
-include tools/vigor_lane_eco.mk
-include tools/vigor_eco.mk
 include tools/scan_sim.mk
 include tools/reset_xcheck.mk
 include tools/netlist_run.mk
 include tools/views.mk
 include tools/equiv.mk
 include flow/checks.mk
-include eco/eco.mk
+include tb/bench.mk
 
 # ==================================================================
 # Sign-off
@@ -58,10 +55,9 @@ include eco/eco.mk
 OUT := build/signoff-runs
 TOP_PLACED_DEF ?= build/vigor/2_place.def
 
-# The bench and mutants take release 1.3's configurations, whose bench
-# and RTL are the patched copies.
-TOP_CONFIG  ?= signoff/vigor_eco.toml
-LANE_CONFIG ?= signoff/vigor_lane_eco.toml
+# The bench runs the patched copy of the held testbench and cases.
+TOP_CONFIG  ?= signoff/vigor.toml
+LANE_CONFIG ?= signoff/vigor_lane.toml
 TOP_NAME     = $(basename $(notdir $(TOP_CONFIG)))
 LANE_NAME    = $(basename $(notdir $(LANE_CONFIG)))
 
@@ -91,19 +87,11 @@ early: $(LANE_DIR)/2_place.def $(TOP_PLACED_DEF) lane-views
 	$(SIGNOFF) run signoff/vigor_lane.toml --early $(LANE_DIR)/2_place.def --out $(OUT)/vigor_lane-early
 	$(SIGNOFF) run signoff/vigor.toml --early $(TOP_PLACED_DEF) --out $(OUT)/vigor-early
 
-# The ECOs place nothing, so their early checks read the final DEFs.
-early-eco: lane-eco top-eco
-	$(SIGNOFF) run signoff/vigor_lane_eco.toml --early $(LANE_ECO_DIR)/vigor_lane.def --out $(OUT)/vigor_lane_eco-early
-	$(SIGNOFF) run signoff/vigor_eco.toml --early $(TOP_ECO_DIR)/vigor.def --out $(OUT)/vigor_eco-early
-
 # The routed layout of each level: constraints, macros, supplies, routing
-# and slack, whose failures must be listed in signoff/pending. The ECOs
-# add their frozen layout, whose figures the goals of the change bound.
-# The goals check itself needs every figure of the goals, power among
-# them, which takes the top 20 min, so it runs in the whole sign-off
-# alone.
-ROUTED_CHECKS     := constrained,sdc,macros,grid,routing,slack
-ROUTED_ECO_CHECKS := $(ROUTED_CHECKS),frozen
+# and slack, whose failures must be listed in signoff/pending. The goals
+# check needs every figure of the goals, power among them, which takes
+# the top 20 min, so it runs in the whole sign-off alone.
+ROUTED_CHECKS := constrained,sdc,macros,grid,routing,slack
 
 routed: routed-lane routed-top
 
@@ -113,14 +101,6 @@ routed-lane: lane
 routed-top: top lane-views
 	$(SIGNOFF) run signoff/vigor.toml --only $(ROUTED_CHECKS) --out $(OUT)/vigor-routed
 
-routed-eco: routed-lane-eco routed-top-eco
-
-routed-lane-eco: lane-eco
-	$(SIGNOFF) run signoff/vigor_lane_eco.toml --only $(ROUTED_ECO_CHECKS) --out $(OUT)/vigor_lane_eco-routed
-
-routed-top-eco: top-eco
-	$(SIGNOFF) run signoff/vigor_eco.toml --only $(ROUTED_ECO_CHECKS) --out $(OUT)/vigor_eco-routed
-
 # ==================================================================
 # Own checks
 # ==================================================================
@@ -129,11 +109,6 @@ OWN_CHECKS := lane-check reset-xcheck reset-xcheck-netlist top-scan reset-domain
               equiv floorplan-check power-sources netlist-run spares
 
 own-checks: $(OWN_CHECKS)
-
-# The partition's chains are release 1.2's, untouched by the ECO.
-$(LANE_ECO_DIR)/scan_chains.rpt: $(LANE_DIR)/scan_chains.rpt
-	mkdir -p $(@D)
-	cp $< $@
 
 # Floorplan targets of both placed levels, the final top, and the check
 # seen to fail
@@ -219,48 +194,30 @@ runs/images/$(1)_spares.png: build/$(1)/$(1).def flow/lib/spares_picture.tcl
 endef
 $(foreach level,vigor_lane vigor,$(eval $(call spares_picture_rule,$(level))))
 
-# Release 1.3's changed area of each level: the spares taken and the
-# nets that the ECO made or moved
-define eco_picture_rule
-runs/images/$(1)_eco_area.png: build/$(1)_eco/$(1).def build/$(1)_eco/spares_used.txt build/$(1)_eco/changes.txt \
-                               flow/lib/eco_picture.tcl
-	BLOCK=$(1) DEF=$$< USED=build/$(1)_eco/spares_used.txt CHANGES=build/$(1)_eco/changes.txt \
-	    LANE_VIEWS=$(LANE_ECO_DIR) PNG=build/$(1)_eco/eco_area.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_settings -gui -exit flow/lib/eco_picture.tcl > build/$(1)_eco/eco_picture.log 2>&1 \
-	    || { tail -5 build/$(1)_eco/eco_picture.log; exit 1; }
-	grep "^ECO PICTURE " build/$(1)_eco/eco_picture.log
-	convert build/$(1)_eco/eco_area.png -resize 600x -colors 64 $$@
-endef
-$(foreach level,vigor_lane vigor,$(eval $(call eco_picture_rule,$(level))))
-
-pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_spares.png runs/images/vigor_spares.png \
-          runs/images/vigor_lane_eco_area.png runs/images/vigor_eco_area.png
+pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_spares.png runs/images/vigor_spares.png
 
 # ==================================================================
-# Sign-off of both releases
+# Sign-off
 # ==================================================================
-# Release 1.2's levels from RTL, both ECOs, every own check on the ECO
-# netlists and the views' read-back, then sign-off of both ECOs. Whole
-# runs keep sign-off's own folders, where the top's level check finds
-# the partition's verdict, so the partition goes first. Each step is a
-# make of its own, which reads the patched sources once they exist.
+# Both levels from RTL, every own check and the views' read-back, then
+# sign-off of both levels. Whole runs keep sign-off's own folders, where
+# the top's level check finds the partition's verdict, so the partition
+# goes first.
 signoff:
 	$(MAKE) --no-print-directory lane top
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(OWN_CHECKS) views-check views-clock-check
-	$(call listed,views-compare,)
-	$(SIGNOFF) run signoff/vigor_lane_eco.toml
-	$(SIGNOFF) run signoff/vigor_eco.toml
+	$(SIGNOFF) run signoff/vigor_lane.toml --out build/signoff/vigor_lane
+	$(SIGNOFF) run signoff/vigor.toml --out build/signoff/vigor
 
-# The kit's extra DRC rules on the top's ECO GDS, with a copy of its
+# The kit's extra DRC rules on the top's GDS, with a copy of its
 # configuration that sets them. They take one core for up to two hours
-# on this die, and need the partition ECO's whole run, whose verdict
-# the black box takes.
-extra-rules-eco:
+# on this die, and need the partition's whole run, whose verdict the
+# black box takes.
+extra-rules:
 	mkdir -p $(OUT)/extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/vigor_eco.toml > $(OUT)/extra/vigor_eco_extra.toml
-	grep -q "^extra_rules = true$$" $(OUT)/extra/vigor_eco_extra.toml
-	$(SIGNOFF) run $(OUT)/extra/vigor_eco_extra.toml --only drc --out $(OUT)/vigor_eco-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/vigor.toml > $(OUT)/extra/vigor_extra.toml
+	grep -q "^extra_rules = true$$" $(OUT)/extra/vigor_extra.toml
+	$(SIGNOFF) run $(OUT)/extra/vigor_extra.toml --only drc --out $(OUT)/vigor-extra
 
 # The kit's antenna deck made stricter as the sign-off notes give it: a
 # diode no longer excuses a gate, so a driver that only a higher metal
@@ -268,23 +225,17 @@ extra-rules-eco:
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR   := build/antenna
 
-antenna-eco: $(LANE_ECO_DIR)/vigor_lane.gds $(TOP_ECO_DIR)/vigor.gds
+antenna: $(LANE_DIR)/vigor_lane.gds $(TOP_DIR)/vigor.gds
 	mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	grep -q '"d" => diode' $(ANTENNA_DIR)/strict.drc
 	for level in vigor_lane vigor; do \
-	    klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=build/$${level}_eco/$$level.gds -rd topcell=$$level \
+	    klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=build/$$level/$$level.gds -rd topcell=$$level \
 	        -rd report=$(CURDIR)/$(ANTENNA_DIR)/$$level.lyrdb > $(ANTENNA_DIR)/$$level.log 2>&1 || exit 1; \
 	    markers=$$(grep -c "<item>" $(ANTENNA_DIR)/$$level.lyrdb); echo "antenna $$level: $$markers markers"; \
 	    test "$$markers" -eq 0 || exit 1; \
 	done
-
-# Release 1.2's sign-off, into the folders where its top's level check
-# reads the partition's verdict
-signoff-1.2: lane top
-	$(SIGNOFF) run signoff/vigor_lane.toml --out build/signoff/vigor_lane
-	$(SIGNOFF) run signoff/vigor.toml --out build/signoff/vigor
 
 # ==================================================================
 # Continuous integration
@@ -300,15 +251,15 @@ tools-check:
 listed = $(MAKE) --no-print-directory $(2) $(1) || { grep -q "^$(1) " signoff/pending \
              && echo "CI: $(1) failed, listed in signoff/pending"; }
 
-# The patched sources come first, since the bench, the mutants and the
-# ECOs read them from makes that run side by side. The sources and the
-# layout then go side by side. The top's mutants take six cores from the
-# start, the partition's three and then the bench. The flow takes the
-# top's eight cores for both levels and both ECOs, and once it has
-# written them, the early and routed checks of both releases and three
-# groups of own checks start together, each group on cores of its own.
+# The patched bench comes first, since the bench, the mutants and the
+# own checks read it from makes that run side by side. The sources and
+# the layout then go side by side. The top's mutants take six cores from
+# the start, the partition's three and then the bench. The flow takes
+# the top's eight cores for both levels, and once it has written them,
+# the early and routed checks and three groups of own checks start
+# together, each group on cores of its own.
 ci:
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory bench-sources
 	$(MAKE) --no-print-directory -j2 ci-sources ci-layout
 
 ci-sources:
@@ -319,7 +270,7 @@ ci-sources-lane:
 	$(MAKE) --no-print-directory bench
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory -j7 early routed early-eco routed-eco ci-checks-timing ci-checks-simulation ci-checks-layout
+	$(MAKE) --no-print-directory -j5 early routed ci-checks-timing ci-checks-simulation ci-checks-layout
 
 # Flat timing, clocks and reset domains across both levels: the four
 # timing sessions run side by side
@@ -349,9 +300,8 @@ ci-checks-layout:
 
 ci-flow:
 	$(MAKE) --no-print-directory lane top
-	$(MAKE) --no-print-directory eco
 
-.PHONY: routed routed-lane routed-top routed-eco routed-lane-eco routed-top-eco pictures spares spares-faults all bench
-.PHONY: mutants mutants-top mutants-lane early early-eco own-checks floorplan-check signoff signoff-1.2 tools-check
-.PHONY: extra-rules-eco antenna-eco
+.PHONY: routed routed-lane routed-top pictures spares spares-faults all bench
+.PHONY: mutants mutants-top mutants-lane early own-checks floorplan-check signoff tools-check
+.PHONY: extra-rules antenna
 .PHONY: ci ci-flow ci-sources ci-sources-lane ci-layout ci-checks-timing ci-checks-simulation ci-checks-layout FORCE

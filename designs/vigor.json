@@ -92,28 +92,28 @@
   "bench": {
     "top": "vigor_tb",
     "files": [
-      "tb/vigor_tb_lane.sv",
-      "tb/vigor_tb_regs.sv",
-      "tb/vigor_tb.sv"
+      "build/bench/tb/vigor_tb_lane.sv",
+      "build/bench/tb/vigor_tb_regs.sv",
+      "build/bench/tb/vigor_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=rotated",
-      "+test=weights",
-      "+test=pose_step",
-      "+test=gyro",
-      "+test=sof",
-      "+test=readout",
-      "+test=banks",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2",
-      "+test=registers",
-      "+test=lanes"
+      "+test=workload +cases=build/bench/tests/cases",
+      "+test=rotated +cases=build/bench/tests/cases",
+      "+test=weights +cases=build/bench/tests/cases",
+      "+test=pose_step +cases=build/bench/tests/cases",
+      "+test=gyro +cases=build/bench/tests/cases",
+      "+test=sof +cases=build/bench/tests/cases",
+      "+test=readout +cases=build/bench/tests/cases",
+      "+test=banks +cases=build/bench/tests/cases",
+      "+test=resets +cases=build/bench/tests/cases",
+      "+test=reset_min +cases=build/bench/tests/cases +verilator+rand+reset+2",
+      "+test=registers +cases=build/bench/tests/cases",
+      "+test=lanes +cases=build/bench/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,7 +123,6 @@ reset-domains-faults: $(RESET_CASE)/top.v $(RESET_CASE)/lane.v scripts/check_res
 # ================================================================
 # The sign-off configurations include the feed points as generated
 # files, which must equal a fresh copy from the final layouts.
-# The ECO leaves the grid as it was, so both releases share the files.
 POWER_DIR   := build/power/$(notdir $(FINAL_TOP))
 SOURCES_DIR ?= signoff
 

@@ -133,6 +133,7 @@ module power_idle_lane;
   logic         row_avail;
   logic         row_first;
   logic         row_good;
+  logic         row_cut;
   logic         row_ready;
   logic [2:0]   photon_valid;
   logic [164:0] photon_data;
@@ -156,6 +157,7 @@ module power_idle_lane;
     .row_avail          (row_avail),
     .row_first          (row_first),
     .row_good           (row_good),
+    .row_cut            (row_cut),
     .row_ready          (row_ready),
     .row_release        (1'b0),
     .row_discard        (1'b0),

@@ -147,25 +147,25 @@ module reset_xcheck_tb;
   endfunction
 
   localparam int SLOTS = vigor_pkg::PHOTON_SLOTS;
-  localparam int LANE_BITS = SLOTS + 22;
+  localparam int LANE_BITS = SLOTS + 23;
 
   // Each partition's outputs at its pins: rows, photons and status
   wire [LANE_BITS-1:0] lane_outputs [4];
 
   assign lane_outputs[0] = {dut.u_lane0.row_avail, dut.u_lane0.row_first, dut.u_lane0.row_good,
-                            dut.u_lane0.row_ready, dut.u_lane0.photon_valid, dut.u_lane0.status_open,
+                            dut.u_lane0.row_cut, dut.u_lane0.row_ready, dut.u_lane0.photon_valid, dut.u_lane0.status_open,
                             dut.u_lane0.status_busy, dut.u_lane0.status_code_errors,
                             dut.u_lane0.status_overflows};
   assign lane_outputs[1] = {dut.u_lane1.row_avail, dut.u_lane1.row_first, dut.u_lane1.row_good,
-                            dut.u_lane1.row_ready, dut.u_lane1.photon_valid, dut.u_lane1.status_open,
+                            dut.u_lane1.row_cut, dut.u_lane1.row_ready, dut.u_lane1.photon_valid, dut.u_lane1.status_open,
                             dut.u_lane1.status_busy, dut.u_lane1.status_code_errors,
                             dut.u_lane1.status_overflows};
   assign lane_outputs[2] = {dut.u_lane2.row_avail, dut.u_lane2.row_first, dut.u_lane2.row_good,
-                            dut.u_lane2.row_ready, dut.u_lane2.photon_valid, dut.u_lane2.status_open,
+                            dut.u_lane2.row_cut, dut.u_lane2.row_ready, dut.u_lane2.photon_valid, dut.u_lane2.status_open,
                             dut.u_lane2.status_busy, dut.u_lane2.status_code_errors,
                             dut.u_lane2.status_overflows};
   assign lane_outputs[3] = {dut.u_lane3.row_avail, dut.u_lane3.row_first, dut.u_lane3.row_good,
-                            dut.u_lane3.row_ready, dut.u_lane3.photon_valid, dut.u_lane3.status_open,
+                            dut.u_lane3.row_cut, dut.u_lane3.row_ready, dut.u_lane3.photon_valid, dut.u_lane3.status_open,
                             dut.u_lane3.status_busy, dut.u_lane3.status_code_errors,
                             dut.u_lane3.status_overflows};
 
@@ -230,7 +230,7 @@ module reset_xcheck_tb;
         checks = checks + 1;
         note($sformatf("lane %0d %b", k, lane_outputs[k]));
         if ($isunknown(lane_outputs[k]))
-          fail($sformatf({"lane %0d {row_avail, row_first, row_good, row_ready, photon_valid, status_open, ",
+          fail($sformatf({"lane %0d {row_avail, row_first, row_good, row_cut, row_ready, photon_valid, status_open, ",
                           "status_busy, status_code_errors, status_overflows} = %b"}, k, lane_outputs[k]));
       end
     if (watch_open) begin

@@ -76,7 +76,7 @@ module reset_xcheck_lane_tb;
   logic core_rst_n = 1'b1;
   logic lane_rst_n = 1'b1;
 
-  localparam int OUTPUT_BITS = SLOTS + 22;
+  localparam int OUTPUT_BITS = SLOTS + 23;
 
   // Rows, photons and status at the pins of each copy
   wire [OUTPUT_BITS-1:0] outputs [COPIES];
@@ -87,6 +87,7 @@ module reset_xcheck_lane_tb;
     wire                   row_avail;
     wire                   row_first;
     wire                   row_good;
+    wire                   row_cut;
     wire                   row_ready;
     wire [SLOTS-1:0]       photon_valid;
     wire [PHOTON_BITS-1:0] photon_data;
@@ -109,6 +110,7 @@ module reset_xcheck_lane_tb;
       .row_avail          (row_avail),
       .row_first          (row_first),
       .row_good           (row_good),
+      .row_cut            (row_cut),
       .row_ready          (row_ready),
       .row_release        (1'b0),
       .row_discard        (1'b0),
@@ -127,7 +129,7 @@ module reset_xcheck_lane_tb;
       .lane_index         (2'(k))
     );
 
-    assign outputs[k] = {row_avail, row_first, row_good, row_ready, photon_valid, status_open,
+    assign outputs[k] = {row_avail, row_first, row_good, row_cut, row_ready, photon_valid, status_open,
                          status_busy, status_code_errors, status_overflows};
     assign state[k]   = `XCHECK_LANE_STATE(dut);
     assign open[k]    = `XCHECK_LANE_OPEN(dut);
@@ -164,7 +166,7 @@ module reset_xcheck_lane_tb;
         checks = checks + 1;
         note($sformatf("copy %0d %b", k, outputs[k]));
         if ($isunknown(outputs[k]))
-          fail($sformatf({"copy %0d {row_avail, row_first, row_good, row_ready, photon_valid, status_open, ",
+          fail($sformatf({"copy %0d {row_avail, row_first, row_good, row_cut, row_ready, photon_valid, status_open, ",
                           "status_busy, status_code_errors, status_overflows} = %b"}, k, outputs[k]));
       end
       if (watch_open) begin

@@ -62,7 +62,7 @@ max = 170.0
 # fall before the first clock edge
 [[extra_bench]]
 top      = "vigor_tb_gating"
-files    = ["tb/vigor_tb_lane.sv", "tb/vigor_tb_regs.sv", "tb/vigor_tb_gating.sv"]
+files    = ["build/bench/tb/vigor_tb_lane.sv", "build/bench/tb/vigor_tb_regs.sv", "build/bench/tb/vigor_tb_gating.sv"]
 plusargs = ["+test=extrapolation +verilator+rand+reset+2"]
 
 # ==================================================================

@@ -19,7 +19,7 @@ sdc  = ["constraints/vigor_lane.shift.sdc"]
 # with resets in mid-row and symbols of the wrong running disparity
 [[extra_bench]]
 top      = "vigor_tb_lane_gating"
-files    = ["tb/vigor_tb_lane_gating.sv"]
+files    = ["build/bench/tb/vigor_tb_lane_gating.sv"]
 plusargs = ["+test=flow", "+test=flow +lane=3", "+test=resets", "+test=resets +lane=2", "+test=disparity"]
 
 # Power goal of release 1.2: clock gating must take the workload's power
@@ -63,7 +63,7 @@ reason = "ready and open flags of the crossing's two halves, through vigor_sync 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_buffer.flag_first", "u_buffer.flag_good"]
+from   = ["u_buffer.flag_first", "u_buffer.flag_good", "u_buffer.flag_cut"]
 reason = "row flags written before the row's commit and read only once the synchronized write pointer covers the row"
 
 # ==================================================================
@@ -96,7 +96,7 @@ modes    = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["row_avail", "row_first", "row_good", "row_ready", "photon_valid*", "photon_data*", "status_*"]
+name      = ["row_avail", "row_first", "row_good", "row_cut", "row_ready", "photon_valid*", "photon_data*", "status_*"]
 modes     = ["func"]
 output_ns = [0.0, 5.0]
 

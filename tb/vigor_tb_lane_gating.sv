@@ -75,6 +75,7 @@ module vigor_tb_lane_gating;
   logic                                 row_avail;
   logic                                 row_first;
   logic                                 row_good;
+  logic                                 row_cut;
   logic                                 row_ready;
   logic [S-1:0]                         photon_valid;
   logic [PHOTON_WIDTH*PHOTON_SLOTS-1:0] photon_data;
@@ -109,6 +110,7 @@ module vigor_tb_lane_gating;
     .row_avail          (row_avail),
     .row_first          (row_first),
     .row_good           (row_good),
+    .row_cut            (row_cut),
     .row_ready          (row_ready),
     .row_release        (row_release),
     .row_discard        (row_discard),

@@ -2,7 +2,7 @@
 # checks.mk  Lane partition targets that sign-off does not measure
 # ------------------------------------------------------------------
 
-FINAL_LANE ?= build/vigor_lane_eco
+FINAL_LANE ?= build/vigor_lane
 OPENROAD   ?= openroad -no_init -exit
 
 # Floorplan, clock trees and Gray pointers of the routed partition
