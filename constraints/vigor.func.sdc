@@ -9,11 +9,15 @@ source /opt/signoff/sdc.tcl
 # ==================================================================
 
 create_clock -name core_clk  -period 7.8125 [get_ports core_clk]
-create_clock -name lane_clk0 -period 39.988 [get_ports lane_clk0]
-create_clock -name lane_clk1 -period 39.988 [get_ports lane_clk1]
-create_clock -name lane_clk2 -period 39.988 [get_ports lane_clk2]
-create_clock -name lane_clk3 -period 39.988 [get_ports lane_clk3]
 create_clock -name reg_clk   -period 62.5   [get_ports reg_clk]
+
+# The lane data are captured on the falling edge, which a recovered clock
+# may bring as early as 18 ns after the rising one (the shortest high time
+# that the PHY may give), so the capture is timed at that edge.
+create_clock -name lane_clk0 -period 39.988 -waveform {0.0 18.0} [get_ports lane_clk0]
+create_clock -name lane_clk1 -period 39.988 -waveform {0.0 18.0} [get_ports lane_clk1]
+create_clock -name lane_clk2 -period 39.988 -waveform {0.0 18.0} [get_ports lane_clk2]
+create_clock -name lane_clk3 -period 39.988 -waveform {0.0 18.0} [get_ports lane_clk3]
 
 set_clock_uncertainty -setup 0.234375 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.19964  [get_clocks lane_clk*]

@@ -9,7 +9,10 @@ source /opt/signoff/sdc.tcl
 # ==================================================================
 
 create_clock -name core_clk -period 7.8125 [get_ports core_clk]
-create_clock -name lane_clk -period 39.988 [get_ports lane_clk]
+# The lane data are captured on the falling edge, which a recovered clock
+# may bring as early as 18 ns after the rising one (the shortest high time
+# that the PHY may give), so the capture is timed at that edge.
+create_clock -name lane_clk -period 39.988 -waveform {0.0 18.0} [get_ports lane_clk]
 
 set_clock_uncertainty -setup 0.234375 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.19964  [get_clocks lane_clk]
@@ -69,7 +72,7 @@ set_input_delay {*}$core_side -max 2.0 [get_ports lane_index*]
 set_input_delay {*}$core_side -min 0.0 [get_ports lane_index*]
 
 # Registered outputs
-set registered_outputs [get_ports {row_avail row_first row_good row_ready photon_valid* photon_data* status_*}]
+set registered_outputs [get_ports {row_avail row_first row_good row_cut row_ready photon_valid* photon_data* status_*}]
 set_output_delay {*}$core_side -max 5.0 $registered_outputs
 set_output_delay {*}$core_side -min 0.0 $registered_outputs
 

@@ -32,11 +32,11 @@ set memory_masters [list $bank_master $buffer_master]
 # timer lists registers behind a clock mux under both of its clocks,
 # whatever the case analysis, so a pin counts only where the clocks
 # that arrive there are this one. A pin clocked on the falling edge
-# gets its latency from the clock's falling edge, half a period on;
+# gets its latency from the clock's falling edge, where the waveform puts it;
 # every cell of the kit samples on the rising edge at its own pin.
 foreach clock [array names insertion_max] {
-    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    foreach {edge offset} [list -rise_clock 0.0 -fall_clock $half] {
+    set fall_edge [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
+    foreach {edge offset} [list -rise_clock 0.0 -fall_clock $fall_edge] {
         foreach pin [all_registers -clock_pins -edge_triggered $edge $clock] {
             set reaching [lmap arriving [get_property $pin clocks] {get_name $arriving}]
             if {$reaching ne [list $clock]} {

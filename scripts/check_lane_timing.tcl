@@ -55,22 +55,22 @@ if {$spef_file ne ""} {
 # Latency of the active edge at each register's clock pin. Registers
 # are found from their clock net, since the timer's own lists look
 # through the clock mux. A tree that inverts reaches the pin from the
-# clock's falling edge, half a period later, and every latency here is
-# under half a period.
+# clock's falling edge, where the waveform puts it, and every latency
+# here is shorter than the high time.
 source flow/vigor_lane/domains.tcl
 set block [ord::get_db_block]
 set domain_net(lane_clk) [lane_clock_net]
 set domain_net(core_clk) [[$block findBTerm core_clk] getNet]
 
 foreach clock_name {lane_clk core_clk} {
-    set half [expr {[get_property [get_clocks $clock_name] period] / 2.0}]
+    set fall_edge [expr {[lindex [[get_clocks $clock_name] waveform] 1] * 1e9}]
     set latencies {}
     foreach entry [clock_registers $domain_net($clock_name)] {
         set inst [lindex $entry 0]
         set pin  [get_pins "[string map {[ \[ ] \]} [$inst getName]]/CLK"]
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival >= $half} {
-            set arrival [expr {$arrival - $half}]
+        if {$arrival >= $fall_edge} {
+            set arrival [expr {$arrival - $fall_edge}]
         }
         lappend latencies $arrival
     }
