@@ -159,7 +159,8 @@ ASCII string ``123456789`` is 0xF4. A frame is 1,153 symbols. Rows may straddle
 ------------
 
 Each lane decoder tracks the running disparity of the code. After a lane
-reset it accepts either disparity for the first symbol. A symbol that is not in
+reset, and whenever the lane opens, it accepts either disparity until a symbol
+that is not neutral fixes it. A symbol that is not in
 the code table, or is not valid for the current running disparity, is a
 symbol error. Every symbol error increments ``status_code_errors`` once. After
 a symbol error the running disparity is left unchanged.
@@ -175,7 +176,7 @@ K28.5 (SOF)       frame starts at row 0                 the row in progress is a
 K28.0 (idle)      ignored                               the row in progress is abandoned, and the
                                                         decoder hunts (the frame ends early)
 data byte         ignored                               next byte of the row
-symbol error      ignored                               next byte of the row, and the row is bad
+symbol error      counted, otherwise ignored            next byte of the row, and the row is bad
 other K symbol    ignored                               next byte of the row, and the row is bad
 ================  ====================================  ===============================================
 
@@ -461,21 +462,28 @@ either aligning, waiting for a frame start, or running a frame.
 While aligning, a row presented by a partition without the first flag is
 discarded. The first presented row that has the first flag starts an alignment
 window of 96 ``core_clk`` cycles (four row times) and requests the frame's pose
-(section 5.3). If all four partitions present a first row within the window,
-the frame starts, unless one of the following holds, in which case the four
-first rows are discarded and the frame is dropped and counted in
-``FRAMES_DROPPED``:
+(section 5.3). The start decision falls in the first cycle of the window in
+which all four partitions present a first row and the frame's pose has been
+computed. With aligned lanes that is 44 to 48 cycles after the first of the
+first rows was committed, later while a sample's integration runs, or at the
+last first row where that comes later. In that cycle the frame starts, unless
+one of the following holds, in which case the four first rows are discarded
+and the frame is dropped and counted in ``FRAMES_DROPPED``:
 
 - ``CTRL.ENABLE`` is clear;
 - a readout is pending or running (section 9);
 - the banks are being cleared after core reset;
 - the pose is not valid.
 
-While a partition presents a first row with the cut flag, the window starts
-no frame. A window that ends without a frame start discards the first rows
-presented, and the frame is dropped and counted. A lost, corrupted or false
-SOF, or a silent lane, therefore never merges two frames, whatever the time
-between them, and never stalls the deskew.
+Each condition is taken in the decision's cycle, so a ``READOUT`` command
+performed before it drops the frame. While a partition presents a first row
+with the cut flag, the window starts no frame. A window can therefore end
+without a start decision: when not all four partitions present a first row
+within it, when a cut first row is presented, or when a lane reset removes a
+first row that was presented. It then discards the first rows presented, and
+the frame is dropped and counted. A lost, corrupted or false SOF, or a silent
+lane, therefore never merges two frames, whatever the time between them, and
+never stalls the deskew.
 
 Every dropped frame also sets the bits of ``DROP_CAUSES`` that name its causes
 (section 10.4).
@@ -486,8 +494,9 @@ Every dropped frame also sets the bits of ``DROP_CAUSES`` that name its causes
 Row *n* (0 to 127) of a running frame is released to all four partitions when
 each presents a row and can accept it. A partition reads a stripe whose good
 flag is clear as empty, so that stripe contributes no photons, and it is
-counted in ``ROWS_BAD``. After row 127 the frame is complete and counted in
-``FRAMES_DONE``, and the deskew aligns again.
+counted in ``ROWS_BAD``. Only rows of a running frame are counted there. After
+row 127 the frame is complete and counted in ``FRAMES_DONE``, and the deskew
+aligns again.
 
 A frame ends early, after the rows already released, when a partition presents
 a row with the first flag before row 127, or when some partition presents a row
@@ -513,15 +522,19 @@ otherwise replace the coefficient set that this row has not yet taken (section
 
 A readout is requested in two ways:
 
-- when ``FRAMES`` is not 0 and ``FRAME_COUNT`` reaches ``FRAMES`` at the end of
-  a frame;
+- when ``FRAMES`` is not 0 and ``FRAME_COUNT`` becomes equal to ``FRAMES`` at
+  the end of a frame;
 - by a write of 1 to ``CTRL.READOUT``, which takes effect at the end of the
   frame in progress, or at once while the deskew is aligning.
 
-The readout starts when the partitions' finders and mappers, the skid
-buffers, the channels and the tap queues are empty, so every tap of the
-integrated frames is in the image. A command written while a readout is
-pending or running has no effect.
+An image whose ``FRAME_COUNT`` already equals or exceeds ``FRAMES`` when
+``FRAMES`` is written is therefore read out only on command. The readout
+starts once the partitions' finders and mappers, the skid buffers, the
+channels and the tap queues have been empty for 8 cycles, so every tap of the
+integrated frames is in the image. With the pipeline empty and the deskew
+aligning, ``image_valid`` rises in the 21st cycle after the one in which the
+command is performed. A command written while a readout is pending or running
+has no effect.
 
 9.2 Image port
 --------------
@@ -532,8 +545,8 @@ in raster order, from pixel (0, 0). Beat *m* holds pixels x = 4\ *m* mod 256 to
 16 (x mod 4) + 15 to 16 (x mod 4). A beat moves when ``image_valid`` and
 ``image_ready`` are both high at a rising edge of ``core_clk``, and is held
 while ``image_ready`` is low. The image has no start or end marker, so the
-receiver counts beats. With ``image_ready`` held high, a readout takes about
-8,200 cycles.
+receiver counts beats. With ``image_ready`` held high a beat moves in every
+cycle, so the image takes 8,192 cycles from its first beat.
 
 When the last beat has moved, ``IMAGES`` is incremented, ``FRAME_COUNT`` is
 cleared, the pose accumulators are cleared and integration of the next image
@@ -580,7 +593,8 @@ Address  Name               Access  Content
 0x11     FRAMES_DONE        RC      frames integrated, truncated ones included
 0x12     FRAMES_DROPPED     RC      frames dropped
 0x13     FRAMES_TRUNCATED   RC      frames ended early
-0x14     ROWS_BAD           RC      row stripes discarded for a bad CRC or symbol
+0x14     ROWS_BAD           RC      row stripes of running frames read as empty for a
+                                    bad CRC or symbol
 0x15     TAPS_OFF           RC      taps dropped outside the image
 0x16     DROP_CAUSES        RC      causes of dropped frames (section 10.4)
 0x18     LANE0_ERRORS       RO      {status_overflows, status_code_errors} of lane 0
@@ -611,6 +625,8 @@ Bits   Field         Access  Function
 9      RESTART       W1      clears the pose accumulators, reads 0
 =====  ============  ======  ============================================================
 
+Bits not listed read 0 and ignore writes.
+
 10.3 STATUS
 -----------
 
@@ -621,7 +637,9 @@ Bits   Field             Meaning
 =====  ================  ========================================================
 0      CLEARING          the banks are being cleared after core reset
 1      POSE_VALID        the pose is valid (section 5.3)
-2      READOUT_PENDING   a readout is requested and waits for the pipeline
+2      READOUT_PENDING   a readout is requested and waits for the pipeline; a
+                         command written during a frame sets it at that frame's
+                         end
 3      READOUT_ACTIVE    the image is being sent
 4      RUNNING           a frame is being released
 5      DROPPED           a cause bit of ``DROP_CAUSES`` (bits 4:0) is set
@@ -647,8 +665,7 @@ Bits   Field       Set when a frame is dropped with
                    ``STATUS.READOUT_ACTIVE``)
 2      CLEARING    the banks being cleared after core reset (``STATUS.CLEARING``)
 3      NO_POSE     the pose not valid (``STATUS.POSE_VALID`` clear)
-4      WINDOW      its alignment window ended before all four partitions presented
-                   a first row
+4      WINDOW      its alignment window ended without a start decision (section 8.1)
 11:8   FIRST_SEEN  the partitions that had presented a first row when the alignment
                    window of the last frame dropped with ``WINDOW`` ended (bit 8 is
                    partition 0)
@@ -659,7 +676,9 @@ in any cycle from the start of the window to its end. ``FIRST_SEEN`` keeps its
 value until the next frame dropped with ``WINDOW``, or until the register is
 cleared. A lane that is silent or late therefore shows as a clear bit of
 ``FIRST_SEEN`` with ``WINDOW`` set, and a readout that software started too
-early shows as ``READOUT``.
+early shows as ``READOUT``. A window that saw a cut first row, or lost a
+presented first row to a lane reset, can end with every bit of
+``FIRST_SEEN`` set.
 
 A write of any value clears the register. When the write is performed in the
 cycle in which a drop sets bits, the register afterwards holds exactly the
@@ -688,9 +707,15 @@ Release  ID      ``DROP_CAUSES`` (0x16)     ``STATUS.DROPPED``  Lane error count
 10.5 Timing of writes
 ---------------------
 
-A write takes effect in the core domain in the cycle that the bridge performs
-it. Gains, offsets and ``GYRO_EN`` are taken when a frame's pose is computed,
-so a write during a frame affects the next frame. ``WEIGHT_SHIFT`` acts on taps
+The bridge performs a write in one ``core_clk`` cycle, and the register holds
+the new value from the next cycle. The pose unit copies the gains, offsets and
+``GYRO_EN`` in every cycle in which it has no job (section 5), and each job
+uses the copy of the last such cycle up to its start. A sample is therefore
+integrated with the values of the cycle in which it is accepted, and a pose
+uses those of its request cycle or, where an integration or another pose is
+still running then, those of the cycle in which that job began. A write
+performed in such a cycle applies to the next job, so a write during a frame
+affects the next frame. ``WEIGHT_SHIFT`` acts on taps
 expanded after the write, so it should be changed only while no frame is being
 integrated, for example between images with ``ENABLE`` clear. ``FRAMES``
 is compared at the end of each frame, so a write during a readout applies to
@@ -750,8 +775,9 @@ core_rst_n      Everything in the core domain returns to its reset state: regist
                 cleared (section 9.3). An image being sent is abandoned. The register
                 port and the lanes close.
 lane_rst_nK     Lane *k*'s decoder hunts, its buffer is emptied and its error counts
-                are cleared. A frame being released ends early (section 8.2). A row
-                is released to all four partitions or to none (section 2.2).
+                are cleared. A frame being released ends early by the rule of section
+                8.2, once a partition presents a row. A row is released to all four
+                partitions or to none (section 2.2).
 reg_rst_n       The register port's state returns to idle, and the register file in the
                 core domain is kept.
 ==============  ==========================================================================
@@ -843,6 +869,15 @@ Lanes out of alignment            First rows within 96 cycles of each other are 
                                   otherwise the frame is dropped (section 8.1).
 Bank clear and a frame start      The frame is dropped (section 8.1).
 Clear of DROP_CAUSES with a drop  The register holds the bits of that drop (section 10.4).
+RC counter clear with a count     The clear wins, and that increment is lost.
+Accumulator clear with a job      A clear (``CTRL.RESTART``, or the end of a readout) waits
+                                  for the integration or pose ahead of it. A sample accepted
+                                  before the clear's cycle is integrated and then cleared
+                                  with the accumulators, a pose requested before it uses
+                                  the values before the clear, and a sample accepted or a
+                                  pose requested in the clear's cycle comes after it. That
+                                  cycle follows the one that performs the ``RESTART``
+                                  write, or the one in which the last beat moves.
 READOUT and RESTART together      Both take effect.
 ================================  ===========================================================
 
@@ -853,5 +888,7 @@ With ``test_mode`` at 1, every domain is clocked by ``core_clk``. With
 ``scan_en`` also at 1, the flip-flops form ten scan chains from ``scan_in`` to
 ``scan_out``: chains 2\ *k* and 2\ *k* + 1 in partition *k*, chains 8 and 9 in
 the top. With ``scan_en`` at 0 the block works as in functional mode, with the
-lane and register ports sampled on ``core_clk``. Both pins are 0 in functional
-mode.
+lane and register ports sampled on ``core_clk``. The lanes then deliver a row
+stripe every 4.5 ``core_clk`` cycles, faster than rows are released, so a
+frame overflows the buffers (section 3.4) from about row 64. Both pins are 0
+in functional mode.
