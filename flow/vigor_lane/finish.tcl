@@ -35,5 +35,13 @@ report_tns -digits 3
 # Files
 # ================================================================
 write_def $out/$design_name.def
+
+# The router writes some wire paths from a free end towards a junction,
+# and a DEF reader can then join a net in parts although its shapes
+# touch, as sign-off's extraction did on one net of the top (run 30).
+# Each net's paths are written again from the net outwards, with the
+# shapes unchanged.
+puts [exec python3 flow/lib/order_def_wires.py $out/$design_name.def $out/$design_name.def]
+
 write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $out/$design_name.v
 write_db $out/5_final.odb
