@@ -22,7 +22,7 @@ TOP_STAGE    = cd $(CURDIR) && THREADS=$(TOP_THREADS) $(TOP_PIN) $(PNR) -exit fl
 # The partition is read from its views, so its own sources stay out.
 TOP_RTL     := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(TOP_DESIGN)"))["files"] \
                    if not f.startswith(("rtl/vigor_lane", "rtl/vigor_sram_2p"))))' 2>/dev/null)
-TOP_FLOW    := $(filter-out flow/vigor/eco%,$(wildcard flow/vigor/*.tcl)) flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_gates.tcl tools/pnr_options.tcl \
+TOP_FLOW    := $(filter-out flow/vigor/eco%,$(wildcard flow/vigor/*.tcl)) flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_gates.tcl flow/lib/order_def_wires.py tools/pnr_options.tcl \
                constraints/vigor.func.sdc constraints/vigor.shift.sdc
 LANE_VIEWS  := build/vigor_lane/vigor_lane.lef build/vigor_lane/vigor_lane_slow.lib \
                build/vigor_lane/vigor_lane_fast.lib build/vigor_lane/vigor_lane_typ.lib

@@ -19,7 +19,7 @@ LANE_STAGE    = cd $(CURDIR) && THREADS=$(LANE_THREADS) $(PNR) -exit flow/vigor_
                 || { tail -20 $(LANE_DIR)/$(1).log; exit 1; }
 
 LANE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))' 2>/dev/null)
-LANE_FLOW    := $(filter-out flow/vigor_lane/eco%,$(wildcard flow/vigor_lane/*.tcl)) flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_gates.tcl tools/pnr_options.tcl \
+LANE_FLOW    := $(filter-out flow/vigor_lane/eco%,$(wildcard flow/vigor_lane/*.tcl)) flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_gates.tcl flow/lib/order_def_wires.py tools/pnr_options.tcl \
                 constraints/vigor_lane.func.sdc
 
 # ================================================================
