@@ -199,13 +199,13 @@ pictures: doc/images/vigor_lane.png doc/images/vigor.png runs/images/vigor_lane_
 # ==================================================================
 # Sign-off
 # ==================================================================
-# Both levels from RTL, every own check and the views' read-back, then
-# sign-off of both levels. Whole runs keep sign-off's own folders, where
-# the top's level check finds the partition's verdict, so the partition
-# goes first.
+# Both levels from RTL, every own check, the bench's long run and the
+# views' read-back, then sign-off of both levels. Whole runs keep
+# sign-off's own folders, where the top's level check finds the
+# partition's verdict, so the partition goes first.
 signoff:
 	$(MAKE) --no-print-directory lane top
-	$(MAKE) --no-print-directory $(OWN_CHECKS) views-check views-clock-check
+	$(MAKE) --no-print-directory $(OWN_CHECKS) frame-count-run views-check views-clock-check
 	$(SIGNOFF) run signoff/vigor_lane.toml --out build/signoff/vigor_lane
 	$(SIGNOFF) run signoff/vigor.toml --out build/signoff/vigor
 
@@ -282,12 +282,12 @@ ci-checks-timing:
 	$(call listed,clock-check,$(CI_TIMING_PIN))
 	$(call listed,reset-domains,$(CI_TIMING_PIN))
 
-# Netlist, scan and four-state simulations
-CI_SIMULATION_PIN := NETLIST_CPUS=11-12
+# Netlist, scan and four-state simulations, and the bench's long run
+CI_SIMULATION_PIN := NETLIST_CPUS=11-12 COUNT_CPUS=11-12
 
 ci-checks-simulation:
 	$(MAKE) --no-print-directory $(CI_SIMULATION_PIN) netlist-run netlist-run-faults top-scan top-scan-faults \
-	    reset-xcheck reset-xcheck-faults
+	    reset-xcheck reset-xcheck-faults frame-count-run
 	$(call listed,reset-xcheck-netlist,$(CI_SIMULATION_PIN))
 
 # Floorplan, partition timing, equivalence, feed points and spare cells

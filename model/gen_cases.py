@@ -3,6 +3,7 @@
 # gen_cases.py  Testbench cases from the reference model
 # ------------------------------------------------------------------
 
+import argparse
 import os
 import random
 import sys
@@ -15,10 +16,10 @@ from vigor_model import (CTRL, FRAMES, STATUS, GAIN_ROT, GAIN_TX, GAIN_TY, THETA
                          IMAGES, FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD,
                          TAPS_OFF, DROP_CAUSES, LANE0_ERRORS, ID, CTRL_ENABLE, CTRL_GYRO_EN,
                          CTRL_READOUT, CTRL_RESTART, STATUS_CLEARING, STATUS_POSE_VALID,
-                         STATUS_PENDING, STATUS_LANE_OPEN, WIDTH, HEIGHT, LANES,
+                         STATUS_PENDING, STATUS_DROPPED, STATUS_LANE_OPEN, WIDTH, HEIGHT, LANES,
                          FAULT_CORRUPT_SOF, FAULT_FALSE_SOF, FAULT_BAD_CRC, FAULT_SILENT,
                          FAULT_LANE_RESET, FAULT_EARLY_END, FAULT_SYMBOL, FAULT_BURST,
-                         PIXEL_MAX, ALL_LANES, Outcome)
+                         FAULT_CRC_SOF, FAULT_COMMIT_RESET, PIXEL_MAX, ALL_LANES, Outcome)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -43,10 +44,16 @@ OP_RESET       = 0x0C
 OP_PARTIAL     = 0x0D
 OP_DELAY       = 0x0E
 OP_END         = 0x0F
+OP_IMAGE_ROWS  = 0x10
 
 # Lane faults that only the bench knows; the model sees their outcome
 FAULT_IDLE_FROM  = 9
 FAULT_CLOCK_STOP = 10
+
+# Lane faults with a lane mask, sent in a frame slot without an SOF
+FAULT_PAIRS      = 11
+FAULT_NOISE      = 12
+SLOT_SYMBOLS     = 1 + 9 * HEIGHT
 
 RESET_CORE     = 0x01
 RESET_REG      = 0x02
@@ -55,6 +62,7 @@ REG_RESET_NS   = 125
 LANE_RESET_NS  = 80
 
 FRAME_PERIOD   = 1160
+FRAME_SYMBOLS  = 1153
 ROW_CYCLES     = 23
 CLEAR_WAIT     = 700
 RATE_MIN       = 40000
@@ -86,6 +94,7 @@ class Case:
         self.stim = []
         self.images = []
         self.queued = 0
+        self.slots = 0
         self.outcomes = {"complete": 0, "truncated": 0, "dropped": 0, "lost": 0}
         self.taps_off = 0
         self.photons = 0
@@ -106,6 +115,8 @@ class Case:
         self.model.write(address, value)
 
     def check(self, address, mask=0xFFFF):
+        if address == DROP_CAUSES:
+            mask &= self.model.drop_causes_mask()
         value = self.model.read(address)
         self.stim.append(word(OP_REG_CHECK, (mask << 32) | (address << 16) | (value & mask)))
 
@@ -115,8 +126,17 @@ class Case:
             self.check(LANE0_ERRORS + lane, mask)
 
     def check_counters(self):
-        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF, DROP_CAUSES):
+        for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF):
             self.check(address)
+        self.check_drops()
+
+    def check_drops(self):
+        self.check(DROP_CAUSES)
+        self.check(STATUS, STATUS_DROPPED)
+
+    def clear_drops(self, value=0):
+        self.write(DROP_CAUSES, value)
+        self.check_drops()
 
     def clear_counters(self):
         for address in (FRAMES_DONE, FRAMES_DROPPED, FRAMES_TRUNCATED, ROWS_BAD, TAPS_OFF, DROP_CAUSES):
@@ -138,7 +158,7 @@ class Case:
             self.frames.append(list(rows))
         return self.frame_index[key]
 
-    def frame(self, rows, fault=0, lane=0, row=0, outcome=None, modeled=True, clearing=False):
+    def frame(self, rows, fault=0, lane=0, row=0, outcome=None, modeled=True, clearing=False, cycles=0):
         if outcome is None:
             outcome = model.frame_outcome(fault, lane, row)
         rows = list(rows)
@@ -147,7 +167,7 @@ class Case:
         self.model.lane_fault(fault, lane, row)
 
         index = self.add_frame(rows)
-        self.stim.append(word(OP_FRAME, (row << 48) | (lane << 40) | (fault << 32) | index))
+        self.stim.append(word(OP_FRAME, (row << 48) | (cycles << 44) | (lane << 40) | (fault << 32) | index))
         self.queued += 1
 
         if not modeled:
@@ -171,6 +191,21 @@ class Case:
         self.queued += 1
         result = self.model.frame(rows, Outcome("truncated", range(certain_rows)))
         self.outcomes[result] += 1
+
+    def error_slot(self, mask, pairs=None):
+        # The masked lanes send PAIRS lane words of two invalid symbols, or
+        # invalid symbols only, and the other lanes idle. No lane sends an SOF.
+        if pairs is None:
+            fault, row, errors = FAULT_NOISE, 0, SLOT_SYMBOLS
+        else:
+            assert 0 < pairs < 128
+            fault, row, errors = FAULT_PAIRS, pairs, 2 * pairs
+        index = self.add_frame([0] * HEIGHT)
+        self.stim.append(word(OP_FRAME, (row << 48) | (mask << 40) | (fault << 32) | index))
+        self.slots += 1
+        for lane in range(LANES):
+            if mask & (1 << lane):
+                self.model.lane_code_errors(lane, errors)
 
     def gyro(self, timestamp, rate_z, rate_y, rate_x):
         sample = ((timestamp & 0xFFFF) << 48) | ((rate_z & 0xFFFF) << 32) \
@@ -201,8 +236,15 @@ class Case:
                 self.model.lane_reset(lane)
 
     def image(self):
-        self.stim.append(word(OP_IMAGE, len(self.images)))
+        # An image with rows released whole or not at all is compared row by
+        # row with two expected images, those rows empty and those rows whole
+        index = len(self.images)
         self.images.append(self.model.readout())
+        if self.model.whole_beats is None:
+            self.stim.append(word(OP_IMAGE, index))
+        else:
+            self.images.append(self.model.whole_beats)
+            self.stim.append(word(OP_IMAGE_ROWS, ((index + 1) << 32) | index))
 
     def partial(self, count):
         # The first beats are checked, and a core reset must cut the rest short
@@ -238,7 +280,8 @@ class Case:
         self.check(ID)
         self.program(ctrl, frames, theta, tx, ty, gains)
         self.wait(CLEAR_WAIT)
-        self.check(STATUS, STATUS_CLEARING | STATUS_POSE_VALID | STATUS_PENDING | STATUS_LANE_OPEN)
+        self.check(STATUS, STATUS_CLEARING | STATUS_POSE_VALID | STATUS_PENDING | STATUS_DROPPED
+                   | STATUS_LANE_OPEN)
 
     def program(self, ctrl, frames, theta, tx, ty, gains):
         self.write(GAIN_ROT, gains[0])
@@ -257,13 +300,13 @@ class Case:
 
     # Output
 
-    def write_files(self):
+    def write_files(self, cases):
         assert len(self.frames) <= BENCH_FRAMES
         assert len(self.images) <= BENCH_IMAGES
         assert len(self.stim) <= BENCH_COMMANDS
         assert self.stim[-1] == word(OP_END)
 
-        folder = os.path.join(CASES, self.name)
+        folder = os.path.join(cases, self.name)
         os.makedirs(folder, exist_ok=True)
 
         with open(os.path.join(folder, "frames.hex"), "w") as handle:
@@ -285,11 +328,14 @@ class Case:
 
     def summary(self):
         integrated = self.outcomes["complete"] + self.outcomes["truncated"]
-        return ("%-13s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
+        line = ("%-14s frames %3d (integrated %2d, truncated %d, dropped %d, lost %d)  "
                 "images %d  photons %7d  taps off %6d" % (
                     self.name, self.queued, integrated, self.outcomes["truncated"],
                     self.outcomes["dropped"], self.outcomes["lost"], len(self.images),
                     self.photons, self.taps_off))
+        if self.slots:
+            line += "  error slots %d" % self.slots
+        return line
 
 # ------------------------------------------------------------------
 # Frame content
@@ -535,7 +581,7 @@ def gyro():
     ]
     for sample in samples:
         case.gyro(*sample)
-    case.check(STATUS, STATUS_POSE_VALID)
+    case.check(STATUS, STATUS_POSE_VALID | STATUS_DROPPED)
     for _ in range(2):
         case.frame(random_frame(case.rng, 0.05))
     case.image()
@@ -728,6 +774,41 @@ def sof():
     case.image()
     case.check(IMAGES)
     case.check(TAPS_OFF)
+
+    # A K28.5 in place of the CRC byte of row 124, 125 or 126 in lane k cuts
+    # the frame there, and lane k's later rows open a cut frame. The next
+    # frame follows with no idle between, so in lane k its SOF lands inside
+    # the cut frame and cuts it too. Both are dropped by their windows. The
+    # TY_OFFSET written during the first frame would move lane k's last
+    # rows 40 rows down in a next frame that took them. Lane k is two rows
+    # early to two rows late, and every lane has the same clock, so that
+    # none sends an idle symbol between the frames.
+    case.clear_counters()
+    case.timing(FRAME_SYMBOLS)
+    case.offsets(0, 0, 0)
+    clock_offsets = (0, -300, 300, 100)
+    for row in (124, 125, 126):
+        for shift in (-2, -1, 0, 1, 2):
+            index = 5 * (row - 124) + shift + 2
+            lane = index % LANES
+            others = ALL_LANES & ~(1 << lane)
+            case.drain()
+            for each in range(LANES):
+                skew = 2 + (shift if each == lane else 0)
+                case.lane(each, skew * ROW_SYMBOLS, clock_offsets[index // LANES])
+            case.write(TY_OFFSET, 0)
+            case.frame(random_frame(case.rng, 0.05), FAULT_CRC_SOF, lane, row)
+            case.delay(10000)
+            case.write(TY_OFFSET, 640)
+            case.frame(random_frame(case.rng, 0.05), outcome=Outcome.dropped(1 << lane, others))
+            case.drain()
+            case.check_counters()
+            case.clear_drops()
+    case.readout_command()
+    case.image()
+    case.check(FRAME_COUNT)
+    case.check(IMAGES)
+    case.check_lane_errors()
     case.end()
     return case
 
@@ -817,6 +898,34 @@ def banks():
     case.image()
     case.check_counters()
     case.check(IMAGES)
+
+    # A bad row 0 in lane 2 must still switch that partition to its frame's
+    # coefficients, here a translation of (10, -3) pixels after a frame at
+    # identity pose. The second such frame is the first after a core reset,
+    # when the partitions' other coefficient set holds no frame's pose.
+    case.clear_counters()
+    case.write(CTRL, CTRL_ENABLE)
+    case.write(FRAMES, 0)
+    case.offsets(0, 0, 0)
+    case.frame(random_frame(case.rng, 0.04))
+    case.offsets(0, 160, -48)
+    case.frame(random_frame(case.rng, 0.04), FAULT_BAD_CRC, 2, 0)
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check_pose()
+
+    case.reset(RESET_CORE, CORE_RESET_NS)
+    case.program(CTRL_ENABLE, 0, 0, 160, -48, (0, 0, 0))
+    case.wait(CLEAR_WAIT)
+    case.frame(random_frame(case.rng, 0.04), FAULT_BAD_CRC, 2, 0)
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check_pose()
+    case.check(IMAGES)
     case.end()
     return case
 
@@ -847,7 +956,7 @@ def resets():
         case.frame([0] * HEIGHT, outcome=Outcome.truncated_anywhere())
         case.wait(1500)
         case.reset(lane_reset_mask(lane), LANE_RESET_NS)
-        case.check(STATUS, STATUS_LANE_OPEN)
+        case.check(STATUS, STATUS_DROPPED | STATUS_LANE_OPEN)
         case.frame(traffic())
     case.drain()
     case.check_counters()
@@ -865,7 +974,7 @@ def resets():
     case.check(FRAMES_DONE)
     case.program(CTRL_ENABLE, 2, 0, -8, 8, (0, 0, 0))
     case.wait(CLEAR_WAIT)
-    case.check(STATUS, STATUS_CLEARING | STATUS_LANE_OPEN)
+    case.check(STATUS, STATUS_CLEARING | STATUS_DROPPED | STATUS_LANE_OPEN)
     case.frame(traffic())
     case.frame(traffic())
     case.image()
@@ -896,7 +1005,7 @@ def resets():
     case.partial(300)
     case.reset(RESET_CORE, CORE_RESET_NS)
     case.check(IMAGES)
-    case.check(STATUS, STATUS_LANE_OPEN)
+    case.check(STATUS, STATUS_DROPPED | STATUS_LANE_OPEN)
     case.program(CTRL_ENABLE, 0, 0, -8, -8, (0, 0, 0))
     case.wait(CLEAR_WAIT)
     case.frame(traffic())
@@ -904,6 +1013,28 @@ def resets():
     case.readout_command()
     case.image()
     case.check_counters()
+    case.check(IMAGES)
+
+    # A lane reset 2 to 14 core_clk cycles after the commit of row r, at
+    # identity pose on unskewed lanes, with idle symbols in that lane after
+    # it. Rows 40 to 78 take one reset each, in three passes over the
+    # thirteen delays, each pass starting at another lane. Row r is released
+    # to all four partitions or to none, so the image is compared row by row
+    # with one in which every such row is empty and one in which it is whole.
+    case.clear_counters()
+    case.offsets(0, 0, 0)
+    for lane, (_, ppm) in enumerate(lanes):
+        case.lane(lane, 0, ppm)
+    patterns = [random_frame(case.rng, 0.15) for _ in range(4)]
+    for index, row in enumerate(range(40, 79)):
+        cycles = 2 + index % 13
+        lane = (index + index // 13) % LANES
+        case.frame(patterns[index % len(patterns)], FAULT_COMMIT_RESET, lane, row, cycles=cycles)
+    case.drain()
+    case.readout_command()
+    case.image()
+    case.check_counters()
+    case.check_lane_errors()
     case.check(IMAGES)
     case.end()
     return case
@@ -914,7 +1045,8 @@ def lanes():
     case.setup([(0, 0), (3, -300), (1, 300), (6, 100)], tx=8, ty=-8)
 
     # Error bursts to the end of the frame run both Gray counts of a lane through
-    # several wraps; each count is checked after every burst
+    # several wraps, and the lane's count reads 255 from the first burst past it;
+    # each count is checked after every burst
     for lane, row in ((0, 1), (0, 64), (1, 115), (2, 30), (3, 97)):
         case.frame(random_frame(case.rng, 0.03), FAULT_BURST, lane, row)
         case.drain()
@@ -1017,7 +1149,7 @@ def drops():
     case = Case("drops", 1111)
     lanes = [(0, 0), (2, 100), (4, -100), (1, 0)]
     case.setup(lanes, ctrl=CTRL_ENABLE | CTRL_GYRO_EN, tx=8)
-    case.check(DROP_CAUSES)
+    case.check_drops()
 
     def sparse():
         return random_frame(case.rng, 0.02)
@@ -1025,7 +1157,7 @@ def drops():
     def dropped(rows=None, **options):
         case.frame(sparse() if rows is None else rows, **options)
         case.drain()
-        case.check(DROP_CAUSES)
+        case.check_drops()
         case.check(FRAMES_DROPPED)
 
     # One lane eighteen rows late: the other lanes' window ends first, then the
@@ -1036,22 +1168,21 @@ def drops():
         case.lane(late, 18 * ROW_SYMBOLS, lanes[late][1])
         case.frame(sparse(), outcome=Outcome.dropped(ALL_LANES & ~(1 << late)), **options)
         case.wait(250)
-        case.check(DROP_CAUSES)
+        case.check_drops()
         case.model.window_drop(1 << late)
         case.outcomes["dropped"] += 1
         case.drain()
-        case.check(DROP_CAUSES)
+        case.check_drops()
         case.lane(late, *lanes[late])
 
     # No sample yet with GYRO_EN set, then ENABLE clear as well
     dropped()
-    case.write(DROP_CAUSES, 0xFFFF)
-    case.check(DROP_CAUSES)
+    case.clear_drops(0xFFFF)
     case.write(CTRL, CTRL_GYRO_EN)
     dropped()
 
     # A frame that starts sets nothing
-    case.write(DROP_CAUSES, 0)
+    case.clear_drops()
     case.gyro(1000, 0, 0, 0)
     case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
     case.frame(sparse())
@@ -1064,18 +1195,18 @@ def drops():
 
     # Readout running, alone and then with ENABLE clear. The second frame
     # arrives some 26 us into a readout of about 64 us.
-    case.write(DROP_CAUSES, 0x0055)
+    case.clear_drops(0x0055)
     case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
     case.readout_command()
     dropped()
-    case.write(DROP_CAUSES, 0)
+    case.clear_drops()
     case.write(CTRL, CTRL_GYRO_EN)
     dropped()
     case.image()
 
     # Readout requested by FRAMES at the end of a frame with dense last rows,
     # so that the next frame, sent right behind it, finds it pending or running
-    case.write(DROP_CAUSES, 0)
+    case.clear_drops()
     case.write(CTRL, CTRL_ENABLE | CTRL_GYRO_EN)
     case.write(FRAMES, 1)
     case.frame(profile_frame(case.rng, lambda row: 0.30 if row >= 96 else 0.02))
@@ -1096,7 +1227,7 @@ def drops():
         dropped(fault=FAULT_SILENT, lane=lane)
 
     # A late lane
-    case.write(DROP_CAUSES, 0)
+    case.clear_drops()
     late_lane(1)
     case.check(FRAMES_DROPPED)
 
@@ -1105,23 +1236,24 @@ def drops():
     # put the reset 23 cycles apart against the window's end.
     for lane in range(LANES):
         for row in (2, 3):
-            case.write(DROP_CAUSES, 0)
+            case.clear_drops()
             late_lane((lane + 2) % LANES, fault=FAULT_LANE_RESET, lane=lane, row=row)
     case.check(FRAMES_DROPPED)
     case.check_lane_errors()
 
     # Register port reset alone keeps the causes, core reset alone clears them
     case.reset(RESET_REG, REG_RESET_NS)
-    case.check(DROP_CAUSES)
+    case.check_drops()
     case.check(CTRL)
     case.reset(RESET_CORE, CORE_RESET_NS)
-    case.check(DROP_CAUSES)
+    case.check_drops()
 
     # Frames right after a core reset meet the bank clear, alone, with ENABLE
     # clear and with no sample since the reset. The 512 cycles of the clear
     # leave room for two register accesses before each frame.
     case.write(CTRL, CTRL_ENABLE)
     dropped(clearing=True)
+    case.clear_drops()
     case.reset(RESET_CORE, CORE_RESET_NS)
     dropped(clearing=True)
     case.reset(RESET_CORE, CORE_RESET_NS)
@@ -1208,7 +1340,7 @@ def netlist_gyro():
     case.frame(random_frame(case.rng, 0.15))
     case.drain()
     case.check_counters()
-    case.check(STATUS, STATUS_POSE_VALID)
+    case.check(STATUS, STATUS_POSE_VALID | STATUS_DROPPED)
 
     timestamp = 3000
     between = [(18000, 900, 400), (-7000, -700, 1200)]
@@ -1243,20 +1375,81 @@ def netlist_gyro():
     return case
 
 
+def netlist_errors():
+    # Lane 2's symbol error count reaches 254 in a slot of lane words that each
+    # hold two invalid symbols, passes 255 with two more in one lane word, which
+    # lane 3 sends too, and must hold through a slot of invalid symbols only. A
+    # frame sent with ENABLE clear sets STATUS.DROPPED, which is read after it,
+    # after the last image, and once more after DROP_CAUSES is cleared.
+    ppm = (-300, 300, 300, -300)
+    skews = ((1, 2, 0, 0), (2, 0, 1, 1), (0, 0, 2, 1))
+    case = Case(os.path.join("netlist", "errors"), 1105)
+    case.setup([(0, offset) for offset in ppm], frames=1)
+
+    def skew(rows):
+        assert sorted(set(rows)) == [0, 1, 2]
+        assert any(abs(rows[lane] - rows[lane + 1]) == 2 for lane in range(LANES - 1))
+        for lane in range(LANES):
+            case.lane(lane, rows[lane] * ROW_SYMBOLS, ppm[lane])
+
+    def imaged_frame(rows, pose):
+        skew(rows)
+        case.offsets(*pose)
+        case.frame(random_frame(case.rng, 0.15))
+        case.image()
+        case.check_counters()
+        case.check(FRAME_COUNT)
+        case.check(IMAGES)
+        case.check_pose()
+        case.check_lane_errors()
+
+    imaged_frame(skews[0], NETLIST_POSES[0])
+
+    # Symbol errors between frames
+    for mask, pairs in ((0x4, 127), (0xC, 1), (0x4, None)):
+        case.error_slot(mask, pairs)
+        case.drain()
+        case.check_lane_errors()
+    assert case.model.read(LANE0_ERRORS + 2) == 0x00FF and case.model.read(LANE0_ERRORS + 3) == 0x0002
+
+    # Dropped frame
+    case.write(CTRL, 0)
+    skew(skews[1])
+    case.frame(random_frame(case.rng, 0.15))
+    case.drain()
+    case.check_counters()
+    case.write(CTRL, CTRL_ENABLE)
+
+    imaged_frame(skews[2], NETLIST_POSES[1])
+    case.check(STATUS, STATUS_CLEARING | STATUS_POSE_VALID | STATUS_PENDING | STATUS_DROPPED | STATUS_LANE_OPEN)
+    assert case.model.read(STATUS) & STATUS_DROPPED
+    case.clear_drops()
+    case.end()
+    return case
+
+
 CASE_BUILDERS = (workload, rotated, weights, pose_step, gyro, sof, readout, banks, resets, lanes,
-                 drops, netlist_fast, netlist_slow, netlist_mixed, netlist_gyro)
+                 drops, netlist_fast, netlist_slow, netlist_mixed, netlist_gyro, netlist_errors)
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Testbench cases from the reference model")
+    parser.add_argument("--out", default=CASES, help="cases folder, tests/cases by default")
+    parser.add_argument("cases", nargs="*", help="builders to run, all by default")
+    arguments = parser.parse_args()
+
     if not model.self_test():
         sys.exit(1)
 
-    selected = sys.argv[1:]
+    builders = [builder.__name__ for builder in CASE_BUILDERS]
+    unknown = [name for name in arguments.cases if name not in builders]
+    if unknown:
+        parser.error("no case %s" % ", ".join(unknown))
     for builder in CASE_BUILDERS:
-        if selected and builder.__name__ not in selected:
+        if arguments.cases and builder.__name__ not in arguments.cases:
             continue
         case = builder()
-        case.write_files()
+        case.write_files(arguments.out)
         print(case.summary())
 
 

@@ -18,6 +18,7 @@ ROW_BYTES      = 8
 BEATS          = WIDTH * HEIGHT // 4
 PIXEL_MAX      = 65535
 COUNTER_MAX    = 65535
+LANE_COUNT_MAX = 255
 
 SHIFT_X_MIN    = -25165824
 SHIFT_X_MAX    = 25165823
@@ -51,7 +52,7 @@ TAPS_OFF           = 0x15
 DROP_CAUSES        = 0x16
 LANE0_ERRORS       = 0x18
 
-ID_VALUE           = 0x5A02
+ID_VALUE           = 0x5A04
 
 CTRL_ENABLE        = 0x0001
 CTRL_GYRO_EN       = 0x0002
@@ -65,6 +66,7 @@ STATUS_POSE_VALID  = 0x0002
 STATUS_PENDING     = 0x0004
 STATUS_ACTIVE      = 0x0008
 STATUS_RUNNING     = 0x0010
+STATUS_DROPPED     = 0x0020
 STATUS_LANE_OPEN   = 0x0F00
 
 DROP_DISABLED      = 0x0001
@@ -73,6 +75,7 @@ DROP_CLEARING      = 0x0004
 DROP_NO_POSE       = 0x0008
 DROP_WINDOW        = 0x0010
 DROP_FIRST_SEEN    = 0x0F00
+DROP_CAUSE_BITS    = 0x001F
 ALL_LANES          = 0xF
 
 RW_REGISTERS       = (CTRL, FRAMES, GAIN_ROT, GAIN_TX, GAIN_TY,
@@ -93,6 +96,8 @@ FAULT_LANE_RESET   = 5
 FAULT_EARLY_END    = 6
 FAULT_SYMBOL       = 7
 FAULT_BURST        = 8
+FAULT_CRC_SOF      = 14
+FAULT_COMMIT_RESET = 15
 
 # ------------------------------------------------------------------
 # Arithmetic helpers
@@ -330,7 +335,7 @@ class Image:
 class Outcome:
 
     def __init__(self, kind, rows=(), uncertain=(), bad=(), extra_drops=0, first_seen=ALL_LANES,
-                 extra_first_seen=0):
+                 extra_first_seen=0, optional=(), free_lanes=0):
         self.kind = kind
         self.rows = list(rows)
         self.uncertain = set(uncertain)
@@ -338,10 +343,12 @@ class Outcome:
         self.extra_drops = extra_drops
         self.first_seen = first_seen
         self.extra_first_seen = extra_first_seen
+        self.optional = list(optional)
+        self.free_lanes = free_lanes
 
     @classmethod
-    def dropped(cls, first_seen):
-        return cls("dropped", first_seen=first_seen)
+    def dropped(cls, first_seen, free_lanes=0):
+        return cls("dropped", first_seen=first_seen, free_lanes=free_lanes)
 
     @classmethod
     def truncated_anywhere(cls):
@@ -385,6 +392,26 @@ def frame_outcome(fault=FAULT_NONE, lane=0, row=0):
             return Outcome.dropped(others)
         return Outcome("truncated", range(row))
 
+    if fault == FAULT_CRC_SOF:
+        # The K28.5 in place of row ROW's CRC byte cuts the frame after row
+        # ROW - 1 and opens a cut frame in that lane from row ROW + 1 on. Its
+        # first row opens a window that starts no frame. The next frame must
+        # follow with no idle between, so that its SOF lands inside the cut
+        # frame in that lane, and the generator gives it its own outcome.
+        # Which other lanes' first rows fall into each of the two windows
+        # depends on timing.
+        if not 124 <= row <= 126:
+            raise ValueError("false SOF in a CRC byte must lie in rows 124 to 126")
+        return Outcome("truncated", range(row), extra_drops=1, extra_first_seen=1 << lane,
+                       free_lanes=others)
+
+    if fault == FAULT_COMMIT_RESET:
+        # The lane reset follows the commit of row ROW within a few cycles,
+        # so that row is released to all four partitions or to none
+        if not 1 <= row < HEIGHT - 1:
+            raise ValueError("lane reset after a commit must follow rows 1 to 126")
+        return Outcome("truncated", range(row), optional=[row])
+
     if fault == FAULT_LANE_RESET:
         if row == 0:
             return Outcome.dropped(others)
@@ -421,6 +448,9 @@ class Integrator:
         self.code_errors = [0] * LANES
         self.overflows = [0] * LANES
         self.drop_causes = 0
+        self.first_seen_free = 0
+        self.whole = None
+        self.whole_beats = None
 
     def count(self, address, amount=1):
         self.counters[address] = min(COUNTER_MAX, self.counters[address] + amount)
@@ -442,6 +472,7 @@ class Integrator:
             self.counters[address] = 0
         elif address == DROP_CAUSES:
             self.drop_causes = 0
+            self.first_seen_free = 0
 
     def read(self, address):
         if address == ID:
@@ -462,11 +493,13 @@ class Integrator:
                 status |= STATUS_POSE_VALID
             if self.pending:
                 status |= STATUS_PENDING
+            if self.drop_causes & DROP_CAUSE_BITS:
+                status |= STATUS_DROPPED
             return status
 
         if LANE0_ERRORS <= address < LANE0_ERRORS + LANES:
             lane = address - LANE0_ERRORS
-            return ((self.overflows[lane] & 0xFF) << 8) | (self.code_errors[lane] & 0xFF)
+            return (self.overflows[lane] << 8) | self.code_errors[lane]
         return 0
 
     def weight_shift(self):
@@ -485,7 +518,10 @@ class Integrator:
         self.overflows[lane] = 0
 
     def lane_overflow(self, lane):
-        self.overflows[lane] += 1
+        self.overflows[lane] = min(LANE_COUNT_MAX, self.overflows[lane] + 1)
+
+    def lane_code_errors(self, lane, amount):
+        self.code_errors[lane] = min(LANE_COUNT_MAX, self.code_errors[lane] + amount)
 
     def lane_fault(self, fault, lane, row=0):
         # An invalid code in place of the emptied stripe's first byte (D.0.0, which
@@ -493,17 +529,22 @@ class Integrator:
         # of an SOF, which changes the disparity, the count depends on later symbols. A
         # burst replaces each of the frame's symbols from the row's first byte on.
         if fault == FAULT_SYMBOL:
-            self.code_errors[lane] += 1
+            self.lane_code_errors(lane, 1)
         elif fault == FAULT_BURST:
-            self.code_errors[lane] += 9 * (HEIGHT - row)
+            self.lane_code_errors(lane, 9 * (HEIGHT - row))
         elif fault == FAULT_CORRUPT_SOF:
             self.code_errors_known[lane] = False
-        elif fault == FAULT_LANE_RESET:
+        elif fault in (FAULT_LANE_RESET, FAULT_COMMIT_RESET):
             self.lane_reset(lane)
 
-    def window_drop(self, first_seen):
+    def window_drop(self, first_seen, free_lanes=0):
         self.count(FRAMES_DROPPED)
         self.drop_causes = (self.drop_causes & ~DROP_FIRST_SEEN) | DROP_WINDOW | (first_seen << 8)
+        self.first_seen_free = free_lanes
+
+    def drop_causes_mask(self):
+        # FIRST_SEEN bits that timing decides are not checked
+        return 0xFFFF & ~(self.first_seen_free << 8)
 
     def blocked_causes(self, clearing=False):
         causes = 0
@@ -523,7 +564,7 @@ class Integrator:
                 raise ValueError("stripe %d of row %d must be empty" % (lane, row))
 
         if outcome.kind == "dropped":
-            self.window_drop(outcome.first_seen)
+            self.window_drop(outcome.first_seen, outcome.free_lanes)
             return "dropped"
 
         causes = self.blocked_causes(clearing)
@@ -531,7 +572,7 @@ class Integrator:
             self.count(FRAMES_DROPPED)
             self.drop_causes |= causes
             if outcome.extra_drops:
-                self.window_drop(outcome.extra_first_seen)
+                self.window_drop(outcome.extra_first_seen, outcome.free_lanes)
             return "dropped"
 
         pose = self.pose.frame(self.registers, t_frame)
@@ -544,30 +585,49 @@ class Integrator:
                 if (lane, row) in outcome.bad:
                     self.count(ROWS_BAD)
                     continue
-                stripe = rows[row] & stripe_mask(lane)
-                while stripe:
-                    low = stripe & -stripe
-                    column = low.bit_length() - 1
-                    stripe ^= low
-                    self.photons += 1
-                    for x, y, weight in photon_taps(column, row, pose):
-                        if on_image(x, y):
-                            self.image.add(x, y, weight, shift)
-                        else:
-                            self.count(TAPS_OFF)
-                            self.taps_off += 1
+                for x, y, weight in self.stripe_taps(rows[row], lane, row, pose):
+                    if on_image(x, y):
+                        self.image.add(x, y, weight, shift)
+                        if self.whole is not None:
+                            self.whole.add(x, y, weight, shift)
+                    else:
+                        self.count(TAPS_OFF)
+                        self.taps_off += 1
+
+        # A row released whole or not at all lands in a second image only,
+        # and must keep every tap on the image so that TAPS_OFF stays exact
+        if outcome.optional and self.whole is None:
+            self.whole = Image()
+            self.whole.sums = [list(values) for values in self.image.sums]
+        for row in outcome.optional:
+            for lane in range(LANES):
+                for x, y, weight in self.stripe_taps(rows[row], lane, row, pose):
+                    if not on_image(x, y):
+                        raise ValueError("row %d, released whole or not at all, has a tap off the image" % row)
+                    self.whole.add(x, y, weight, shift)
 
         self.count(FRAMES_DONE)
         if outcome.kind == "truncated":
             self.count(FRAMES_TRUNCATED)
         if outcome.extra_drops:
-            self.window_drop(outcome.extra_first_seen)
+            self.window_drop(outcome.extra_first_seen, outcome.free_lanes)
         self.frame_count = min(COUNTER_MAX, self.frame_count + 1)
 
         frames_per_image = self.registers[FRAMES]
         if frames_per_image and self.frame_count == frames_per_image:
             self.pending = True
         return outcome.kind
+
+    def stripe_taps(self, bits, lane, row, pose):
+        stripe = bits & stripe_mask(lane)
+        taps = []
+        while stripe:
+            low = stripe & -stripe
+            column = low.bit_length() - 1
+            stripe ^= low
+            self.photons += 1
+            taps.extend(photon_taps(column, row, pose))
+        return taps
 
     # Readout
 
@@ -578,6 +638,8 @@ class Integrator:
         if not self.pending:
             raise ValueError("no readout requested")
         beats = self.image.beats()
+        self.whole_beats = self.whole.beats() if self.whole else None
+        self.whole = None
         self.image.clear()
         self.frame_count = 0
         self.pose.clear()
@@ -654,6 +716,42 @@ def self_test():
     image.add(6, 3, 1, 0)
     beats = image.beats()
     check(beats[3 * 64 + 1] == (65535 << 16) | (1 << 32), "beat 193 is 0x%016X" % beats[193])
+
+    # Lane error counts and STATUS.DROPPED
+    integrator = Integrator()
+    integrator.lane_fault(FAULT_BURST, 1, 1)
+    for _ in range(300):
+        integrator.lane_overflow(1)
+    check(integrator.read(LANE0_ERRORS + 1) == 0xFFFF,
+          "LANE1_ERRORS reads 0x%04X past 255 events" % integrator.read(LANE0_ERRORS + 1))
+    integrator.lane_reset(1)
+    check(integrator.read(LANE0_ERRORS + 1) == 0, "LANE1_ERRORS not cleared by its lane reset")
+    check(not integrator.read(STATUS) & STATUS_DROPPED, "STATUS.DROPPED set after core reset")
+    integrator.frame([0] * HEIGHT, frame_outcome())
+    check(integrator.read(STATUS) & STATUS_DROPPED, "STATUS.DROPPED clear after a disabled frame")
+    integrator.write(DROP_CAUSES, 0)
+    check(not integrator.read(STATUS) & STATUS_DROPPED, "STATUS.DROPPED set after DROP_CAUSES is cleared")
+
+    # FRAME_COUNT held at 65,535
+    integrator.write(CTRL, CTRL_ENABLE)
+    integrator.frame_count = COUNTER_MAX - 1
+    for _ in range(2):
+        integrator.frame([0] * HEIGHT, frame_outcome())
+    check(integrator.read(FRAME_COUNT) == COUNTER_MAX, "FRAME_COUNT reads %d after 65,536 frames"
+          % integrator.read(FRAME_COUNT))
+
+    # A row released whole or not at all shows only in the second image
+    integrator.command_readout()
+    integrator.readout()
+    rows = [0] * HEIGHT
+    rows[40] = rows[41] = 1 | (1 << 255)
+    integrator.frame(rows, frame_outcome(FAULT_COMMIT_RESET, 3, 41))
+    empty = integrator.image.sums
+    whole = integrator.whole.sums
+    check(empty[40][0] == 256 and empty[41][0] == 0 and whole[41][0] == 256 and whole[41][255] == 256,
+          "row 41 released whole or not at all gives %d and %d" % (empty[41][0], whole[41][0]))
+    check(all(empty[y] == whole[y] for y in range(HEIGHT) if y != 41),
+          "the image with row 41 whole differs outside that row")
 
     for message in failures[:20]:
         print("FAIL " + message)
