@@ -464,9 +464,10 @@ discarded. The first presented row that has the first flag starts an alignment
 window of 96 ``core_clk`` cycles (four row times) and requests the frame's pose
 (section 5.3). The start decision falls in the first cycle of the window in
 which all four partitions present a first row and the frame's pose has been
-computed. With aligned lanes that is 44 to 48 cycles after the first of the
-first rows was committed, later while a sample's integration runs, or at the
-last first row where that comes later. In that cycle the frame starts, unless
+computed. With the deskew idle and the lanes within a few symbols of each
+other, the decision falls 52 cycles after the commit of the first of the first
+rows (run 30), later while a sample's integration runs, or at the last first
+row where that comes later. In that cycle the frame starts, unless
 one of the following holds, in which case the four first rows are discarded
 and the frame is dropped and counted in ``FRAMES_DROPPED``:
 
@@ -532,9 +533,9 @@ An image whose ``FRAME_COUNT`` already equals or exceeds ``FRAMES`` when
 starts once the partitions' finders and mappers, the skid buffers, the
 channels and the tap queues have been empty for 8 cycles, so every tap of the
 integrated frames is in the image. With the pipeline empty and the deskew
-aligning, ``image_valid`` rises in the 21st cycle after the one in which the
-command is performed. A command written while a readout is pending or running
-has no effect.
+aligning, ``image_valid`` rises within 22 cycles after the one in which the
+command is performed (21 and 22 in run 30). A command written while a
+readout is pending or running has no effect.
 
 9.2 Image port
 --------------
