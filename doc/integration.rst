@@ -11,7 +11,7 @@ Vigor-SAI integration notes
 
 Vigor-SAI is delivered as one hard block, ``vigor``, with all 289 signal pins
 on its south edge. The block contains four lane partitions and a top level,
-but the chip sees a single outline, 2,798.40 um by 2,543.94 um (Vigor-SAI
+but the chip sees a single outline, 2,807.04 um by 2,551.50 um (Vigor-SAI
 specification, section 8.1). The outline, pins and obstructions are those of
 the LEF abstract (section 8).
 
@@ -35,22 +35,22 @@ deep and on Metal2 or Metal4, and its exact place is in the abstract.
 ==============================================  ======================  ====================
 Pins, west to east                              Span (um)               Neighbour
 ==============================================  ======================  ====================
-scan_in[6:7], lane_rst_n3, lane_data3,          282.14 to 489.50        PHY, lane 3
+scan_in[6:7], lane_rst_n3, lane_data3,          267.84 to 475.20        PHY, lane 3
 scan_out[6:7], lane_clk3
-scan_in[4:5], lane_rst_n2, lane_data2,          926.30 to 1,133.66      PHY, lane 2
+scan_in[4:5], lane_rst_n2, lane_data2,          912.00 to 1,119.36      PHY, lane 2
 scan_out[4:5], lane_clk2
-reg_req, reg_write, reg_addr, reg_wdata,        1,344.38 to 1,377.98    camera controller
+reg_req, reg_write, reg_addr, reg_wdata,        1,330.08 to 1,363.68    camera controller
 reg_rdata, reg_ack
-gyro_data[0] to [63], gyro_valid, gyro_ready    1,378.94 to 1,430.78    sensor hub
-core_clk, core_rst_n, reg_clk, reg_rst_n,       1,431.26 to 1,435.58    clock generator,
+gyro_data[0] to [63], gyro_valid, gyro_ready    1,364.64 to 1,416.48    sensor hub
+core_clk, core_rst_n, reg_clk, reg_rst_n,       1,416.96 to 1,421.28    clock generator,
 test_mode, scan_en                                                      test logic
-image_data[0] to [63], image_valid,             1,436.06 to 1,487.90    ISP
+image_data[0] to [63], image_valid,             1,421.76 to 1,473.60    ISP
 image_ready
-scan_in[8], scan_out[8], scan_in[9],            1,488.86 to 1,491.26    chip test logic
+scan_in[8], scan_out[8], scan_in[9],            1,474.56 to 1,476.96    chip test logic
 scan_out[9]
-lane_clk1, scan_out[2:3], lane_data1,           1,701.98 to 1,909.34    PHY, lane 1
+lane_clk1, scan_out[2:3], lane_data1,           1,687.68 to 1,895.04    PHY, lane 1
 lane_rst_n1, scan_in[2:3]
-lane_clk0, scan_out[0:1], lane_data0,           2,346.14 to 2,553.50    PHY, lane 0
+lane_clk0, scan_out[0:1], lane_data0,           2,331.84 to 2,539.20    PHY, lane 0
 lane_rst_n0, scan_in[0:1]
 ==============================================  ======================  ====================
 
@@ -69,7 +69,7 @@ and periphery supplies are joined to ``VDD`` inside the block. The block's
 supply pins are the straps of its top-level grid on TopMetal2. The straps run
 west to east across the whole outline, 6 um wide, at a pitch of 60 um for each
 net and 30 um between the two nets: 42 ``VDD`` straps with centres from
-y = 71.34 um and 43 ``VSS`` straps from y = 41.34 um. Both ends of every strap
+y = 71.34 um and 42 ``VSS`` straps from y = 41.34 um. Both ends of every strap
 lie on the west and east edges. Two narrower straps near the south edge (3 um
 wide, centred at y = 14 um and 22 um) stop 23 um short of both edges and are
 split around the corridor pins, so the chip does not join them.
@@ -79,23 +79,23 @@ split around the corridor pins, so the chip does not join them.
 
 The chip feeds the block at both ends of every full-width TopMetal2 strap,
 where a core ring or the chip's own grid meets the west and east edges. The
-block's static drop is analysed from exactly these 170 points (84 on ``VDD``
-and 86 on ``VSS``), each held at the ideal supply, so the chip's own drop up to
+block's static drop is analysed from exactly these 168 points (84 on ``VDD``
+and 84 on ``VSS``), each held at the ideal supply, so the chip's own drop up to
 the block's edges comes on top of the figures below. Each partition is fed
 inside the block where the top's TopMetal2 straps drop vias onto its TopMetal1
 straps (143 points on ``VDD`` and 132 on ``VSS``), and its own drop adds to the
 top's. The drops of sign-off's static analysis at the workload's power are
-given in the following table (run 25).
+given in the following table (run 30).
 
 =======  =============  ===================  =====================  =======
 Rail     Top, 2.0%      Partition, 1.0%      Sum, worst partition   Limit
 =======  =============  ===================  =====================  =======
-VDD      0.17%          0.027%               0.20%                  3%
-VSS      0.17%          0.027%               0.20%                  3%
+VDD      0.17%          0.026%               0.20%                  3%
+VSS      0.17%          0.026%               0.20%                  3%
 =======  =============  ===================  =====================  =======
 
 The top's analysis counts each partition with the power of its own sign-off
-run (4.29 mW), so the figures hold for the whole block. The feed points are
+run (4.43 mW), so the figures hold for the whole block. The feed points are
 generated from the final layouts by ``scripts/power_sources.tcl`` and
 compared with the sign-off configurations by ``make power-sources``.
 
@@ -122,26 +122,26 @@ uncertainties allow.
 
 The insertion delays inside the block are given in the following table. The
 latest and skew figures are those of flat timing across both levels, on the
-flow's extraction and, for ``core_clk``, also on sign-off's (run 25). The mean
-arrival is the mean latency of the clock at the block's own registers, which
-the port budgets count from, measured on sign-off's own extraction (run 25).
+flow's extraction (run 30). The mean arrival is the mean latency of the clock
+at the block's own registers, which the port budgets count from, measured on
+sign-off's own extraction (run 30).
 
 ==============  ======================  ===========================
 Clock           Latest, skew (slow)     Mean arrival, slow and fast
 ==============  ======================  ===========================
-core_clk        2.60 ns, 0.54 ns        2.579 ns, 1.141 ns
-lane_clk0 to 3  1.93 ns, 0.29 ns        not used, timed at the pin
-reg_clk                                 0.834 ns, 0.345 ns
+core_clk        2.49 ns, 0.57 ns        2.431 ns, 1.043 ns
+lane_clk0 to 3  2.21 ns, 0.34 ns        not used, timed at the pin
+reg_clk                                 0.911 ns, 0.369 ns
 ==============  ======================  ===========================
 
 The ``gyro_*``, ``image_*`` and ``reg_*`` budgets are counted from the mean
 arrival, so they hold as stated when the chip's registers at the other end
 see their clock at the same time as the block's registers. The chip's clock
-tree must therefore reach the ``core_clk`` pin about 2.58 ns (slow) and
-1.14 ns (fast) before it reaches the sensor hub's and the ISP's registers,
-and likewise ``reg_clk`` 0.83 ns and 0.35 ns before the camera controller's.
+tree must therefore reach the ``core_clk`` pin about 2.43 ns (slow) and
+1.04 ns (fast) before it reaches the sensor hub's and the ISP's registers,
+and likewise ``reg_clk`` 0.91 ns and 0.37 ns before the camera controller's.
 With sign-off's extraction the latest ``core_clk`` register is reached
-2.86 ns after the pin, with 0.64 ns of skew.
+2.68 ns after the pin, with 0.64 ns of skew.
 Any other balance moves the budgets by the difference, one for one: a
 ``core_clk`` pin that is reached later shortens the inputs' share outside the
 block and lengthens the outputs'. The lane budget is counted at the pins
@@ -186,17 +186,17 @@ pin. ``test_mode`` selects the clock muxes and is treated as static by the
 constraints, so it must be changed only while the block is held in reset.
 
 The flops form the ten scan chains listed in the following table, with their
-lengths as stitched (run 25). Chain *n* runs from ``scan_in[n]`` to
+lengths as stitched (run 30). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
 =======  =========  ======================  ============================
 Chains   Level      Length (flops)          Pins
 =======  =========  ======================  ============================
-0, 1     u_lane0    745, 745                in front of lane 0
-2, 3     u_lane1    745, 745                in front of lane 1
-4, 5     u_lane2    745, 745                in front of lane 2
-6, 7     u_lane3    745, 745                in front of lane 3
-8, 9     top        5,082, 5,081            in the corridor, beside the
+0, 1     u_lane0    779, 779                in front of lane 0
+2, 3     u_lane1    779, 779                in front of lane 1
+4, 5     u_lane2    779, 779                in front of lane 2
+6, 7     u_lane3    779, 779                in front of lane 3
+8, 9     top        5,084, 5,082            in the corridor, beside the
                                             image bus
 =======  =========  ======================  ============================
 
@@ -227,10 +227,11 @@ scan_in, scan_out   chip test logic     16 ns each way in shift mode, bounded to
 ==================  ==================  ==========================================================
 
 The lane data is captured on the falling edge of ``lane_clk`` (Vigor-SAI
-specification, section 5.2). The margins there assume a duty cycle of 50%,
-so the PHY's recovered clock must keep its falling edge near the middle of
-the cycle at the block's pins. The lane clock and its data must be wired from
-the PHY with matched delay, because the block's budget is counted at its pins.
+specification, section 5.2). The PHY's recovered clock must therefore have a
+high time and a low time of at least 18.0 ns at the block's pins (a duty
+cycle of 45 to 55%), which the block's functional constraints time by a
+falling edge at 18 ns. The lane clock and its data must be wired from the PHY
+with matched delay, because the block's budget is counted at its pins.
 
 The block's ports are timed with ``sg13g2_buf_4`` driving every input and a
 load of 20 fF on every output. The chip must drive each input at least as
@@ -241,19 +242,17 @@ to the pin.
 =================
 
 ``make views`` builds the views below under ``build/views`` from the final
-databases of release 1.3 at both levels, the metal-only ECO of release 1.2,
-and ``make views-check`` reads every one of them back. ``make views-base``
-builds release 1.2's views from its own layouts under ``build/views-1.2``, and
-``make views-compare`` compares the two releases (section 11). None of them
-is committed. Until the block is signed off, they are built from the best
-routed database, and the README states whether the block is signed off. The views of ``vigor_lane`` are
-internal to the block and are listed because a flat chip-level analysis reads
-its netlist and parasitics.
+databases of release 1.4 at both levels, and ``make views-check`` reads every
+one of them back. None of them is committed. Until the block is signed off,
+they are built from the best routed database, and the README states whether
+the block is signed off. The views of ``vigor_lane`` are internal to the
+block and are listed because a flat chip-level analysis reads its netlist
+and parasitics.
 
 Every view that holds parasitics takes them from the sign-off command's own
 extraction of its level, which ``make views`` runs on the level's final DEF
-with the level's sign-off configuration (``vigor_eco`` and ``vigor_lane_eco``
-for release 1.3). That extraction gives one SPEF for each corner
+with the level's sign-off configuration. That extraction gives one SPEF for
+each corner
 (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), and each
 corner's timing views are written on the SPEF of that corner. The
 views are listed in the following table with the parasitics that each holds,
@@ -300,18 +299,19 @@ because only those time the lane pins on ``core_clk``. The partition's
 functional views leave ``scan_en`` free, as the views that the top was built
 on do, so they keep the arcs of the scan pins.
 
-The views of release 1.3 were read back as follows (run 29).
+The views of release 1.4 were read back as follows (run 30).
 
 =======================  ============================================  =====================================
 View                     Read by                                       Result
 =======================  ============================================  =====================================
-GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 472 cells; every pin
-                         against the abstract                          label on its abstract pin (291 of 291)
+GDS                      KLayout: top cell, cells, layers, labels      top cell vigor, 2,807.04 x 2,551.50
+                         against the abstract                          um; every pin label on its abstract
+                                                                       pin (291 of 291)
 LEF                      the router, placed as a macro in a test die   289 signal pins on the south edge,
                                                                        supplies on TopMetal2, obstructions
                                                                        on every layer
 Liberty                  the timer, in a wrapper of the netlist's      every pin has an arc but the known
-                         ports                                         ones; port slack within 0.026 ns of
+                         ports                                         ones; port slack within 0.016 ns of
                                                                        the netlist's at slow and fast
 Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatched object; no unconstrained
                          the SPEF of the corner                        endpoint beyond the known ones
@@ -319,19 +319,17 @@ Netlist, SPEF, SDC       the timer, each mode at slow and fast, on     no unmatc
 
 The worst slack of each mode on the hand-off files is given in the following
 table. Each pair gives setup at slow and hold at fast, on sign-off's own
-extraction. Release 1.2's views, built again from its layouts in run 29, gave
-the figures of run 25, and their abstracts, timing views and constraints were
-identical to run 25's.
+extraction.
 
-==================  ==================  ==================  ==================
-Level, mode         Release 1.3         Release 1.2         Release 1.1
-                    (run 29)            (runs 25 and 29)    (run 18)
-==================  ==================  ==================  ==================
-vigor, func         +0.086, +0.076 ns   +0.086, +0.076 ns   +0.540, +0.061 ns
-vigor, shift        +1.855, +0.076 ns   +1.859, +0.076 ns   +2.188, +0.061 ns
-vigor_lane, func    +0.956, +0.082 ns   +0.956, +0.082 ns   +0.881, +0.042 ns
-vigor_lane, shift   +2.269, +0.082 ns   +2.269, +0.082 ns   +2.534, +0.042 ns
-==================  ==================  ==================  ==================
+==================  ==================  ==================
+Level, mode         Release 1.4         Release 1.3
+                    (run 30)            (run 29)
+==================  ==================  ==================
+vigor, func         +0.136, +0.094 ns   +0.086, +0.076 ns
+vigor, shift        +2.133, +0.094 ns   +1.855, +0.076 ns
+vigor_lane, func    +1.019, +0.064 ns   +0.956, +0.082 ns
+vigor_lane, shift   +2.469, +0.064 ns   +2.269, +0.082 ns
+==================  ==================  ==================
 
 Sign-off times the top in shift mode on the partitions' shift views, which
 the partition's flow writes from its own extraction, one corner a session.
@@ -357,7 +355,8 @@ the mean arrivals of section 4.
 The rules that the chip must keep are these.
 
 - ``core_clk`` is defined at 7.8125 ns, each lane clock at 39.988 ns (25 MHz
-  at +300 ppm) and ``reg_clk`` at 62.5 ns.
+  at +300 ppm) with its falling edge at 18 ns, the shortest high time that
+  the PHY may give, and ``reg_clk`` at 62.5 ns.
 - In functional mode ``test_mode`` and ``scan_en`` are set to 0 by case
   analysis. In shift mode both are 1 and ``core_clk`` is 40 ns.
 - No path is timed between ``core_clk``, the lane clocks and ``reg_clk``.
@@ -491,7 +490,37 @@ double spacing would move them further. No such rule was tried. The other 15
 partition ports move by the load of the new spare gate, which no spacing rule
 removes.
 
-12. Estimates and limits of the views
+12. Release 1.4
+===============
+
+Release 1.4 mends four faults of release 1.3 at the ports (Vigor-SAI
+interface specification, sections 2.2, 3.3, 6.4, 8.1, 8.2, 10.1 and 12.1),
+times the lane clocks at their shortest high time, and is a new layout of
+both levels. The ports, their order and edges, the supply layers and the
+scan chains' ports are unchanged. What changed for the chip is listed in the
+following table.
+
+======================  ==========================================  ==========================================
+Item                    Release 1.3                                 Release 1.4
+======================  ==========================================  ==========================================
+``ID`` (0x00)           0x5A03                                      0x5A04
+``FRAME_COUNT``         wraps at 65,536                             holds at 65,535
+Outline                 2,798.40 x 2,543.94 um                      2,807.04 x 2,551.50 um
+Pins                    south edge, order of section 2              same order, positions follow the outline
+lane_clk0 to 3          timed with a 50% duty cycle                 high and low times of at least 18 ns,
+                                                                    timed with the falling edge at 18 ns
+core_clk mean arrival   2.579 ns slow, 1.141 ns fast                2.431 ns slow, 1.043 ns fast
+reg_clk mean arrival    0.834 ns slow, 0.345 ns fast                0.911 ns slow, 0.369 ns fast
+Timing views            release 1.3's ECO views                     built again from release 1.4's layouts
+======================  ==========================================  ==========================================
+
+The chip must use release 1.4's abstract, timing views, netlist and SDC, and
+balance its clock tree to the new mean arrival. ``core_clk`` reaches its
+latest register 2.679 ns after the pin with 0.636 ns of skew on sign-off's
+extraction, and each lane clock 2.31 ns with 0.34 ns (run 30). The views
+were built and read back as in section 8 (run 30).
+
+13. Estimates and limits of the views
 =====================================
 
 The following figures and views rest on estimates or leave something out.

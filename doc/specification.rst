@@ -112,8 +112,9 @@ average row stripe against the 25 cycles of a row.
 3. Pipeline
 ===========
 
-A row stripe is committed to the elastic buffer after its CRC byte, with two
-flags: first row of a frame, and good. The deskew releases row *n* when all
+A row stripe is committed to the elastic buffer after its CRC byte, with three
+flags: first row of a frame, good, and cut (the frame's SOF came inside
+another frame). The deskew releases row *n* when all
 four partitions present it and their finders can accept it, and the release
 reaches all four partitions in the same cycle. From there the photon path runs
 through the stages in the following table.
@@ -154,11 +155,16 @@ specification, section 6.4).
 The deskew aligns frames by the first-row flags. Rows of a lane that is not at
 a frame start while another lane is are discarded until all four present the
 first row of a frame. If the first rows do not all arrive within four row
-times of the first one, the frame is dropped in all four lanes. A lost or
-false SOF, or a silent lane, therefore never merges two frames or stalls the
-deskew, and a lane that overflowed or was reset costs the rest of that frame
-only. The exact rules are given in the Vigor-SAI interface specification,
-section 8.
+times of the first one, the frame is dropped in all four lanes. A frame whose
+SOF arrives inside another frame is marked cut by the decoder, since its first
+rows can be the other frame's last ones, and a window that sees a cut first
+row starts no frame. A lost or false SOF, or a silent lane, therefore never
+merges two frames or stalls the deskew, whatever the time between frames, and
+a lane that overflowed or was reset costs the rest of that frame only. Every
+row of a running frame is released to all four partitions, and a stripe with a
+bad CRC is read as empty, so that row 0 switches the coefficient set in every
+partition. The exact rules are given in the Vigor-SAI interface
+specification, section 8.
 
 A readout reads and clears every word through the banks' own read-modify-write
 slots. The three bank columns each return their data on one 64-bit bus that is
@@ -183,7 +189,7 @@ Accumulator bank          RM_IHPSG13_1P_512x64_c2_bm_bist   16     784.48 x 191.
 ------------------
 
 The buffer holds 64 row stripes of 4 words. Port A writes in the lane domain
-and port B reads in the core domain. The two flags of each row are kept in a
+and port B reads in the core domain. The three flags of each row are kept in a
 64-entry flop array beside the SRAM. The write pointer advances by committed
 rows only, and the writer never writes a row that the synchronized read
 pointer has not freed. The macro has no conflict handling, and this rule keeps
@@ -261,24 +267,27 @@ partition for its lane domain and one in the top for the register domain.
 Lane data is launched on the rising edge of the PHY's clock, valid 16 ns after
 it and held 2 ns after the next rising edge, all at the block's pins. The eye
 at the pin therefore spans 16 ns to 42 ns after the launching edge. The first
-lane register samples on the falling edge of ``lane_clk``, which reaches the
-register at 20 ns plus the insertion delay *L* of the lane clock tree. This
+lane register samples on the falling edge of ``lane_clk``. The PHY's clock is
+recovered, so its duty cycle is not exact, and the Vigor-SAI interface
+specification (section 3.1) requires high and low times of at least 18 ns at
+the pins. The falling edge then reaches the register 18 to 22 ns after the
+launching edge, plus the insertion delay *L* of the lane clock tree, which
 gives the following margins.
 
-=============  ========================  ====================
-Margin         Formula                   Over L = 0 to 4.6 ns
-=============  ========================  ====================
-Setup          20 + L - 16 = 4 + L       4.0 to 8.6 ns
-Hold           42 - (20 + L) = 22 - L    22.0 to 17.4 ns
-=============  ========================  ====================
+=============  ==============================  ====================
+Margin         Formula                         Over L = 0 to 4.6 ns
+=============  ==============================  ====================
+Setup          18 + L - 16 = 2 + L             2.0 to 6.6 ns
+Hold           42 - (22 + L) = 20 - L          20.0 to 15.4 ns
+=============  ==============================  ====================
 
-The setup uncertainty of 1.2 ns and the register's setup time come off the
-setup margin, which stays positive for every insertion delay up to the
-specification's 4.6 ns. The derivation takes the 50% duty cycle that the
-constraints assume, and a falling edge that comes early uses up the setup
-margin one for one. A rising-edge capture would instead have 2 - L of hold
-margin and need about 2.6 ns of added delay on each of the 80 lane inputs at
-the largest insertion delay. The falling-edge registers head a scan chain of their partition.
+The setup uncertainty of 1.2 ns, the register's setup time and the input
+path come off the setup margin. The functional constraints of both levels
+create the lane clocks with a falling edge at 18 ns, so sign-off times the
+setup at the shortest high time, and the hold check, which it makes at that
+edge too, has 4 ns more than the margin above. A rising-edge capture would
+instead have 2 - L of hold margin and need about 2.6 ns of added delay on each
+of the 80 lane inputs at the largest insertion delay. The falling-edge registers head a scan chain of their partition.
 
 6. Resets
 =========
@@ -301,7 +310,10 @@ data while the other half may still read them, clears them in its own clock
 once the other half is seen closed, and opens when both are ready. No port
 accepts a transfer while the logic behind it is in reset or its crossing is
 closed. A lane reset alone empties that lane's buffer and ends the frame in
-progress at the deskew.
+progress at the deskew. The deskew decides each release on row status of two
+cycles before, so the buffer's core half closes only once ``row_avail`` has
+been low for two cycles, and a release already on its way reaches all four
+partitions.
 
 The effect of each reset alone, the opening of the ports and the minimum
 length of each reset are given in the Vigor-SAI interface specification,
@@ -406,17 +418,18 @@ its ceilings of 44,000 and 60,000 synthesized cells hold both levels.
 Release 1.2's clock gates took out the hold multiplexers of every register
 whose gate's enable is its old hold condition, 7% of the partition's and 8%
 of the top's standard-cell area at synthesis (section 14). The same rules,
-with the growth measured on release 1.2's placed layouts, give the outlines
-in the following table (runs 23 and 25).
+with the growth measured on release 1.2's placed layouts, size the outlines
+of release 1.4, whose partition gained the cut flag of every buffered row
+(section 3). They are given in the following table (run 30).
 
 ============  ======  ========  ========  ========================  =============
 Level         Target  Placed    Final     Die                       Area goal
 ============  ======  ========  ========  ========================  =============
-vigor_lane    63%     63.4%     67%       624 x 642.60 um           420,000 um2
-vigor         62%     62.6%     64.3%     2,798.40 x 2,543.94 um    7,325,000 um2
+vigor_lane    63%     63.7%     67.1%     624 x 657.72 um           420,000 um2
+vigor         62%     62.5%     64.0%     2,807.04 x 2,551.50 um    7,325,000 um2
 ============  ======  ========  ========  ========================  =============
 
-The partition is 168 rows tall (400,982 um2) and the die 7,118,962 um2, both
+The partition is 172 rows tall (410,417 um2) and the die 7,162,163 um2, both
 inside their goals, and the die keeps its aspect of 1.1. The corridor and the
 channels are unchanged, and the floorplan was derived again from the data
 flow by the same scripts, not scaled.
@@ -615,41 +628,43 @@ whole path is checked by flat timing across both levels.
 10.5 Port arcs between releases
 -------------------------------
 
-A release that keeps the pins and the outline, such as a metal-only ECO, can
-still move the arcs of the timing views through its wires. An analysis that
-reads the earlier release's views then misses that move at the port, one for
-one. The margins that release 1.2 leaves at the ports are given in the
-following table, each with the port where it is smallest. They are the worst
-slack of the paths from the inputs and to the outputs, clock pins aside, on
-the hand-off netlist, parasitics and constraints of each level (run 29).
+Release 1.4 has new layouts of both levels and a new partition pin
+(``row_cut``), so its views replace every earlier release's. A later release
+that keeps the pins and the outline, such as a metal-only ECO, can still
+move the arcs of the timing views through its wires. An analysis that reads
+the earlier release's views then misses that move at the port, one for one.
+The margins that release 1.4 leaves at the ports are given in the following
+table, each with the port where it is smallest. They are the worst slack of
+the paths from the inputs and to the outputs, clock pins aside, on the
+hand-off netlist, parasitics and constraints of each level (run 30).
 
 ==================  ============================  ============================
 Level, mode         Setup, slow corner            Hold, fast corner
 ==================  ============================  ============================
-vigor, func         0.700 ns (``gyro_valid``)     0.160 ns (``gyro_valid``)
-vigor, shift        1.859 ns (``scan_in[6]``)     0.133 ns (``reg_wdata[0]``)
-vigor_lane, func    0.956 ns (``lane_index[1]``)  0.089 ns (``pose_b[2]``)
-vigor_lane, shift   2.269 ns (``scan_in[0]``)     0.099 ns (``pose_b[2]``)
+vigor, func         0.677 ns (``gyro_valid``)     0.145 ns (``gyro_data[18]``)
+vigor, shift        2.133 ns (``scan_in[0]``)     0.134 ns (``reg_wdata[6]``)
+vigor_lane, func    1.045 ns (``lane_index[0]``)  0.065 ns (``pose_tx[14]``)
+vigor_lane, shift   2.469 ns (``scan_in[0]``)     0.107 ns (``pose_tx[14]``)
 ==================  ============================  ============================
 
-The smallest margin is the partition's hold at ``pose_b[2]``, 0.089 ns. Every
-arc of a later release's timing views may differ from release 1.2's by at most
-a quarter of it, 22 ps, at every port, level, mode and corner. At least 67 ps
-of that margin then remain, more than twice the 26 ps by which the views' port
-slack differs from the netlist's (runs 25 and 29). A pin's capacitance may
-differ by at most 17 fF, which the ports' stated driver (``sg13g2_buf_4``,
-1.27 ps per fF at slow) turns into the same 22 ps. The minimum period of a
-clock pin is the worst path between the block's own registers and is held to
-the clock's period instead. The pins, their arcs, the abstract and the
-commands of the hand-off constraints must be the same in both releases. Where
-an arc moves further, the chip must use the later release's views, and the
-integration notes give the ports and the cause.
+The smallest margin is the partition's hold at ``pose_tx[14]``, 0.065 ns.
+Every arc of such a later release's timing views may differ from release
+1.4's by at most a quarter of it, 16 ps, at every port, level, mode and
+corner. At least 49 ps of that margin then remain, three times the 16 ps by
+which the views' port slack differs from the netlist's (run 30). A pin's
+capacitance may differ by at most 12 fF, which the ports' stated driver
+(``sg13g2_buf_4``, 1.27 ps per fF at slow) turns into 15 ps. The minimum
+period of a clock pin is the worst path between the block's own registers
+and is held to the clock's period instead. The pins, their arcs, the
+abstract and the commands of the hand-off constraints must be the same in
+both releases. Where an arc moves further, the chip must use the later
+release's views, and the integration notes give the ports and the cause.
 
 11. Targets
 ===========
 
 The targets of the design are listed in the following table with the
-measured results of release 1.2 and the run records that give them. The
+measured results of release 1.4 and the run records that give them. The
 results of release 1.0 stand in run 11.
 
 .. list-table::
@@ -661,47 +676,47 @@ results of release 1.0 stand in run 11.
      - Result
    * - Setup slack, func and shift, slow corner with OCV
      - not negative
-     - +0.956 ns partition, +0.086 ns top (run 25)
+     - +1.019 ns partition, +0.136 ns top (run 30)
    * - Hold slack, slow and fast corners
      - not negative
-     - +0.082 ns partition, +0.076 ns top (run 25)
+     - +0.064 ns partition, +0.094 ns top (run 30)
    * - Utilization
      - 63% partition, 62% top
-     - 63.4% partition, 62.6% top, placed (run 25)
+     - 63.7% partition, 62.5% top, placed (run 30)
    * - Die area at the outline of RTL freeze
      - 420,000 um2 partition, 7,325,000 um2 top
-     - 400,982 um2, 7,118,962 um2 (run 25)
+     - 410,417 um2, 7,162,163 um2 (run 30)
    * - Plain channels between partitions
      - at most 25 um
-     - 20.16 um (run 25)
+     - 20.16 um (run 30)
    * - core_clk insertion delay and skew
      - 5.1 ns, 0.8 ns across all levels
-     - 2.60 ns, 0.54 ns, flat on the flow's extraction; 2.86 ns and
-       0.64 ns on sign-off's (runs 24 and 25)
+     - 2.49 ns, 0.57 ns, flat on the flow's extraction; 2.68 ns and
+       0.64 ns on sign-off's (run 30)
    * - lane_clk insertion delay and skew
      - 4.6 ns from the pin, 0.5 ns
-     - 1.93 ns, 0.29 ns, flat (run 25)
+     - 2.21 ns, 0.34 ns, flat (run 30)
    * - Gray pointer bits
      - within 1.0 ns of each other, no path over 5.0 ns
-     - 0.37 ns, longest 1.66 ns (run 25)
+     - 0.38 ns, longest 1.61 ns (run 30)
    * - Static IR drop per rail
      - 3% (2.0% top, 1.0% partition)
-     - 0.027% partition, 0.17% top, 0.20% together, fed at the
-       strap ends and the partitions' vias (run 25)
+     - 0.026% partition, 0.17% top, 0.20% together, fed at the
+       strap ends and the partitions' vias (run 30)
    * - Frame rate with 15% of pixels set
      - at least 40,000 fps
-     - 42,764 fps (run 25)
+     - 42,764 fps (run 30)
    * - Netlist run with lanes skewed by up to two rows and 300 ppm off
      - matches the reference model frame for frame
      - every frame matches, lane clocks all fast, all slow and mixed,
-       and with gyro samples, on the routed netlists of both levels
-       together (run 25)
+       with gyro samples and with error counts, on the routed netlists of
+       both levels together (run 30)
    * - Synthesized cells
      - 44,000 partition, 60,000 top
-     - 10,158 partition, 36,997 top (run 25)
+     - 10,349 partition, 36,928 top (run 30)
    * - DRC and LVS
      - clean, with no waiver
-     - clean at both levels (run 25)
+     - clean at both levels (run 30)
 
 The slow corner is 1.08 V and 125 C, and the fast corner is used for hold. The
 sign-off command measures slack, IR drop, size, DRC and LVS, and the frame
@@ -1116,13 +1131,16 @@ Top with four partitions                 121.65 mW     31.05 mW
 15. Release 1.3 ECO
 ===================
 
-Release 1.3 changes two registers of the interface specification (section
+Release 1.3 changed two registers of the interface specification (section
 10.1 of that document) as a metal-only ECO on release 1.2's routed
-databases. Every cell of release 1.2 keeps its place and size. The changed
+databases. Release 1.4 holds the same change in its RTL and is laid out anew,
+so the ECO's scripts, patches and configurations stay in the tree outside the
+build and run at release 1.3's commit, 83c992c. The mapping below is that
+ECO's. Every cell of release 1.2 keeps its place and size. The changed
 logic is mapped onto the spare groups of section 14.6, and only the nets
-whose pins changed are routed again. Release 1.2's RTL, bench and scripts
-stay as they are, so that make still rebuilds both databases, and the RTL
-and bench changes are patches that make applies to a copy.
+whose pins changed are routed again. At that commit release 1.2's RTL,
+bench and scripts stay as they are, so that make rebuilds both databases,
+and the RTL and bench changes are patches that make applies to a copy.
 
 15.1 Partition
 --------------
