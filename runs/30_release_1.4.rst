@@ -188,3 +188,30 @@ symbols of each other, the start decision fell 52 cycles after the commit
 of the first of the first rows. A readout commanded with the pipeline idle
 offered its first beat 21 cycles after the command pulse, the cycle after
 the one that performs the write.
+
+7. Mutants and extra rules
+==========================
+
+The top's whole run caught 25 of its 30 drawn mutants by the design's own
+bench, one under the bar. The five survivors were worked through on
+hand-made mutant copies of the RTL (testbench README, section 12). Mutant 29,
+a lane half that clears its pointers while open, shows in test mode, where
+the lane half opens three cycles before it sees the core half open after a
+lane reset alone; a new step of the run ``registers`` sends an SOF with an
+invalid partner symbol at leads of 3 to 12 cycles after such a reset and
+fails on the mutant copy. The other four do not show at the ports in
+zero-delay simulation. A run of the mutant check alone then gave the
+following, and the pending row of the miss was removed.
+
+::
+
+    FAIL  mutants      2 of 3 items passed, 486 s
+            fail pending/all: nothing fails under the pending row vigor:mutants:all: remove the row
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+
+The kit's extra DRC rules on the top's GDS (``make extra-rules``) passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2807 s
+            note: black boxes, not checked inside: vigor_lane (passed in build/signoff/vigor_lane/report.json)

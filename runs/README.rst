@@ -22,7 +22,8 @@ Run 26 shortened the test command on the same layouts, run 27 timed the
 top's shift mode on the partitions' shift views, and run 28 is the top's
 release run. Run 29 is release 1.3, the metal-only ECO of both levels on
 release 1.2's routed databases. Run 30 is release 1.4, new layouts of both
-levels with four faults mended, whose figures ``signoff.csv`` now holds.
+levels with four faults mended, whose figures ``signoff.csv`` now holds, and
+run 31 its rebuild and sign-off on a clean clone.
 
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
 Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overflow   DRC    Area (mm2)   Record
@@ -58,4 +59,5 @@ Run   Level        Stage reached               WNS (ns)   TNS     Hold     Overf
 28    vigor        release run, mutants fail   +0.086     0       +0.076   0          0      7.12 (die)   28_top_release
 29    both         release 1.3 ECO, spares     +0.086     0       +0.076   0          0      7.12 (die)   29_eco
 30    both         release 1.4, new layouts    +0.136     0       +0.064   0          0      7.16 (die)   30_release_1.4
+31    both         release 1.4, signed off     +0.136     0       +0.064   0          0      7.16 (die)   31_release_1.4_clean
 ====  ===========  ==========================  =========  ======  =======  =========  =====  ===========  ========================
