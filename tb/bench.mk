@@ -35,7 +35,7 @@ cases-patch:
 	awk '/^diff / { keep = ($$NF == "b/tests/cases/README.rst") } keep' tb/patches/cases.patch \
 	    > $(CASES_WORK)/readme.patch
 	test -s $(CASES_WORK)/readme.patch
-	patch -s -p1 -d $(CASES_WORK)/b < $(CASES_WORK)/readme.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(CASES_WORK)/b < $(CASES_WORK)/readme.patch
 	python3 -B model/gen_cases.py --out $(CASES_WORK)/b/tests/cases
 	cd $(CASES_WORK) && { diff -ruN a/tests/cases b/tests/cases > cases.diff; test $$? -eq 1; }
 	sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(CASES_WORK)/cases.diff > $(CASES_WORK)/cases.patch
