@@ -26,7 +26,12 @@ were worked through on paper and nothing was run. Each of them was then given
 a directed test or check and run on the design as it stood. R19 to R26 come
 from the review of the power plan of release 1.2 (specification, section 14),
 given to a reviewer with the requirements and the plan alone before its RTL
-was written. A testbench test is named by its run (``+test=NAME``).
+was written. R27 to R40 come from the review of release 1.4's changes to the
+deskew, the lane buffer, the decoder, ``FRAME_COUNT`` and the lane clock,
+given to a reviewer with the requirements, the specification and the
+interface specification alone after the changes were written and laid out;
+none of its cases was run. A testbench test is named by its run
+(``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +338,123 @@ was written. A testbench test is named by its run (``+test=NAME``).
      - Counts corrected.
      - none needed
      - fixed in the plan
+   * - R27
+     - After a release the text allowed the next one two cycles later,
+       decided on status that need not reflect the first, so one partition
+       could take the next row and another none, and lane 2's stripe slips a
+       row.
+     - high
+     - None in the design: the deskew masks a partition for three cycles
+       after each issue, so the status it decides on always reflects the
+       issue. The interface specification now says three cycles and that a
+       release with no row waiting is ignored.
+     - sign-off bench, every run
+     - fixed in the text
+   * - R28
+     - A lane that loses row 127 of a frame (a false SOF or an idle in that
+       row) presents the next frame's row 0 while the deskew waits for row
+       127; read as 'a first row before row 127', the text would release it
+       as row 127.
+     - high
+     - None in the design: any first row presented while rows 1 to 127 are
+       awaited ends the frame. The interface specification, section 8.2, now
+       says so.
+     - sof and lanes runs
+     - fixed in the text
+   * - R29
+     - A lane that overflows well before the others, or a false SOF at row 97
+       or later, makes the other lanes discard more of the old frame than the
+       next frame's 96-cycle window allows, so the next frame is dropped too,
+       against 'costs the rest of that frame only'.
+     - medium
+     - None in the design, which prefers a dropped frame to a merged one. The
+       specification, section 3, states when the next frame is lost as well,
+       and so does the README's list of open items.
+     - sof run (back-to-back pairs)
+     - recorded, not mended
+   * - R30
+     - The text did not say that ``row_avail`` falls when the core half sees
+       the lane reset, so the buffer could be read as draining by releases.
+     - medium
+     - Interface specification, section 2.2, states it.
+     - resets run (section 11.2 of the testbench README)
+     - fixed in the text
+   * - R31
+     - A ``READOUT`` command performed in the start decision's cycle: the
+       decision cannot see it, and the text gave no outcome.
+     - medium
+     - None in the design: the readout waits for the frame that starts, whose
+       rows are all in the image. Section 13 of the interface specification
+       gives the outcome, for the decision's cycle and the one before.
+     - none
+     - fixed in the text
+   * - R32
+     - A ``READOUT`` command during the bank clear after core reset, against
+       the first-beat latency of section 9.1.
+     - medium
+     - None in the design: the readout waits for the clear to end. Sections
+       9.1 and 13 say so.
+     - none
+     - fixed in the text
+   * - R33
+     - ``GYRO_EN`` changed inside a window changes ``POSE_VALID`` at the
+       decision, so a frame with a valid pose can be dropped with
+       ``NO_POSE``, or one whose pose assumed a sample can start.
+     - medium
+     - None. Without a sample the extrapolation adds nothing, so the pose is
+       the offsets' either way; the drop is the documented outcome of a
+       setting changed inside a window.
+     - none
+     - recorded, not mended
+   * - R34
+     - The constraints' falling edge at 18 ns leaves a low time of 22 ns, so
+       paths from the falling-edge registers to the rising-edge ones are
+       timed 4 ns optimistically for an 18 ns low time.
+     - medium
+     - Measured instead: those paths have 16.64 ns of slack at slow (run 30),
+       so 12.6 ns remain at an 18 ns low time. The specification, section
+       5.2, gives the figure.
+     - flat timing of the partition's views
+     - recorded with the margin
+   * - R35
+     - All four lanes silent in mid-frame leave the frame and a waiting
+       readout stalled until a row arrives.
+     - medium
+     - None: the text states it, and the all-lanes overflow at one row relies
+       on it to end the frame on the next frame's first rows.
+     - lanes run
+     - recorded, not mended
+   * - R36
+     - Which frames ``FRAME_COUNT`` counts, and when a ``FRAMES`` write meets
+       a frame end, were not stated.
+     - low
+     - Interface specification, sections 10.1 and 10.5, state both.
+     - frame_count run
+     - fixed in the text
+   * - R37
+     - The partition's north-edge pin count did not include ``row_cut``.
+     - low
+     - Specification, section 8.2: 96 + 57 x PHOTON_SLOTS.
+     - abstract read-back
+     - fixed in the text
+   * - R38
+     - The die and partition sizes in sections 8.2 and 13 were release 1.2's.
+     - low
+     - Updated to release 1.4's, and section 13 records the release's RTL
+       changes.
+     - floorplan check
+     - fixed in the text
+   * - R39
+     - The port-arc tolerance of section 10.5 did not budget an arc and a
+       capacitance moving at one port together.
+     - low
+     - Both together leave 34 ps, still twice the views' error.
+     - none
+     - fixed in the text
+   * - R40
+     - The flag flops of the buffer were counted as 128, but three flags of
+       64 rows are 192.
+     - low
+     - Table of section 14.3 corrected.
+     - none
+     - fixed in the text

@@ -106,12 +106,14 @@ The row signals obey three rules. ``row_avail``, ``row_first``, ``row_good``,
 ``row_cut`` and ``row_ready`` reflect every ``row_release`` or ``row_discard``
 issued two or more cycles earlier. The top decides each release or discard on
 these signals as they were two cycles before it, issues none to a partition in
-the two cycles that follow one, issues a release only where ``row_avail`` and
+the three cycles that follow one, issues a release only where ``row_avail`` and
 ``row_ready`` were high, and a discard only where ``row_avail`` was high. The
 partition performs every release or discard that arrives while a row waits in
-its buffer. After its lane is reset, the buffer's core half stays open until
-``row_avail`` has been low for two cycles, so a release issued on the last
-cycles of ``row_avail`` is still performed.
+its buffer, and ignores one that arrives while none waits. ``row_avail`` is
+low while the buffer's core half sees the lane half's ready flag low, so it
+falls a few cycles after a lane reset, and the core half stays open until
+``row_avail`` has been low for two cycles. A release issued on the last cycles
+of ``row_avail`` is therefore still performed.
 
 A photon record moves on a slot when ``photon_valid`` and ``photon_ready`` are
 both high at a rising edge of ``core_clk``. A record is held unchanged while
@@ -477,7 +479,7 @@ and the frame is dropped and counted in ``FRAMES_DROPPED``:
 - the pose is not valid.
 
 Each condition is taken in the decision's cycle, so a ``READOUT`` command
-performed before it drops the frame. While a partition presents a first row
+performed two or more cycles before it drops the frame. While a partition presents a first row
 with the cut flag, the window starts no frame. A window can therefore end
 without a start decision: when not all four partitions present a first row
 within it, when a cut first row is presented, or when a lane reset removes a
@@ -500,8 +502,8 @@ row 127 the frame is complete and counted in ``FRAMES_DONE``, and the deskew
 aligns again.
 
 A frame ends early, after the rows already released, when a partition presents
-a row with the first flag before row 127, or when some partition presents a row
-and another presents none for 96 cycles. Such a frame is counted in
+a row with the first flag while rows 1 to 127 are awaited, or when some
+partition presents a row and another presents none for 96 cycles. Such a frame is counted in
 ``FRAMES_TRUNCATED`` and in ``FRAMES_DONE``, its released rows stay in the
 image, and the deskew aligns again. This covers a false SOF, a frame that ends
 early in one lane, an overflow, a silent lane and a lane reset. While no
@@ -532,9 +534,10 @@ An image whose ``FRAME_COUNT`` already equals or exceeds ``FRAMES`` when
 ``FRAMES`` is written is therefore read out only on command. The readout
 starts once the partitions' finders and mappers, the skid buffers, the
 channels and the tap queues have been empty for 8 cycles, so every tap of the
-integrated frames is in the image. With the pipeline empty and the deskew
-aligning, ``image_valid`` rises within 22 cycles after the one in which the
-command is performed (21 and 22 in run 30). A command written while a
+integrated frames is in the image, and never while the banks are cleared
+after core reset. With the pipeline empty, the deskew aligning and the banks
+not being cleared, ``image_valid`` rises within 22 cycles after the one in
+which the command is performed (21 and 22 in run 30). A command written while a
 readout is pending or running has no effect.
 
 9.2 Image port
@@ -605,7 +608,9 @@ Address  Name               Access  Content
 =======  =================  ======  ==================================================
 
 RC counters are 16 bits, saturate at 65,535 and are cleared by a write of any
-value. ``DROP_CAUSES`` is also cleared by a write of any value. ``FRAME_COUNT`` also saturates at 65,535. ``LANEk_ERRORS`` holds the
+value. ``DROP_CAUSES`` is also cleared by a write of any value.
+``FRAME_COUNT`` counts every frame that ends in the image, truncated ones
+included, and also saturates at 65,535. ``LANEk_ERRORS`` holds the
 overflow count in bits 15:8 and the symbol error count in bits 7:0. Each
 lane error count stops at 255 and holds there, through any number of further
 events of its kind, until that lane's reset or core reset clears it. Outputs are defined only once every reset has been applied after
@@ -719,8 +724,9 @@ performed in such a cycle applies to the next job, so a write during a frame
 affects the next frame. ``WEIGHT_SHIFT`` acts on taps
 expanded after the write, so it should be changed only while no frame is being
 integrated, for example between images with ``ENABLE`` clear. ``FRAMES``
-is compared at the end of each frame, so a write during a readout applies to
-the next image. ``ENABLE`` is taken at each frame start.
+is compared at the end of each frame, from the second cycle after the one
+that performs the write, so a write during a readout applies to the next
+image. ``ENABLE`` is taken at each frame start.
 
 11. Register port
 =================
@@ -879,6 +885,11 @@ Accumulator clear with a job      A clear (``CTRL.RESTART``, or the end of a rea
                                   pose requested in the clear's cycle comes after it. That
                                   cycle follows the one that performs the ``RESTART``
                                   write, or the one in which the last beat moves.
+READOUT with a start decision     A command performed in the decision's cycle or the cycle
+                                  before does not drop the frame: ``READOUT_PENDING`` sets
+                                  at once, the frame starts, and the readout waits for its
+                                  end (section 9.1).
+READOUT during the bank clear     The readout waits until the clear has ended (section 9.3).
 READOUT and RESTART together      Both take effect.
 ================================  ===========================================================
 

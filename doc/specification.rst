@@ -159,8 +159,12 @@ times of the first one, the frame is dropped in all four lanes. A frame whose
 SOF arrives inside another frame is marked cut by the decoder, since its first
 rows can be the other frame's last ones, and a window that sees a cut first
 row starts no frame. A lost or false SOF, or a silent lane, therefore never
-merges two frames or stalls the deskew, whatever the time between frames, and
-a lane that overflowed or was reset costs the rest of that frame only. Every
+merges two frames or stalls the deskew, whatever the time between frames. A
+lane that overflowed or was reset costs the rest of that frame, and the next
+frame too where the other lanes still hold more of the old frame's rows than
+they can discard within the next frame's window. A false SOF also costs the
+next frame in that lane when the next SOF arrives inside the cut frame, as it
+does with no idle symbol between the frames. Every
 row of a running frame is released to all four partitions, and a stripe with a
 bad CRC is read as empty, so that row 0 switches the coefficient set in every
 partition. The exact rules are given in the Vigor-SAI interface
@@ -285,7 +289,11 @@ The setup uncertainty of 1.2 ns, the register's setup time and the input
 path come off the setup margin. The functional constraints of both levels
 create the lane clocks with a falling edge at 18 ns, so sign-off times the
 setup at the shortest high time, and the hold check, which it makes at that
-edge too, has 4 ns more than the margin above. A rising-edge capture would
+edge too, has 4 ns more than the margin above. The paths from the
+falling-edge registers to the rising-edge ones are timed over the 22 ns that
+the constraints' waveform leaves. Their worst slack at slow is 16.64 ns in
+the partition (run 30), so a low time of 18 ns, which takes 4 ns of it,
+leaves 12.6 ns. A rising-edge capture would
 instead have 2 - L of hold margin and need about 2.6 ns of added delay on each
 of the 80 lane inputs at the largest insertion delay. The falling-edge registers head a scan chain of their partition.
 
@@ -441,7 +449,8 @@ The die is a rectangle 1.1 times as wide as it is tall. Its width must hold
 the three bank columns and the two channels between them,
 3 x 784.48 + 2 x 170 = 2,693 um, and its height the partition row, the band
 and the bank stack. In the plan these set the die at 2.72 by 2.47 mm. The
-top's area rule gives the larger die, 2,835.84 by 2,577.96 um (section 8.1).
+top's area rule gives the larger die, 2,807.04 by 2,551.50 um in release 1.4
+(section 8.1).
 
 The partitions form a row along the south edge, each right behind its own
 lane pins. From west to east the row holds ``u_lane3``, ``u_lane2``, the bus
@@ -487,7 +496,7 @@ coefficient and release wiring of the outer partitions. The band is needed
 because the banks block Metal1 to Metal3 completely and carry their supply
 pins upright on Metal4, so no signal can cross them below Metal5. On Metal3 and
 Metal5 the band offers about 2 x 238 tracks. A partition's north edge has
-95 + 57 x PHOTON_SLOTS pins (209 at the planned size, 266 at three slots),
+96 + 57 x PHOTON_SLOTS pins (210 at the planned size, 267 at three slots),
 and ``u_lane3`` and ``u_lane0`` must bring them to the column channels
 through the band. The columns hang from the die's north edge, so the larger
 die and the shorter partitions widen the band to 386 um.
@@ -650,10 +659,10 @@ vigor_lane, shift   2.469 ns (``scan_in[0]``)     0.107 ns (``pose_tx[14]``)
 The smallest margin is the partition's hold at ``pose_tx[14]``, 0.065 ns.
 Every arc of such a later release's timing views may differ from release
 1.4's by at most a quarter of it, 16 ps, at every port, level, mode and
-corner. At least 49 ps of that margin then remain, three times the 16 ps by
-which the views' port slack differs from the netlist's (run 30). A pin's
-capacitance may differ by at most 12 fF, which the ports' stated driver
-(``sg13g2_buf_4``, 1.27 ps per fF at slow) turns into 15 ps. The minimum
+corner, and a pin's capacitance by at most 12 fF, which the ports' stated
+driver (``sg13g2_buf_4``, 1.27 ps per fF at slow) turns into 15 ps. Where both
+move at one port, at least 34 ps of that margin remain, more than twice the
+16 ps by which the views' port slack differs from the netlist's (run 30). The minimum
 period of a clock pin is the worst path between the block's own registers
 and is held to the clock's period instead. The pins, their arcs, the
 abstract and the commands of the hand-off constraints must be the same in
@@ -789,6 +798,15 @@ partition (runs 09, 10), and the outlines that the utilization rule gives are
 those of section 8.1: a partition of 624 x 672.84 um and a die of 2,835.84 x
 2,577.96 um. A later review asked for one statement per line, which split the
 lane mapper's case arms without changing its netlist.
+
+Release 1.3 held the lane error counts at 255 and added ``STATUS.DROPPED``
+(as an ECO, section 15), and release 1.4 took that change into the RTL and
+mended four faults found at release 1.3's ports, each with a test that failed
+before the change and passes after it (run 30): the deskew releases bad
+stripes as empty, the decoder and buffer carry the cut flag, the buffer's core
+half closes after ``row_avail`` has been low for two cycles, and
+``FRAME_COUNT`` holds at 65,535. The outlines of release 1.4 are those of the
+last table of section 8.1.
 
 14. Power
 =========
@@ -957,7 +975,7 @@ Unit       Registers                                    Flops   Enable          
 =========  ===========================================  ======  =========================================  =====  ====
 decoder    buffer write address and data (lane)         24      the cycle's write strobe, low while the    1      1
                                                                 lane half is closed
-buffer     row flags, first row and CRC good (lane)     128     ``lane_open & commit_valid``               1      1
+buffer     row flags, first row, CRC good, cut (lane)   192     ``lane_open & commit_valid``               1      1
 finder     captured read word                           16      ``read_valid``                             1      2
 finder     assembly bits, non-zero flags, first, row    76      ``capture_valid``                          1      1
 finder     row bits and work row                        71      ``take_row``                               1      1
